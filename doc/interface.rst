@@ -83,7 +83,7 @@ Throughput
 
 With both egress streams always ready and no more than one new vertex for each edge on average, the block accepts one edge every cycle while every partition's table is below half full. An eviction chain holds up only lookups in its own partition. Queues hide a chain of up to about 8 kicks from the other partitions. A longer chain fills them, and from then on an edge that needs that partition stops the ingress until the chain ends.
 
-A partition refuses lookups once all 16 of its pending entries hold keys that overflowed (see ``OVERFLOWS``). The ingress then stops for good at the first edge that needs that partition. Keys are never dropped, and a key that was given an ID keeps it.
+A partition can refuse lookups for good once 15 of its 16 pending entries hold keys that overflowed (see ``OVERFLOWS``), because a lookup reserves a pending entry when it is admitted, before it is known to hit. The ingress then stops at the first edge whose lookup that partition cannot admit. Keys are never dropped, and a key that was given an ID keeps it.
 
 AXI4-Lite register port
 -----------------------
