@@ -182,7 +182,7 @@ In functional operation ``scan_en`` is low and the scan inputs are don't-care. C
 Partition ports
 ---------------
 
-``vdb_partition`` is one cuckoo table with four ways. All its ports lie on one long edge. Every functional input and output is registered inside the partition. The three channels use valid with credit return, so the sender keeps a credit count and may send only while it holds a credit. After its reset ends, every receiver returns one credit a cycle for each free entry of its buffer. A receiver in reset returns no credits and holds every valid low.
+``vdb_partition`` is one cuckoo table with four ways. All its ports lie on one long edge. Every functional input and output is registered inside the partition. The three channels use valid with credit return, so the sender keeps a credit count and may send only while it holds a credit. After its reset ends, every receiver returns one credit a cycle for each free entry of its buffer. A receiver in reset returns no credits, ignores the credits it receives and holds every valid low. The partition's reset can end some cycles after the top's, so the top starts returning response credits only after the partition's first ``req_credit`` pulse.
 
 .. list-table::
    :header-rows: 1
