@@ -1,0 +1,40 @@
+# vdb_partition in ASAP7, for the stock flow
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PARTITION_BUILD ?= $(PROJECT_ROOT)/build/partition
+
+export DESIGN_NAME = vdb_partition
+export DESIGN_NICKNAME = vdb_partition
+export PLATFORM = asap7
+
+# libraries: RVT first, so flops, taps and clock buffers are RVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PARTITION_BUILD)/synth/vdb_partition.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vdb_partition_func.sdc
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/partition/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/partition/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/partition/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PDN_TCL = $(PROJECT_ROOT)/flow/partition/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/partition/supply_pins.tcl
+
+# routing layers: the partition ends at M6, M7 and above belong to the top
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CLOCK_CHAINS = clk 16
+export SCAN_CHAIN_LIMIT = 450
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,78 @@
+# Figures of the placed partition, and its DEF
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set report [open $::env(PARTITION_REPORT) w]
+
+# instances as sign-off counts them: taps, fill and decap aside
+set placed 0
+set slvt 0
+set flops 0
+set scan_flops 0
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  if {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+    set used_area [expr {$used_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  }
+  incr placed
+  set used_area [expr {$used_area + $area}]
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+  if {[regexp {^(DFF|SDF)} $name]} {
+    incr flops
+  }
+  if {[string match SDF* $name]} {
+    incr scan_flops
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+set die [$block getDieArea]
+
+set synthesized "unknown"
+if {[file exists $::env(PARTITION_BUILD)/synth/cells.txt]} {
+  set counts [open $::env(PARTITION_BUILD)/synth/cells.txt]
+  regexp {(\d+)\s+[0-9.]+\s+cells} [read $counts] -> synthesized
+  close $counts
+}
+
+puts $report [format "outline (die)         %.3f x %.3f um" \
+  [expr {double([$die dx]) / $micron}] [expr {double([$die dy]) / $micron}]]
+puts $report [format "core                  %.3f x %.3f um" \
+  [expr {double([$core dx]) / $micron}] [expr {double([$core dy]) / $micron}]]
+puts $report "synthesized instances $synthesized"
+puts $report "placed instances      $placed"
+puts $report [format "utilization           %.1f %%" [expr {100.0 * $used_area / $core_area}]]
+puts $report [format "SLVT share            %.1f %% (%d)" [expr {100.0 * $slvt / $placed}] $slvt]
+puts $report "flops                 $flops, of them scan flops $scan_flops"
+close $report
+
+# The run fails on an unclocked or untimed end, a floating supply or an illegal macro.
+set setup_file $::env(PARTITION_BUILD)/check_setup.txt
+check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $setup_file
+if {[file size $setup_file] > 0} {
+  utl::error FLW 9010 "check_setup found gaps, listed in $setup_file."
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -fed_at_ports
+}
+check_placement -verbose
+
+report_worst_slack -max -digits 1 >> $::env(PARTITION_REPORT)
+report_tns -max -digits 1 >> $::env(PARTITION_REPORT)
+report_worst_slack -min -digits 1 >> $::env(PARTITION_REPORT)
+report_checks -path_delay max -group_path_count 20 -format end >> $::env(PARTITION_REPORT)
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(PARTITION_REPORT)
+write_def $::env(PARTITION_DEF)

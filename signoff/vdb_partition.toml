@@ -1,0 +1,58 @@
+# vdb_partition, hardened once and placed four times
+include = "signoff/vdb_partition.limits.toml"
+design = "designs/vdb_partition.json"
+
+[files]
+synth = "build/partition/synth/vdb_partition.v"
+def = "build/partition/vdb_partition_final.def"
+gds = "build/partition/vdb_partition_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdb_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdb_partition_shift.sdc"]
+
+# Port budgets: every functional port is registered on both sides, and the spine at the top
+# keeps 60% of the period. Scan ports take 40% each way.
+[[timing.port]]
+name = ["rst_n", "req_*", "rsp_*", "wb_*", "cfg_kick_limit*", "stat_*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
