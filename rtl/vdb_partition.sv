@@ -5,7 +5,7 @@
 module vdb_partition
   import vdb_pkg::*;
 #(
-  parameter int STASH_ENTRIES = 8
+  parameter int STASH_ENTRIES = 16
 ) (
   input  logic                             clk,
   input  logic                             rst_n,

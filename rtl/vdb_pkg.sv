@@ -21,9 +21,31 @@ package vdb_pkg;
   localparam int DISPATCH_DEPTH = 8;
 
   // scan chains
-  localparam int PARTITION_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int PARTITION_SCAN_CHAINS = 17;
+  localparam int TOP_SCAN_CHAINS = 30;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + PARTITIONS * PARTITION_SCAN_CHAINS;
+
+  // top queues and buffers
+  localparam int WRITEBACK_QUEUE_DEPTH = 4;
+  localparam int DENSE_FIFO_DEPTH = 4;
+  localparam int VERTEX_FIFO_DEPTH = 4;
+  localparam int REQUEST_CREDITS = INTAKE_DEPTH;
+  localparam int WRITEBACK_CREDITS = WB_DEPTH;
+
+  // Response buffers and spine depth follow each partition's distance from the hub.
+  // u_partition1 sits above the notch and gets two register stages each way.
+  localparam int RESPONSE_DEPTH [PARTITIONS] = '{8, 10, 8, 8};
+  localparam int SPINE_STAGES [PARTITIONS] = '{1, 2, 1, 1};
+
+  // request payload {tag, bucket, key}
+  localparam int REQUEST_BITS = TAG_BITS + WAYS * BUCKET_BITS + KEY_BITS;
+
+  // response word in the returned-ID regfiles {partition, kind, data}
+  localparam int RESPONSE_WORD_BITS = 2 + 2 + ID_BITS;
+
+  // register map
+  localparam logic [31:0] VERSION_VALUE = 32'h56440100;
+  localparam logic [7:0] KICK_LIMIT_RESET = 8'd8;
 
   // response kinds
   localparam logic [1:0] KIND_HIT = 2'd0;
