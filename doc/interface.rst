@@ -27,7 +27,7 @@ Clocks and resets
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles. Either reset can be asserted alone, at any time, and the two can overlap in any way.
 
-A core reset clears every edge in flight and empties the four tables. No output is produced for edges that had not left the block when ``rst_n`` was sampled low. ``s_edge_tready``, ``m_dense_tvalid`` and ``m_vertex_tvalid`` are low from the second rising ``clk`` edge after ``rst_n`` is first sampled low, and stay low until the reset has ended. The dense ID counter is loaded with ``BASE_ID`` in the first cycle after ``rst_n`` is released, and the statistics counters restart from zero. ``s_edge_tready`` rises no later than 32 ``clk`` cycles after ``rst_n`` is released. The AXI4-Lite registers keep their values through a core reset, and a write during a core reset is accepted and takes effect when the reset ends.
+A core reset clears every edge in flight and empties the four tables. No output is produced for edges that had not left the block when ``rst_n`` was sampled low. ``s_edge_tready``, ``m_dense_tvalid`` and ``m_vertex_tvalid`` are low from the second rising ``clk`` edge after ``rst_n`` is first sampled low, and stay low until the reset has ended. A beat that is already valid can still be transferred at the first rising edge after ``rst_n`` is sampled low. It carries a correct result, and no beat follows it until the reset has ended. The dense ID counter is loaded with ``BASE_ID`` in the first cycle after ``rst_n`` is released, and the statistics counters restart from zero. ``s_edge_tready`` rises no later than 32 ``clk`` cycles after ``rst_n`` is released. The AXI4-Lite registers keep their values through a core reset, and a write during a core reset is accepted and takes effect when the reset ends.
 
 An AXI4-Lite reset returns ``KICK_LIMIT`` and ``BASE_ID`` to their reset values and drops any AXI4-Lite transaction in progress. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid`` are low from the second rising ``axil_clk`` edge after ``axil_rst_n`` is first sampled low and stay low until it ends. The core keeps running. A chain that starts after the reset uses the reset value of ``KICK_LIMIT``. The register port accepts a transfer no later than 4 ``axil_clk`` cycles after ``axil_rst_n`` is released.
 
@@ -269,7 +269,7 @@ Partition ports
      - core clock and reset (not registered)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 16, 16
+     - 1, 17, 17
      - scan (not registered)
 
 The partition answers every request exactly once, in the order of the requests. A ``HIT`` gives the dense ID of the key. A ``MISS`` means the key is new to the partition, and a pending entry now holds it. A ``REPEAT`` means an earlier request for the same key holds the pending entry named, whose ID has not been written back yet. The sender must write back exactly one ID for each ``MISS``, and may do so at any time after the ``MISS``. From the write-back on, lookups of the key answer ``HIT`` with that ID. An entry is reused only after every request that the partition received before the write-back has been answered.

@@ -33,7 +33,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-export SCAN_CLOCK_CHAINS = clk 16
+export SCAN_CLOCK_CHAINS = clk 17
 export SCAN_CHAIN_LIMIT = 450
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
