@@ -1,0 +1,74 @@
+# vdb_top functional mode, in ps and fF
+
+# core clock
+create_clock -name clk -period 941 [get_ports clk]
+
+# register port clock, divided from clk outside the block with rising edges aligned
+create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_ports axil_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the reorder regfiles have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Sign-off holds scan_en low in this mode. The flow leaves it free, so that placement and
+# hold repair also see the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival axil_clk]
+
+# edge ingress
+set_input_delay {*}$core -max 376 [get_ports {s_edge_tdata[*] s_edge_tvalid}]
+set_input_delay {*}$core -min 0 [get_ports {s_edge_tdata[*] s_edge_tvalid}]
+set_output_delay {*}$core -max 376 [get_ports s_edge_tready]
+set_output_delay {*}$core -min 0 [get_ports s_edge_tready]
+
+# egress streams
+set egress_out [get_ports {m_dense_tdata[*] m_dense_tvalid m_vertex_tdata[*] m_vertex_tvalid}]
+set egress_in [get_ports {m_dense_tready m_vertex_tready}]
+set_output_delay {*}$core -max 470 $egress_out
+set_output_delay {*}$core -min 0 $egress_out
+set_input_delay {*}$core -max 470 $egress_in
+set_input_delay {*}$core -min 0 $egress_in
+
+# register port
+set register_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+  s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set register_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+  s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$register -max 847 $register_in
+set_input_delay {*}$register -min 0 $register_in
+set_output_delay {*}$register -max 847 $register_out
+set_output_delay {*}$register -min 0 $register_out
+
+# scan_en only changes between shift and capture, at the shift clock, so here it is due at the
+# clock edge and its tree to every scan flop and clock gate has the whole period.
+set_input_delay {*}$core 0 [get_ports scan_en]
+
+# resets, retimed inside each domain
+set_input_delay {*}$core -max 376 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$register -max 752 [get_ports axil_rst_n]
+set_input_delay {*}$register -min 0 [get_ports axil_rst_n]
+
+# scan ports, as in shift mode at 40% of the period
+set_input_delay {*}$core -max 376 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 376 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

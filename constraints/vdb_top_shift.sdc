@@ -1,0 +1,46 @@
+# vdb_top scan shift mode, in ps and fF
+
+# each clock at 10 ns from its own port
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axil_clk -period 10000 [get_ports axil_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the reorder regfiles have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# scan_en is held high while shifting
+set_case_analysis 1 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# scan chains, 40% of the period each way
+set_input_delay {*}$core -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# functional ports are quiet while shifting; the same share keeps their paths timed
+set quiet_in [get_ports {s_edge_tdata[*] s_edge_tvalid m_dense_tready m_vertex_tready rst_n axil_rst_n
+  s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready
+  s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set quiet_out [get_ports {s_edge_tready m_dense_tdata[*] m_dense_tvalid m_vertex_tdata[*] m_vertex_tvalid
+  s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*]
+  s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$core -max 4000 $quiet_in
+set_input_delay {*}$core -min 0 $quiet_in
+set_output_delay {*}$core -max 4000 $quiet_out
+set_output_delay {*}$core -min 0 $quiet_out
