@@ -16,8 +16,18 @@
     "rtl/vdb_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "vdb_tb",
     "files": [
@@ -39,13 +49,37 @@
     ],
     "inc": [],
     "instance": "dut.u_partition1",
-    "plusargs": ["+test=virus"]
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=axil",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_both +seed=3",
+      "+test=pending",
+      "+test=chains",
+      "+test=overflow",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vdb_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/partition/config.mk", "sdc": ["constraints/vdb_partition_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/partition/config.mk",
+    "sdc": [
+      "constraints/vdb_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -62,7 +62,15 @@
     "inc": [],
     "plusargs": [
       "+test=sustained",
-      "+test=virus"
+      "+test=virus",
+      "+test=axil",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_both +seed=3",
+      "+test=pending",
+      "+test=chains",
+      "+test=overflow",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

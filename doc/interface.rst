@@ -272,4 +272,4 @@ Partition ports
      - 1, 17, 17
      - scan (not registered)
 
-The partition answers every request exactly once, in the order of the requests. A ``HIT`` gives the dense ID of the key. A ``MISS`` means the key is new to the partition, and a pending entry now holds it. A ``REPEAT`` means an earlier request for the same key holds the pending entry named, whose ID has not been written back yet. The sender must write back exactly one ID for each ``MISS``, and may do so at any time after the ``MISS``. From the write-back on, lookups of the key answer ``HIT`` with that ID. An entry is reused only after every request that the partition received before the write-back has been answered.
+The partition answers every request exactly once, in the order of the requests. A ``HIT`` gives the dense ID of the key. A ``MISS`` means the key is new to the partition, and a pending entry now holds it. A ``REPEAT`` means an earlier request for the same key holds the pending entry named, whose ID has not been written back yet. The sender must write back exactly one ID for each ``MISS``, and may do so at any time after the ``MISS``. Once the partition has taken the write-back from its queue, lookups of the key answer ``HIT`` with that ID. A lookup between the arrival of the write-back and that point can still answer ``REPEAT``. An entry is freed only after its key is in a way or the stash, and a ``MISS`` that reuses it comes after every response that named the entry before.

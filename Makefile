@@ -1,0 +1,31 @@
+# Conway-VDB build: model checks, bench, flow and sign-off
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+
+.PHONY: all ci model bench pytest docs partition top signoff clean
+
+all: partition top
+
+include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
+include flow/partition.mk
+include flow/top.mk
+include signoff/signoff.mk
+include scripts/checks.mk
+include tools/equiv.mk
+
+# reference model and document checks
+pytest:
+	python3 -m pytest -q tests
+
+docs:
+	python3 scripts/check_docs.py doc/*.rst
+
+# the checks run on every landing
+ci: docs pytest ci-signoff-function ci-partition-place ci-floorplan ci-equiv ci-signoff-early
+
+clean:
+	rm -rf $(BUILD)/*

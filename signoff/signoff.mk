@@ -1,0 +1,26 @@
+# Sign-off runs: the landing checks and the full runs of each level
+
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: ci-signoff-function ci-signoff-early signoff signoff-partition signoff-top
+
+# lock, design and bench at both levels; the partition is tested where it stands
+ci-signoff-function:
+	signoff run signoff/vdb_partition.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-partition-function
+	signoff run signoff/vdb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-top-function
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# constraints and taps before routing: the placed partition, and the top's synthesized netlist
+ci-signoff-early: partition-report $(TOP_EARLY_NETLIST)
+	signoff run signoff/vdb_partition.toml --early $(PARTITION_BUILD)/vdb_partition_placed.def --out $(SIGNOFF_OUT)/ci-partition-early
+	signoff run signoff/vdb_top.toml --early $(TOP_EARLY_NETLIST) --out $(SIGNOFF_OUT)/ci-top-early
+
+# whole runs, one at a time, partition first
+signoff: signoff-partition signoff-top
+
+signoff-partition: partition
+	signoff run signoff/vdb_partition.toml
+
+signoff-top: top signoff-partition
+	signoff run signoff/vdb_top.toml

@@ -1,0 +1,1572 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of vdb_top, checked against a first-arrival dictionary
+module vdb_tb;
+
+  import vdb_pkg::*;
+  import vdb_tb_pkg::*;
+
+  // register map
+  localparam logic [7:0] REG_VERSION = 8'h00;
+  localparam logic [7:0] REG_KICK_LIMIT = 8'h04;
+  localparam logic [7:0] REG_BASE_ID = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h0C;
+  localparam logic [7:0] REG_EDGES_IN = 8'h10;
+  localparam logic [7:0] REG_EDGES_OUT = 8'h14;
+  localparam logic [7:0] REG_NEW_VERTICES = 8'h18;
+  localparam logic [7:0] REG_NEXT_ID = 8'h1C;
+  localparam logic [7:0] REG_KICKS = 8'h20;
+  localparam logic [7:0] REG_STASH_LEVEL = 8'h30;
+  localparam logic [7:0] REG_OVERFLOWS = 8'h40;
+
+  localparam logic [31:0] VERSION_VALUE = 32'h5644_0100;
+  localparam logic [31:0] KICK_LIMIT_RESET = 32'd8;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam int ORDER_TOGETHER = 0;
+  localparam int ORDER_ADDRESS_FIRST = 1;
+  localparam int ORDER_DATA_FIRST = 2;
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXIL_RESET_CYCLES = 4;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic axil_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+  real period_ns = 0.941;
+
+  // edge ingress
+  logic [127:0] s_edge_tdata = '0;
+  logic s_edge_tvalid = 1'b0;
+  wire s_edge_tready;
+
+  // egress
+  wire [63:0] m_dense_tdata;
+  wire m_dense_tvalid;
+  logic m_dense_tready = 1'b0;
+  wire [95:0] m_vertex_tdata;
+  wire m_vertex_tvalid;
+  logic m_vertex_tready = 1'b0;
+
+  // register port
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+
+  // scan held off
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  // Between clock edges the ingress inputs can be flipped to show that s_edge_tready
+  // does not follow them. The flips are undone before the next rising edge.
+  logic flip_active = 1'b0;
+  logic [127:0] flip_data = '0;
+  wire dut_s_edge_tvalid = s_edge_tvalid ^ flip_active;
+  wire [127:0] dut_s_edge_tdata = s_edge_tdata ^ flip_data;
+
+  vdb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axil_clk(axil_clk),
+    .axil_rst_n(axil_rst_n),
+    .s_edge_tdata(dut_s_edge_tdata),
+    .s_edge_tvalid(dut_s_edge_tvalid),
+    .s_edge_tready(s_edge_tready),
+    .m_dense_tdata(m_dense_tdata),
+    .m_dense_tvalid(m_dense_tvalid),
+    .m_dense_tready(m_dense_tready),
+    .m_vertex_tdata(m_vertex_tdata),
+    .m_vertex_tvalid(m_vertex_tvalid),
+    .m_vertex_tready(m_vertex_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "sustained";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit flip_enable = 1'b0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    errors++;
+    if (errors >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic fatal(input string message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $display("BENCH FAIL: %0d errors", errors + 1);
+    $finish;
+  endtask
+
+  // Clocks. Both edges come from one process, so axil_clk rises in the same
+  // evaluation as clk and neither domain sees the other's update early.
+  real high_ns = 0.470;
+  real low_ns = 0.471;
+
+  // The simulator lets a process woken by a clock edge change inputs before the
+  // flops of that edge have sampled them, so tasks drive a little after the edge.
+  real drive_skew = 0.05;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      axil_clk = !axil_clk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(1_000_000.0);
+    fatal("watchdog: run exceeded 1 ms of simulated time");
+  end
+
+  // Reference dictionary
+
+  int unsigned dictionary [logic [63:0]];
+  logic [31:0] next_id = '0;
+  bit expect_wrapped = 1'b0;
+  logic [63:0] expect_dense [$];
+  logic [95:0] expect_vertex [$];
+  int expect_dense_edge [$];
+
+  // shadows of the two settings
+  logic [31:0] kick_limit_reg = KICK_LIMIT_RESET;
+  logic [31:0] base_id_reg = '0;
+  logic [31:0] epoch_base = '0;
+  logic [3:0] expect_overflow_mask = '0;
+
+  // counts since the last core reset
+  int unsigned bench_in = 0;
+  int unsigned bench_out = 0;
+  int unsigned bench_vertices = 0;
+  int unsigned core_epoch = 0;
+  int unsigned in_history [64];
+  int unsigned out_history [64];
+  int unsigned vertex_history [64];
+
+  // run totals and the current measurement
+  int unsigned edges_total = 0;
+  int unsigned edges_discarded = 0;
+  int unsigned phase_count = 0;
+  longint phase_first = -1;
+  longint phase_last = -1;
+
+  logic [63:0] watch_key = '1;
+  longint watch_cycle = -1;
+
+  function automatic logic [31:0] id_of(input logic [63:0] key);
+    logic [31:0] id;
+    if (dictionary.exists(key)) begin
+      return dictionary[key];
+    end
+    id = next_id;
+    dictionary[key] = id;
+    expect_vertex.push_back({id, key});
+    next_id = next_id + 1;
+    if (next_id == 32'd0) begin
+      expect_wrapped = 1'b1;
+    end
+    return id;
+  endfunction
+
+  function automatic void clear_dictionary();
+    dictionary.delete();
+    expect_dense.delete();
+    expect_dense_edge.delete();
+    expect_vertex.delete();
+    expect_wrapped = 1'b0;
+    expect_overflow_mask = '0;
+    bench_in = 0;
+    bench_out = 0;
+    bench_vertices = 0;
+  endfunction
+
+  // Core side: ingress driver, egress readies and every per-cycle check
+
+  logic [127:0] offer_queue [$];
+  int offer_gap_pct = 0;
+  int dense_ready_pct = 100;
+  int vertex_ready_pct = 100;
+  longint cycle = 0;
+  int core_low_edges = 0;
+  int tready_wait = -1;
+  bit dense_stalled = 1'b0;
+  bit vertex_stalled = 1'b0;
+  logic [63:0] dense_held = '0;
+  logic [95:0] vertex_held = '0;
+
+  always @(posedge clk) begin
+    bit handshake;
+    cycle++;
+    handshake = s_edge_tvalid && s_edge_tready;
+
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges >= 4) begin
+        if (s_edge_tready) fail($sformatf("s_edge_tready high %0d cycles into a core reset", core_low_edges));
+        if (m_dense_tvalid) fail($sformatf("m_dense_tvalid high %0d cycles into a core reset", core_low_edges));
+        if (m_vertex_tvalid) fail($sformatf("m_vertex_tvalid high %0d cycles into a core reset", core_low_edges));
+      end
+      if (core_low_edges == 1) begin
+        core_epoch++;
+      end
+      if (core_low_edges == 3) begin
+        clear_dictionary();
+      end
+      if (handshake) begin
+        edges_discarded++;
+      end
+      dense_stalled = 1'b0;
+      vertex_stalled = 1'b0;
+      tready_wait = -1;
+    end else begin
+      // first edge after a reset
+      if (core_low_edges > 0) begin
+        if (core_low_edges >= 3) begin
+          if (s_edge_tready) fail("s_edge_tready high at the end of a core reset");
+          if (m_dense_tvalid) fail("m_dense_tvalid high at the end of a core reset");
+          if (m_vertex_tvalid) fail("m_vertex_tvalid high at the end of a core reset");
+        end
+        next_id = base_id_reg;
+        epoch_base = base_id_reg;
+        tready_wait = 0;
+      end
+      core_low_edges = 0;
+
+      if (tready_wait >= 0) begin
+        if (s_edge_tready) begin
+          tready_wait = -1;
+        end else if (++tready_wait > 33) begin
+          fail("s_edge_tready still low 32 cycles after a core reset");
+          tready_wait = -1;
+        end
+      end
+
+      // ingress
+      if (handshake) begin
+        logic [31:0] source_id;
+        logic [31:0] destination_id;
+        source_id = id_of(s_edge_tdata[63:0]);
+        destination_id = id_of(s_edge_tdata[127:64]);
+        expect_dense.push_back({destination_id, source_id});
+        expect_dense_edge.push_back(int'(edges_total));
+        bench_in++;
+        edges_total++;
+        phase_count++;
+        if (phase_first < 0) begin
+          phase_first = cycle;
+        end
+        phase_last = cycle;
+      end
+
+      // dense stream
+      if (dense_stalled) begin
+        if (!m_dense_tvalid) begin
+          fail("m_dense_tvalid fell before tready");
+        end else if (m_dense_tdata !== dense_held) begin
+          fail($sformatf("m_dense_tdata changed while stalled: %h to %h", dense_held, m_dense_tdata));
+        end
+      end
+      if (m_dense_tvalid && m_dense_tready) begin
+        if (expect_dense.size() == 0) begin
+          fail($sformatf("unexpected m_dense beat %h", m_dense_tdata));
+        end else begin
+          logic [63:0] expected;
+          int edge_number;
+          expected = expect_dense.pop_front();
+          edge_number = expect_dense_edge.pop_front();
+          if (m_dense_tdata !== expected) begin
+            fail($sformatf("edge %0d: m_dense %h, expected %h (source id %h, destination id %h)",
+                           edge_number, m_dense_tdata, expected, expected[31:0], expected[63:32]));
+          end
+        end
+        bench_out++;
+      end
+      dense_stalled = m_dense_tvalid && !m_dense_tready;
+      dense_held = m_dense_tdata;
+
+      // vertex stream
+      if (vertex_stalled) begin
+        if (!m_vertex_tvalid) begin
+          fail("m_vertex_tvalid fell before tready");
+        end else if (m_vertex_tdata !== vertex_held) begin
+          fail($sformatf("m_vertex_tdata changed while stalled: %h to %h", vertex_held, m_vertex_tdata));
+        end
+      end
+      if (m_vertex_tvalid && m_vertex_tready) begin
+        if (expect_vertex.size() == 0) begin
+          fail($sformatf("unexpected m_vertex beat %h", m_vertex_tdata));
+        end else begin
+          logic [95:0] expected;
+          expected = expect_vertex.pop_front();
+          if (m_vertex_tdata !== expected) begin
+            fail($sformatf("m_vertex key %h id %h, expected key %h id %h",
+                           m_vertex_tdata[63:0], m_vertex_tdata[95:64], expected[63:0], expected[95:64]));
+          end
+        end
+        if (m_vertex_tdata[63:0] == watch_key && watch_cycle < 0) begin
+          watch_cycle = cycle;
+        end
+        bench_vertices++;
+      end
+      vertex_stalled = m_vertex_tvalid && !m_vertex_tready;
+      vertex_held = m_vertex_tdata;
+    end
+
+    in_history[cycle % 64] = bench_in;
+    out_history[cycle % 64] = bench_out;
+    vertex_history[cycle % 64] = bench_vertices;
+
+    // next ingress beat; a beat once offered stays until it is taken
+    if (!s_edge_tvalid || handshake) begin
+      if (offer_queue.size() > 0 && (offer_gap_pct == 0 || random_below(100) >= offer_gap_pct)) begin
+        s_edge_tdata <= offer_queue.pop_front();
+        s_edge_tvalid <= 1'b1;
+      end else begin
+        s_edge_tvalid <= 1'b0;
+      end
+    end
+
+    m_dense_tready <= dense_ready_pct >= 100 ? 1'b1 : random_below(100) < dense_ready_pct;
+    m_vertex_tready <= vertex_ready_pct >= 100 ? 1'b1 : random_below(100) < vertex_ready_pct;
+  end
+
+  // s_edge_tready comes from registers only
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(high_ns / 2.0);
+      if (flip_enable && rst_n) begin
+        logic ready_before;
+        ready_before = s_edge_tready;
+        flip_data = {random64(), random64()};
+        flip_active = 1'b1;
+        #(high_ns / 4.0);
+        if (s_edge_tready !== ready_before) begin
+          fail("s_edge_tready changed with s_edge_tvalid or s_edge_tdata inside a cycle");
+        end
+        flip_active = 1'b0;
+        flip_data = '0;
+      end
+    end
+  end
+
+  // Register port checks, once per axil_clk cycle
+
+  int axil_low_edges = 0;
+  int unsigned address_writes = 0;
+  int unsigned data_writes = 0;
+  int unsigned write_responses = 0;
+  int unsigned read_addresses = 0;
+  int unsigned read_responses = 0;
+  bit response_stalled = 1'b0;
+  bit read_stalled = 1'b0;
+  logic [1:0] response_held = '0;
+  logic [33:0] read_held = '0;
+
+  always @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      axil_low_edges++;
+      if (axil_low_edges == 1) begin
+        kick_limit_reg = KICK_LIMIT_RESET;
+        base_id_reg = '0;
+      end
+      if (axil_low_edges >= 4) begin
+        if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid) begin
+          fail($sformatf("register port ready or valid high %0d cycles into its reset (aw %b w %b b %b ar %b r %b)",
+                         axil_low_edges, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
+                         s_axil_rvalid));
+        end
+      end
+      address_writes = 0;
+      data_writes = 0;
+      write_responses = 0;
+      read_addresses = 0;
+      read_responses = 0;
+      response_stalled = 1'b0;
+      read_stalled = 1'b0;
+    end else begin
+      if (axil_low_edges >= 3) begin
+        if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid) begin
+          fail("register port ready or valid high at the end of its reset");
+        end
+      end
+      axil_low_edges = 0;
+
+      if (response_stalled && !(s_axil_bvalid && s_axil_bresp == response_held)) begin
+        fail("s_axil_bvalid or bresp changed before bready");
+      end
+      if (read_stalled && !(s_axil_rvalid && {s_axil_rresp, s_axil_rdata} == read_held)) begin
+        fail("s_axil_rvalid, rresp or rdata changed before rready");
+      end
+      if (s_axil_bvalid && write_responses >= address_writes) begin
+        fail("s_axil_bvalid without an accepted write address");
+      end
+      if (s_axil_bvalid && write_responses >= data_writes) begin
+        fail("s_axil_bvalid without accepted write data");
+      end
+      if (s_axil_rvalid && read_responses >= read_addresses) begin
+        fail("s_axil_rvalid without an accepted read address");
+      end
+
+      if (s_axil_awvalid && s_axil_awready) address_writes++;
+      if (s_axil_wvalid && s_axil_wready) data_writes++;
+      if (s_axil_bvalid && s_axil_bready) write_responses++;
+      if (s_axil_arvalid && s_axil_arready) read_addresses++;
+      if (s_axil_rvalid && s_axil_rready) read_responses++;
+
+      response_stalled = s_axil_bvalid && !s_axil_bready;
+      response_held = s_axil_bresp;
+      read_stalled = s_axil_rvalid && !s_axil_rready;
+      read_held = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // Register port master
+
+  int last_address_wait = 0;
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            input int order, output logic [1:0] response, output bit completed);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit address_taken;
+    bit data_taken;
+    int waited = 0;
+    completed = 1'b0;
+    response = 2'b11;
+    #(drive_skew);
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = order != ORDER_DATA_FIRST;
+    s_axil_wvalid = order != ORDER_ADDRESS_FIRST;
+    s_axil_bready = 1'b0;
+    forever begin
+      @(posedge axil_clk);
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      if (address_taken) last_address_wait = waited;
+      if (axil_rst_n && s_axil_bvalid && s_axil_bready) begin
+        response = s_axil_bresp;
+        completed = 1'b1;
+      end
+      #(drive_skew);
+      if (!axil_rst_n || completed || waited >= 200) begin
+        if (axil_rst_n && !completed) fail($sformatf("register write to %h not answered", address));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        return;
+      end
+      waited++;
+      if (address_taken) begin
+        address_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (order == ORDER_ADDRESS_FIRST && address_done && !data_done) s_axil_wvalid = 1'b1;
+      if (order == ORDER_DATA_FIRST && data_done && !address_done) s_axil_awvalid = 1'b1;
+      s_axil_bready = address_done && data_done && random_below(4) != 0;
+    end
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                           output bit completed);
+    bit address_done = 1'b0;
+    bit address_taken;
+    int waited = 0;
+    completed = 1'b0;
+    response = 2'b11;
+    data = '0;
+    #(drive_skew);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    forever begin
+      @(posedge axil_clk);
+      address_taken = s_axil_arvalid && s_axil_arready;
+      if (address_taken) last_address_wait = waited;
+      if (axil_rst_n && s_axil_rvalid && s_axil_rready) begin
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+        completed = 1'b1;
+      end
+      #(drive_skew);
+      if (!axil_rst_n || completed || waited >= 200) begin
+        if (axil_rst_n && !completed) fail($sformatf("register read of %h not answered", address));
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+        return;
+      end
+      waited++;
+      if (address_taken) begin
+        address_done = 1'b1;
+        s_axil_arvalid = 1'b0;
+      end
+      s_axil_rready = address_done && random_below(4) != 0;
+    end
+  endtask
+
+  // write with the expected response, keeping the shadows
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input int order = ORDER_TOGETHER);
+    logic [1:0] response;
+    logic [1:0] expected;
+    bit completed;
+    logic [7:0] offset = {address[7:2], 2'b00};
+    expected = (offset == REG_KICK_LIMIT && strobe[0] && data[7:0] == 8'd0) ? RESP_SLVERR : RESP_OKAY;
+    axil_write(address, data, strobe, order, response, completed);
+    if (!completed) begin
+      fail($sformatf("register write to %h dropped", address));
+      return;
+    end
+    if (response !== expected) begin
+      fail($sformatf("register write of %h to %h answered %0d, expected %0d", data, address, response, expected));
+    end
+    if (offset == REG_KICK_LIMIT && strobe[0] && data[7:0] != 8'd0) begin
+      kick_limit_reg = {24'd0, data[7:0]};
+    end
+    if (offset == REG_BASE_ID) begin
+      for (int i = 0; i < 4; i++) begin
+        if (strobe[i]) base_id_reg[8*i +: 8] = data[8*i +: 8];
+      end
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axil_read(address, data, response, completed);
+    if (!completed) begin
+      fail($sformatf("register read of %h dropped", address));
+    end else if (response !== RESP_OKAY) begin
+      fail($sformatf("register read of %h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic check_reg(input logic [7:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, expected));
+    end
+  endtask
+
+  // counters that are still moving may read any value between the two handshakes
+  task automatic check_counter_live(input logic [7:0] address, input string name);
+    int unsigned low;
+    int unsigned high;
+    int unsigned start_epoch = core_epoch;
+    logic [31:0] value;
+    case (address)
+      REG_EDGES_IN: low = in_history[(cycle - 8) % 64];
+      REG_EDGES_OUT: low = out_history[(cycle - 8) % 64];
+      default: low = vertex_history[(cycle - 8) % 64];
+    endcase
+    reg_read(address, value);
+    case (address)
+      REG_EDGES_IN: high = bench_in + 1;
+      REG_EDGES_OUT: high = bench_out + 1;
+      default: high = bench_vertices + 1;
+    endcase
+    if (core_epoch != start_epoch || !rst_n || cycle < 70) begin
+      return;
+    end
+    if (value < low || value > high) begin
+      fail($sformatf("%s reads %0d while the bench counted %0d to %0d", name, value, low, high));
+    end
+  endtask
+
+  task automatic poll_reg(input logic [7:0] address, input logic [31:0] expected, input string name,
+                          input int limit = 4000);
+    logic [31:0] value;
+    longint start = cycle;
+    forever begin
+      reg_read(address, value);
+      if (value === expected) return;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s (%h) reads %0d, expected %0d", name, address, value, expected));
+        return;
+      end
+      repeat (16) @(posedge clk);
+    end
+  endtask
+
+  // sequencing tasks
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic core_reset(input int length);
+    #(drive_skew);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(drive_skew);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axil_reset(input int length);
+    #(drive_skew);
+    axil_rst_n = 1'b0;
+    repeat (length) @(posedge axil_clk);
+    #(drive_skew);
+    axil_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(input int limit);
+    int waited = 0;
+    while (!(rst_n && s_edge_tready)) begin
+      @(posedge clk);
+      if (++waited > limit) fatal("s_edge_tready never rose");
+    end
+  endtask
+
+  task automatic wait_offered(input int limit);
+    int waited = 0;
+    while (offer_queue.size() != 0 || s_edge_tvalid) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fatal($sformatf("ingress stopped with %0d edges still to offer (%0d accepted)",
+                        offer_queue.size() + s_edge_tvalid, edges_total));
+      end
+    end
+  endtask
+
+  task automatic wait_drain(input int limit);
+    int waited = 0;
+    wait_offered(limit);
+    while (expect_dense.size() != 0 || expect_vertex.size() != 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fatal($sformatf("%0d dense and %0d vertex beats never came out", expect_dense.size(),
+                        expect_vertex.size()));
+      end
+    end
+    repeat (16) @(posedge clk);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] status;
+    check_reg(REG_EDGES_IN, bench_in, "EDGES_IN");
+    check_reg(REG_EDGES_OUT, bench_out, "EDGES_OUT");
+    check_reg(REG_NEW_VERTICES, bench_vertices, "NEW_VERTICES");
+    check_reg(REG_NEXT_ID, next_id, "NEXT_ID");
+    reg_read(REG_STATUS, status);
+    if (status[4] !== expect_wrapped) fail($sformatf("STATUS id_wrapped is %b, expected %b", status[4], expect_wrapped));
+    if (status[3:0] !== expect_overflow_mask) begin
+      fail($sformatf("STATUS overflow bits are %b, expected %b", status[3:0], expect_overflow_mask));
+    end
+    if (status[8] !== 1'b0) fail("STATUS says the core is in reset");
+  endtask
+
+  function automatic void phase_begin();
+    phase_count = 0;
+    phase_first = -1;
+    phase_last = -1;
+  endfunction
+
+  function automatic real phase_rate();
+    if (phase_first < 0) return 0.0;
+    return 100.0 * real'(phase_count) / real'(phase_last - phase_first + 1);
+  endfunction
+
+  // Stimulus
+
+  logic [63:0] known_keys [$];
+
+  function automatic void offer(input logic [63:0] source, input logic [63:0] destination);
+    offer_queue.push_back({destination, source});
+  endfunction
+
+  // a key never offered before, in the given partition (any when negative)
+  function automatic logic [63:0] fresh_key(input int part);
+    logic [63:0] key;
+    do begin
+      key = random64();
+    end while (part >= 0 && partition_of(key) != part);
+    known_keys.push_back(key);
+    return key;
+  endfunction
+
+  function automatic logic [63:0] known_key();
+    return known_keys[random_below(known_keys.size())];
+  endfunction
+
+  function automatic logic [63:0] recent_key(input int window);
+    int size = known_keys.size();
+    int span = size < window ? size : window;
+    return known_keys[size - 1 - random_below(span)];
+  endfunction
+
+  // Adjacency-ordered edges: a source is kept for several edges, its destinations are
+  // mostly vertices seen before, with some self-loops and some new vertices.
+  function automatic void graph_edges(input int count, input int new_source_pct, input int new_destination_pct,
+                                      input int self_pct, input int max_new);
+    int made = 0;
+    int new_count = 0;
+    logic [63:0] source;
+    logic [63:0] destination;
+    while (made < count) begin
+      int degree = 1 + random_below(16);
+      if (known_keys.size() == 0 || (new_count < max_new && random_below(100) < new_source_pct)) begin
+        source = fresh_key(new_count % 4);
+        new_count++;
+      end else begin
+        source = known_key();
+      end
+      for (int i = 0; i < degree && made < count; i++) begin
+        int pick = random_below(100);
+        if (pick < self_pct) begin
+          destination = source;
+        end else if (pick < self_pct + new_destination_pct && new_count < max_new) begin
+          destination = fresh_key(new_count % 4);
+          new_count++;
+        end else if (pick < 50) begin
+          destination = recent_key(64);
+        end else begin
+          destination = known_key();
+        end
+        offer(source, destination);
+        made++;
+      end
+    end
+  endfunction
+
+  // random mix with in-flight repeats and key patterns that toggle many bits
+  function automatic void random_edges(input int count);
+    for (int i = 0; i < count; i++) begin
+      logic [63:0] endpoint [2];
+      for (int e = 0; e < 2; e++) begin
+        int pick = random_below(100);
+        if (known_keys.size() == 0 || pick < 25) endpoint[e] = fresh_key(-1);
+        else if (pick < 55) endpoint[e] = recent_key(8);
+        else if (pick < 90) endpoint[e] = known_key();
+        else if (pick < 95) endpoint[e] = e == 1 ? endpoint[0] : recent_key(2);
+        else endpoint[e] = random_below(2) != 0 ? 64'd0 : '1;
+      end
+      offer(endpoint[0], endpoint[1]);
+    end
+  endfunction
+
+  // A base for colliding keys whose rows no key offered so far can hold, so the
+  // colliding keys alone decide the chain lengths.
+  function automatic logic [63:0] isolated_key(input int part);
+    logic [63:0] key;
+    logic [HASH_BITS-1:0] hash;
+    logic [HASH_BITS-1:0] other;
+    bit clash;
+    do begin
+      key = random64();
+      hash = h3(key);
+      clash = hash[1:0] != part[1:0];
+      foreach (known_keys[i]) begin
+        other = h3(known_keys[i]);
+        if (!clash && other[1:0] == hash[1:0]) begin
+          for (int w = 0; w < 4; w++) begin
+            if (other[2 + 8 * w +: 8] == hash[2 + 8 * w +: 8]) clash = 1'b1;
+          end
+        end
+      end
+    end while (clash);
+    known_keys.push_back(key);
+    return key;
+  endfunction
+
+  // keys with equal hash fill all four ways of one bucket set, so a fifth one chains
+  function automatic logic [63:0] colliding_key(input logic [63:0] base, input int index);
+    return base ^ null_combination(index);
+  endfunction
+
+  task automatic initial_reset();
+    fork
+      begin
+        repeat (AXIL_RESET_CYCLES) @(posedge axil_clk);
+        #(drive_skew);
+        axil_rst_n = 1'b1;
+      end
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #(drive_skew);
+        rst_n = 1'b1;
+      end
+    join
+    wait_ready(40);
+  endtask
+
+  // Runs
+
+  task automatic test_sustained();
+    real fill_rate;
+    real rate;
+    longint cycles;
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+
+    // fill to 1,500 of 4,096 rows, balanced over the partitions
+    phase_begin();
+    for (int i = 0; i < 750; i++) begin
+      offer(fresh_key((2 * i) % 4), fresh_key((2 * i + 1) % 4));
+    end
+    wait_drain(20000);
+    fill_rate = phase_rate();
+    $display("sustained: fill of %0d edges accepted at %0.3f%% of cycles", phase_count, fill_rate);
+    $display("FIGURE fill_edge_rate_pct %0.3f", fill_rate);
+
+    // measured part, at most 400 more vertices
+    phase_begin();
+    graph_edges(10000, 5, 3, 3, 400);
+    wait_drain(40000);
+    rate = phase_rate();
+    cycles = phase_last - phase_first + 1;
+    $display("sustained: %0d edges in %0d cycles with %0d vertices in the tables", phase_count, cycles,
+             bench_vertices);
+    $display("FIGURE edge_rate_pct %0.3f", rate);
+    $display("FIGURE cycles %0d", cycles);
+    check_counters();
+  endtask
+
+  task automatic test_virus();
+    int unsigned full_rows [4][$];
+    int unsigned window_count [4];
+    logic [63:0] row_key [4];
+    logic [31:0] value;
+    int unsigned kicks_before [4];
+    int unsigned kicks [4];
+    int unsigned total;
+    int unsigned previous_total;
+    bit clean = 1'b1;
+    real start_ns;
+    real end_ns;
+    longint start_cycle;
+    int window_edges = 96;
+
+    reg_write(REG_KICK_LIMIT, 32'd255);
+
+    // way 3 keeps 64 free rows in every partition
+    for (int p = 0; p < 4; p++) begin
+      int unsigned order [256];
+      for (int j = 0; j < 256; j++) order[j] = j;
+      for (int j = 255; j > 0; j--) begin
+        int k = random_below(j + 1);
+        int unsigned swap = order[j];
+        order[j] = order[k];
+        order[k] = swap;
+      end
+      for (int j = 0; j < 192; j++) full_rows[p].push_back(order[j]);
+    end
+
+    // Fill way by way. Every key of a way has its own row there, and the ways below are
+    // already full, so no fill key starts a chain.
+    for (int w = 0; w < 4; w++) begin
+      int count = w < 3 ? 256 : 192;
+      for (int i = 0; i < count; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          logic [HASH_BITS-1:0] target;
+          logic [63:0] draw = random64();
+          target = draw[HASH_BITS-1:0];
+          target[1:0] = p[1:0];
+          target[2 + 8 * w +: 8] = w < 3 ? i[7:0] : full_rows[p][i][7:0];
+          row_key[p] = key_with_hash(target, random64());
+        end
+        offer(row_key[0], row_key[1]);
+        offer(row_key[2], row_key[3]);
+      end
+    end
+    wait_drain(40000);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(REG_KICKS + 8'(4 * p), value);
+      kicks_before[p] = value;
+      if (value != 0) clean = 1'b0;
+      reg_read(REG_STASH_LEVEL + 8'(4 * p), value);
+      if (value != 0) clean = 1'b0;
+    end
+    $display("virus: %0d vertices in the tables, kicks during the fill %0d %0d %0d %0d", bench_vertices,
+             kicks_before[0], kicks_before[1], kicks_before[2], kicks_before[3]);
+
+    // Window: every endpoint is new and lands on four full rows, so each insert chains
+    // until it reaches one of the free rows of way 3. Keys alternate between the two
+    // checkerboard patterns.
+    for (int p = 0; p < 4; p++) window_count[p] = 0;
+    for (int i = 0; i < window_edges; i++) begin
+      logic [63:0] endpoint [2];
+      for (int e = 0; e < 2; e++) begin
+        logic [HASH_BITS-1:0] target;
+        int p = (2 * i + e) % 4;
+        logic [63:0] pattern = ((i + e) % 2) != 0 ? 64'hAAAA_AAAA_AAAA_AAAA : 64'h5555_5555_5555_5555;
+        logic [63:0] draw = random64();
+        target = draw[HASH_BITS-1:0];
+        target[1:0] = p[1:0];
+        target[26 +: 8] = full_rows[p][random_below(192)][7:0];
+        endpoint[e] = key_with_hash(target, pattern);
+        window_count[p]++;
+      end
+      offer(endpoint[0], endpoint[1]);
+    end
+    start_ns = $realtime;
+    start_cycle = cycle;
+    $display("FIGURE virus_start_ns %0.3f", start_ns);
+    wait_drain(100000);
+
+    // the window ends when the last chain does
+    previous_total = 0;
+    forever begin
+      total = 0;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(REG_KICKS + 8'(4 * p), value);
+        kicks[p] = value;
+        total += value;
+      end
+      if (total == previous_total) break;
+      previous_total = total;
+      end_ns = $realtime;
+      wait_clk(64);
+    end
+    $display("FIGURE virus_end_ns %0.3f", end_ns);
+    $display("virus: window of %0d cycles, %0d edges, kicks %0d %0d %0d %0d", longint'((end_ns - start_ns) / period_ns),
+             window_edges, kicks[0] - kicks_before[0], kicks[1] - kicks_before[1], kicks[2] - kicks_before[2],
+             kicks[3] - kicks_before[3]);
+    if ((end_ns - start_ns) / period_ns >= 50000.0) fail("virus window is 50,000 cycles or longer");
+    for (int p = 0; p < 4; p++) begin
+      if (clean && kicks[p] == kicks_before[p]) fail($sformatf("partition %0d made no eviction in the window", p));
+      reg_read(REG_OVERFLOWS + 8'(4 * p), value);
+      if (value != 0) fail($sformatf("partition %0d overflowed in the virus", p));
+    end
+    check_counters();
+  endtask
+
+  task automatic test_axil();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    logic [7:0] offset;
+
+    // reset values and unmapped offsets
+    check_reg(REG_VERSION, VERSION_VALUE, "VERSION");
+    check_reg(REG_KICK_LIMIT, KICK_LIMIT_RESET, "KICK_LIMIT");
+    check_reg(REG_BASE_ID, 32'd0, "BASE_ID");
+    check_reg(REG_STATUS, 32'd0, "STATUS");
+    for (offset = REG_EDGES_IN; offset < 8'h50; offset += 8'd4) begin
+      check_reg(offset, 32'd0, "counter after reset");
+    end
+    for (int i = 0; i < 12; i++) begin
+      offset = 8'h50 + 8'(random_below(176));
+      check_reg(offset, 32'd0, "unmapped offset");
+    end
+    check_reg(8'hFC, 32'd0, "unmapped offset");
+    check_reg(8'h03, VERSION_VALUE, "VERSION with low address bits set");
+    check_reg(8'h06, KICK_LIMIT_RESET, "KICK_LIMIT with low address bits set");
+
+    // byte strobes
+    reg_write(REG_BASE_ID, 32'h1122_3344);
+    check_reg(REG_BASE_ID, base_id_reg, "BASE_ID");
+    reg_write(REG_BASE_ID, 32'hAABB_CCDD, 4'b0101);
+    check_reg(REG_BASE_ID, 32'h11BB_33DD, "BASE_ID after a partial write");
+    reg_write(REG_BASE_ID, 32'hEEFF_0099, 4'b1010, ORDER_ADDRESS_FIRST);
+    check_reg(REG_BASE_ID, 32'hEEBB_00DD, "BASE_ID after a partial write");
+    reg_write(REG_BASE_ID, 32'd0, 4'b0000, ORDER_DATA_FIRST);
+    check_reg(REG_BASE_ID, 32'hEEBB_00DD, "BASE_ID after a write without strobes");
+    reg_write(REG_KICK_LIMIT, 32'hFFFF_FF05);
+    check_reg(REG_KICK_LIMIT, 32'd5, "KICK_LIMIT");
+    axil_write(REG_KICK_LIMIT, 32'h0000_0077, 4'b1110, ORDER_TOGETHER, response, completed);
+    check_reg(REG_KICK_LIMIT, 32'd5, "KICK_LIMIT after a write without byte 0");
+    reg_write(REG_KICK_LIMIT, 32'd255, 4'b0001, ORDER_DATA_FIRST);
+    check_reg(REG_KICK_LIMIT, 32'd255, "KICK_LIMIT");
+
+    // zero is refused
+    reg_write(REG_KICK_LIMIT, 32'd0);
+    check_reg(REG_KICK_LIMIT, 32'd255, "KICK_LIMIT after writing zero");
+    reg_write(REG_KICK_LIMIT, 32'h0000_0100, 4'b0011, ORDER_ADDRESS_FIRST);
+    check_reg(REG_KICK_LIMIT, 32'd255, "KICK_LIMIT after writing zero");
+    reg_write(REG_KICK_LIMIT, 32'd1, 4'hF, ORDER_DATA_FIRST);
+    check_reg(REG_KICK_LIMIT, 32'd1, "KICK_LIMIT");
+
+    // read-only and unmapped writes change nothing
+    reg_write(REG_VERSION, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_EDGES_IN, 32'h1234);
+    reg_write(REG_NEXT_ID, 32'h1234);
+    reg_write(8'h80, 32'hFFFF_FFFF);
+    check_reg(REG_VERSION, VERSION_VALUE, "VERSION after a write");
+    check_reg(REG_STATUS, 32'd0, "STATUS after a write");
+    check_reg(REG_EDGES_IN, 32'd0, "EDGES_IN after a write");
+    check_reg(REG_NEXT_ID, 32'd0, "NEXT_ID after a write");
+    check_reg(8'h80, 32'd0, "unmapped offset after a write");
+
+    // every write order, with reads in progress at the same time
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] data = random64();
+      logic [31:0] old_value = base_id_reg;
+      logic [31:0] read_value;
+      logic [1:0] read_response;
+      bit read_completed;
+      int order = i % 3;
+      if (i < 12) begin
+        reg_write(REG_BASE_ID, data, 4'hF, order);
+        check_reg(REG_BASE_ID, data, "BASE_ID");
+      end else begin
+        fork
+          reg_write(REG_BASE_ID, data, 4'hF, order);
+          begin
+            repeat (i % 4) @(posedge axil_clk);
+            axil_read(i % 2 == 0 ? REG_BASE_ID : REG_VERSION, read_value, read_response, read_completed);
+          end
+        join
+        if (!read_completed || read_response != RESP_OKAY) begin
+          fail("read beside a write not answered OKAY");
+        end else if (i % 2 == 0 && read_value !== old_value && read_value !== data) begin
+          fail($sformatf("BASE_ID read beside a write gave %h, neither %h nor %h", read_value, old_value, data));
+        end else if (i % 2 == 1 && read_value !== VERSION_VALUE) begin
+          fail($sformatf("VERSION read beside a write gave %h", read_value));
+        end
+      end
+    end
+
+    // a base written while the core runs waits for the next core reset
+    reg_write(REG_BASE_ID, 32'h0000_0000);
+    reg_write(REG_KICK_LIMIT, 32'd8);
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    offer_gap_pct = 10;
+    dense_ready_pct = 80;
+    vertex_ready_pct = 80;
+    graph_edges(600, 20, 30, 5, 1000);
+    reg_write(REG_BASE_ID, 32'h0001_0000);
+    for (int i = 0; i < 40; i++) begin
+      case (i % 3)
+        0: check_counter_live(REG_EDGES_IN, "EDGES_IN");
+        1: check_counter_live(REG_EDGES_OUT, "EDGES_OUT");
+        default: check_counter_live(REG_NEW_VERTICES, "NEW_VERTICES");
+      endcase
+    end
+    wait_drain(20000);
+    check_counters();
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    check_reg(REG_NEXT_ID, 32'h0001_0000, "NEXT_ID after a core reset");
+    check_reg(REG_EDGES_IN, 32'd0, "EDGES_IN after a core reset");
+    graph_edges(300, 20, 30, 5, 1000);
+    wait_drain(20000);
+    check_counters();
+  endtask
+
+  // Lookups pile up behind held egress, then a minimum core reset; the beat that waits at the
+  // port is offered in the first cycle after it.
+  task automatic test_reset_core();
+    logic [31:0] value;
+    reg_write(REG_BASE_ID, 32'hFFFF_FFF8);
+    offer_gap_pct = 0;
+    for (int i = 0; i < 600; i++) begin
+      offer(fresh_key(-1), random_below(100) < 70 ? fresh_key(-1) : known_key());
+    end
+    wait_clk(40);
+    dense_ready_pct = 0;
+    vertex_ready_pct = 0;
+    wait_clk(400);
+    if (offer_queue.size() == 0) fail("ingress never stopped behind held egress");
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    $display("reset_core: core reset with %0d edges accepted and %0d dense beats held", edges_total,
+             expect_dense.size());
+    core_reset(CORE_RESET_CYCLES);
+    wait_drain(20000);
+    check_counters();
+    if (!expect_wrapped) fail("dense ID counter did not pass zero");
+
+    // reset of mid length with random stalls, reading STATUS inside it
+    reg_write(REG_BASE_ID, 32'h0000_0100);
+    offer_gap_pct = 20;
+    dense_ready_pct = 60;
+    vertex_ready_pct = 60;
+    random_edges(800);
+    wait_clk(300);
+    fork
+      core_reset(40);
+      begin
+        wait_clk(8);
+        reg_read(REG_STATUS, value);
+        if (value[8] !== 1'b1) fail($sformatf("STATUS %h during a core reset, core-in-reset bit clear", value));
+        reg_read(REG_KICK_LIMIT, value);
+        if (value !== KICK_LIMIT_RESET) fail("KICK_LIMIT changed during a core reset");
+      end
+    join
+    wait_clk(200);
+    core_reset(CORE_RESET_CYCLES);
+    wait_drain(20000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_axil();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    logic [63:0] base;
+    logic [63:0] pool [$];
+
+    offer_gap_pct = 15;
+    dense_ready_pct = 70;
+    vertex_ready_pct = 70;
+    random_edges(2500);
+
+    for (int d = 0; d < 16; d++) begin
+      reg_write(REG_KICK_LIMIT, 32'd20 + d);
+      reg_write(REG_BASE_ID, 32'h5000 + d);
+      fork
+        begin
+          if (d < 8) begin
+            axil_write(d % 2 == 0 ? REG_BASE_ID : REG_KICK_LIMIT, 32'h7000 + d, 4'hF, d % 3, response, completed);
+          end else begin
+            axil_read(REG_VERSION, value, response, completed);
+            if (completed && value !== VERSION_VALUE) fail($sformatf("VERSION read %h", value));
+          end
+        end
+        begin
+          repeat (d % 8) @(posedge axil_clk);
+          axil_reset(AXIL_RESET_CYCLES);
+        end
+      join
+      axil_read(d % 2 == 0 ? REG_KICK_LIMIT : REG_BASE_ID, value, response, completed);
+      if (!completed) begin
+        fail("first access after a register port reset dropped");
+      end else begin
+        if (last_address_wait > 4) begin
+          fail($sformatf("first access after a register port reset accepted after %0d cycles", last_address_wait));
+        end
+        if (value !== (d % 2 == 0 ? KICK_LIMIT_RESET : 32'd0)) begin
+          fail($sformatf("%s reads %h after a register port reset", d % 2 == 0 ? "KICK_LIMIT" : "BASE_ID", value));
+        end
+      end
+      check_reg(d % 2 == 0 ? REG_BASE_ID : REG_KICK_LIMIT, d % 2 == 0 ? 32'd0 : KICK_LIMIT_RESET,
+                "setting after a register port reset");
+      check_counter_live(REG_EDGES_IN, "EDGES_IN");
+      wait_clk(20 + random_below(40));
+    end
+    wait_drain(40000);
+    check_counters();
+
+    // a chain after the reset uses the reset kick limit
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    known_keys.delete();
+    reg_write(REG_KICK_LIMIT, 32'd3);
+    axil_reset(AXIL_RESET_CYCLES);
+    base = isolated_key(3);
+    for (int i = 0; i < 4; i++) pool.push_back(fresh_key(0));
+    for (int i = 0; i < 5; i++) begin
+      offer(colliding_key(base, i), pool[i % 4]);
+      wait_drain(4000);
+    end
+    poll_reg(REG_KICKS + 8'd12, 32'd8, "KICKS[3]");
+    check_counters();
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] value;
+    for (int round = 0; round < 6; round++) begin
+      int variant = round % 3 == 0 ? random_below(4) : round % 4;
+      offer_gap_pct = random_below(30);
+      dense_ready_pct = 40 + random_below(61);
+      vertex_ready_pct = 40 + random_below(61);
+      random_edges(400 + random_below(400));
+      reg_write(REG_KICK_LIMIT, 32'd1 + random_below(255));
+      reg_write(REG_BASE_ID, variant == 3 ? 32'd0 : random64());
+      wait_clk(50 + random_below(400));
+      @(posedge axil_clk);
+      $display("reset_both: round %0d, variant %0d, %0d edges accepted", round, variant, edges_total);
+      case (variant)
+        0: fork
+            core_reset(CORE_RESET_CYCLES);
+            axil_reset(AXIL_RESET_CYCLES);
+          join
+        1: fork
+            core_reset(CORE_RESET_CYCLES);
+            begin
+              repeat (random_below(3)) @(posedge axil_clk);
+              axil_reset(AXIL_RESET_CYCLES);
+            end
+          join
+        2: fork
+            axil_reset(AXIL_RESET_CYCLES);
+            begin
+              wait_clk(1 + random_below(6));
+              core_reset(CORE_RESET_CYCLES);
+            end
+          join
+        default: fork
+            core_reset(CORE_RESET_CYCLES);
+            begin
+              repeat (6) @(posedge axil_clk);
+              axil_reset(AXIL_RESET_CYCLES);
+            end
+          join
+      endcase
+      wait_ready(40);
+      check_reg(REG_KICK_LIMIT, KICK_LIMIT_RESET, "KICK_LIMIT after both resets");
+      check_reg(REG_BASE_ID, 32'd0, "BASE_ID after both resets");
+      wait_drain(20000);
+      check_counters();
+      if (epoch_base !== 32'd0) fail("dictionary did not restart from zero");
+    end
+  endtask
+
+  // pending tables fill while egress is held
+  task automatic test_pending();
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    random_edges(20);
+    wait_clk(10);
+    dense_ready_pct = 0;
+    vertex_ready_pct = 0;
+    for (int i = 0; i < 500; i++) begin
+      int pick = random_below(100);
+      if (pick < 70) offer(fresh_key(-1), fresh_key(-1));
+      else if (pick < 85) offer(recent_key(6), fresh_key(-1));
+      else if (pick < 95) offer(fresh_key(-1), recent_key(12));
+      else begin
+        logic [63:0] key = fresh_key(-1);
+        offer(key, key);
+      end
+    end
+    wait_clk(800);
+    $display("pending: %0d edges accepted while egress was held", edges_total);
+    if (offer_queue.size() == 0) fail("ingress never stopped behind held egress");
+    dense_ready_pct = 100;
+    wait_clk(100);
+    vertex_ready_pct = 100;
+    wait_drain(20000);
+    offer_gap_pct = 10;
+    dense_ready_pct = 50;
+    vertex_ready_pct = 50;
+    random_edges(600);
+    wait_drain(20000);
+    check_counters();
+  endtask
+
+  // chains of 8 and 16 kicks in partition 2 while the others carry traffic
+  task automatic test_chains();
+    localparam int PART = 2;
+    logic [63:0] base;
+    logic [63:0] pool [$];
+    logic [63:0] local_pool [$];
+    longint chain_cycle;
+    int unsigned accepted_before;
+    int unsigned during;
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+
+    for (int i = 0; i < 48; i++) pool.push_back(fresh_key(i % 4 == PART ? 3 : i % 4));
+    for (int i = 0; i < 8; i++) local_pool.push_back(fresh_key(PART));
+    for (int i = 0; i < 24; i++) offer(pool[2 * i], pool[2 * i + 1]);
+    for (int i = 0; i < 4; i++) offer(local_pool[2 * i], local_pool[2 * i + 1]);
+    base = isolated_key(PART);
+    for (int i = 0; i < 4; i++) offer(colliding_key(base, i), pool[i]);
+    wait_drain(4000);
+    check_reg(REG_KICKS + 8'(4 * PART), 32'd0, "KICKS before the chains");
+
+    // eight kicks, other partitions keep flowing
+    watch_key = colliding_key(base, 4);
+    watch_cycle = -1;
+    offer(watch_key, pool[4]);
+    for (int i = 0; i < 400; i++) begin
+      offer(pool[random_below(24) * 2], pool[random_below(24) * 2 + 1]);
+    end
+    while (watch_cycle < 0) @(posedge clk);
+    accepted_before = edges_total;
+    wait_clk(48);
+    during = edges_total - accepted_before;
+    $display("chains: %0d of 48 edges accepted while partition %0d chained", during, PART);
+    if (during < 44) fail($sformatf("only %0d edges in 48 cycles during an 8-kick chain in another partition", during));
+    wait_drain(8000);
+    poll_reg(REG_KICKS + 8'(4 * PART), 32'd8, "KICKS after an 8-kick chain");
+    check_reg(REG_STASH_LEVEL + 8'(4 * PART), 32'd1, "STASH_LEVEL after an 8-kick chain");
+
+    // sixteen kicks, with edges that need the chaining partition
+    reg_write(REG_KICK_LIMIT, 32'd16);
+    offer(colliding_key(base, 5), pool[5]);
+    for (int i = 0; i < 300; i++) begin
+      if (i % 5 == 0) offer(local_pool[random_below(8)], pool[random_below(48)]);
+      else offer(pool[random_below(48)], pool[random_below(48)]);
+    end
+    wait_drain(8000);
+    poll_reg(REG_KICKS + 8'(4 * PART), 32'd24, "KICKS after a 16-kick chain");
+    check_reg(REG_STASH_LEVEL + 8'(4 * PART), 32'd2, "STASH_LEVEL after a 16-kick chain");
+    for (int p = 0; p < 4; p++) begin
+      if (p != PART) check_reg(REG_KICKS + 8'(4 * p), 32'd0, "KICKS of a partition without chains");
+    end
+
+    // every key keeps its ID
+    for (int i = 0; i < 6; i++) begin
+      offer(colliding_key(base, i), colliding_key(base, (i + 3) % 6));
+    end
+    for (int i = 0; i < 8; i++) offer(local_pool[i], pool[i]);
+    wait_drain(8000);
+    check_counters();
+  endtask
+
+  // Base ID written during a core reset, kick limit kept through a core reset, limit lowered
+  // in mid-chain, then stash overflow at the smallest limit.
+  task automatic test_overflow();
+    localparam int PART = 1;
+    logic [63:0] base;
+    logic [63:0] pool [$];
+    logic [31:0] value;
+    int unsigned kicks;
+    int unsigned stash;
+    int unsigned overflows = 0;
+    int next_key;
+    int unsigned blocked_edge;
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+
+    reg_write(REG_KICK_LIMIT, 32'd3);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait_clk(2);
+        reg_write(REG_BASE_ID, 32'h0000_4000);
+      end
+    join
+    wait_ready(40);
+    check_reg(REG_KICK_LIMIT, 32'd3, "KICK_LIMIT after a core reset");
+    check_reg(REG_NEXT_ID, 32'h0000_4000, "NEXT_ID after a base written in reset");
+
+    for (int i = 0; i < 16; i++) pool.push_back(fresh_key(i % 4 == PART ? 0 : i % 4));
+    for (int i = 0; i < 8; i++) offer(pool[2 * i], pool[2 * i + 1]);
+    base = isolated_key(PART);
+    for (int i = 0; i < 5; i++) offer(colliding_key(base, i), pool[i]);
+    wait_drain(4000);
+    poll_reg(REG_KICKS + 8'(4 * PART), 32'd3, "KICKS with the limit kept through a core reset");
+    check_reg(REG_STASH_LEVEL + 8'(4 * PART), 32'd1, "STASH_LEVEL");
+
+    // lower the limit while a long chain runs; it applies from the next chain
+    reg_write(REG_KICK_LIMIT, 32'd120);
+    offer(colliding_key(base, 5), pool[5]);
+    do begin
+      reg_read(REG_KICKS + 8'(4 * PART), value);
+    end while (value < 3 + 4);
+    reg_write(REG_KICK_LIMIT, 32'd2);
+    reg_read(REG_KICKS + 8'(4 * PART), value);
+    if (value >= 3 + 120) $display("overflow: the chain ended before the limit was lowered");
+    wait_drain(4000);
+    poll_reg(REG_KICKS + 8'(4 * PART), 32'd123, "KICKS after lowering the limit in mid-chain");
+    offer(colliding_key(base, 6), pool[6]);
+    wait_drain(4000);
+    poll_reg(REG_KICKS + 8'(4 * PART), 32'd125, "KICKS of the chain after the lowered limit");
+    check_reg(REG_STASH_LEVEL + 8'(4 * PART), 32'd3, "STASH_LEVEL");
+
+    // smallest limit until three carried entries overflow, then until every pending entry holds one
+    reg_write(REG_KICK_LIMIT, 32'd1);
+    kicks = 125;
+    stash = 3;
+    next_key = 7;
+    for (int stage = 0; stage < 2; stage++) begin
+      int target = stage == 0 ? 3 : PENDING_ENTRIES;
+      while (overflows < target && next_key < 4 + 16 + PENDING_ENTRIES + 4) begin
+        offer(colliding_key(base, next_key), pool[next_key % 16]);
+        next_key++;
+        wait_drain(4000);
+        kicks++;
+        poll_reg(REG_KICKS + 8'(4 * PART), kicks, "KICKS at limit 1");
+        reg_read(REG_STASH_LEVEL + 8'(4 * PART), value);
+        if (value == stash + 1) begin
+          stash++;
+          check_reg(REG_OVERFLOWS + 8'(4 * PART), overflows, "OVERFLOWS while the stash fills");
+        end else if (value == stash) begin
+          overflows++;
+          expect_overflow_mask[PART] = 1'b1;
+          check_reg(REG_OVERFLOWS + 8'(4 * PART), overflows, "OVERFLOWS with the stash full");
+        end else begin
+          fail($sformatf("STASH_LEVEL reads %0d after %0d entries", value, stash));
+          stash = value;
+        end
+      end
+      $display("overflow: stash of %0d entries, %0d overflows after %0d colliding keys", stash, overflows, next_key);
+      if (overflows < target) fatal($sformatf("only %0d carried entries overflowed", overflows));
+      reg_read(REG_STATUS, value);
+      if (value[3:0] !== 4'b0010) fail($sformatf("STATUS %h, expected overflow in partition 1 only", value));
+
+      // every key keeps its ID, and the partition still takes new keys
+      if (stage == 0) begin
+        for (int i = 0; i < next_key; i++) offer(colliding_key(base, i), pool[(i + 7) % 16]);
+        for (int i = 0; i < next_key; i++) offer(pool[i % 16], colliding_key(base, next_key - 1 - i));
+        for (int i = 0; i < 6; i++) offer(fresh_key(PART), pool[i]);
+        wait_drain(8000);
+        check_counters();
+      end
+    end
+
+    // With every pending entry held by an overflow the partition refuses lookups, so the
+    // ingress stops at the first edge that needs it and nothing after that edge comes out.
+    blocked_edge = edges_total;
+    offer(colliding_key(base, 0), pool[0]);
+    for (int i = 0; i < 300; i++) offer(pool[i % 16], pool[(i + 5) % 16]);
+    wait_clk(3000);
+    if (offer_queue.size() == 0) fail("ingress kept taking edges behind a partition that refuses lookups");
+    if (expect_dense.size() == 0 || expect_dense_edge[0] != blocked_edge) begin
+      fail("edges before the one that needs the refusing partition did not all come out");
+    end
+    $display("overflow: ingress stopped after %0d edges behind the refusing partition", edges_total - blocked_edge);
+    check_reg(REG_OVERFLOWS + 8'(4 * PART), PENDING_ENTRIES, "OVERFLOWS with every pending entry held");
+
+    // a core reset is the way out
+    core_reset(CORE_RESET_CYCLES);
+    wait_drain(20000);
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    bit traffic_done = 1'b0;
+    logic [63:0] group [2];
+    logic [31:0] value;
+    group[0] = fresh_key(random_below(4));
+    group[1] = fresh_key(random_below(4));
+    fork
+      // traffic in bursts, with a few colliding keys to start chains
+      begin
+        for (int burst = 0; burst < 20; burst++) begin
+          random_edges(200 + random_below(200));
+          if (burst < 6) offer(colliding_key(group[burst % 2], burst / 2), colliding_key(group[1 - burst % 2], 5 - burst / 2));
+          while (offer_queue.size() > 50) @(posedge clk);
+        end
+        wait_offered(20000);
+        traffic_done = 1'b1;
+      end
+      // egress stalls
+      begin
+        while (!traffic_done) begin
+          int pick = random_below(10);
+          dense_ready_pct = pick < 3 ? 100 : pick < 5 ? 0 : 20 + random_below(80);
+          vertex_ready_pct = pick < 2 ? 0 : pick < 6 ? 100 : 20 + random_below(80);
+          offer_gap_pct = random_below(2) != 0 ? 0 : random_below(60);
+          wait_clk(50 + random_below(300));
+        end
+        dense_ready_pct = 100;
+        vertex_ready_pct = 100;
+      end
+      // register traffic
+      begin
+        while (!traffic_done) begin
+          int pick = random_below(10);
+          case (pick)
+            0: check_counter_live(REG_EDGES_IN, "EDGES_IN");
+            1: check_counter_live(REG_EDGES_OUT, "EDGES_OUT");
+            2: check_counter_live(REG_NEW_VERTICES, "NEW_VERTICES");
+            3: check_reg(REG_VERSION, VERSION_VALUE, "VERSION");
+            4: check_reg(REG_KICK_LIMIT, kick_limit_reg, "KICK_LIMIT");
+            5: check_reg(REG_BASE_ID, base_id_reg, "BASE_ID");
+            6: reg_write(REG_KICK_LIMIT, random_below(8) == 0 ? 32'd0 : 32'd4 + random_below(60), 4'hF, random_below(3));
+            7: reg_write(REG_BASE_ID, random64(), 4'(random_below(16)), random_below(3));
+            8: reg_read(REG_STASH_LEVEL + 8'(4 * random_below(4)), value);
+            default: begin
+              reg_read(8'(random_below(256)), value);
+            end
+          endcase
+          repeat (random_below(20)) @(posedge axil_clk);
+        end
+      end
+    join
+    wait_drain(20000);
+    check_counters();
+  endtask
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    init_hash_algebra();
+    if (hash_rank != HASH_BITS) fatal($sformatf("hash matrix has rank %0d", hash_rank));
+    flip_enable = test_name != "sustained" && test_name != "virus";
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    initial_reset();
+    case (test_name)
+      "sustained": test_sustained();
+      "virus": test_virus();
+      "axil": test_axil();
+      "reset_core": test_reset_core();
+      "reset_axil": test_reset_axil();
+      "reset_both": test_reset_both();
+      "pending": test_pending();
+      "chains": test_chains();
+      "overflow": test_overflow();
+      "random": test_random();
+      default: fatal($sformatf("unknown run %s", test_name));
+    endcase
+
+    wait_drain(20000);
+    wait_clk(50);
+    $display("%0d edges accepted, %0d taken during a reset, %0d cycles", edges_total, edges_discarded, cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
