@@ -25,7 +25,7 @@ Before design work the plan was checked against the requirements by working conc
    * - R3
      - One response buffer per partition drained in order leaves a head waiting for the other endpoint's write port. A port then idles one cycle in four (1.75 writes a cycle against 2 needed). Buffers sized to the latency spread alone (about 10) also starve a credit loop.
      - high
-     - Each returned-ID write port takes the oldest response of its own endpoint from any buffer. Each buffer holds its partition's credit loop, 6 entries plus 2 for each spine stage each way (10, 8, 8 and 6).
+     - Each buffer is two FIFOs, one for each endpoint, under one credit count, so each returned-ID write port takes the oldest response of its own endpoint from the FIFO heads without a search. The buffers hold 6 entries plus 2 for each spine stage each way (8, 10, 8 and 8 for ``u_partition0`` to ``u_partition3``).
      - sustained run at one edge a cycle, and a bench check that both write ports stay busy
    * - R4
      - Random-order input over 2,000 vertices needs 1,000 vertex records in its first 693 edges. One record a cycle caps the rate near 97%.
@@ -60,7 +60,7 @@ Before design work the plan was checked against the requirements by working conc
    * - R10
      - ``s_edge_tready`` depended on the hash of the offered edge, a path of about 385 ps (XOR tree, select and buffers) where only 161 ps remains between the input and output delays.
      - high
-     - ``s_edge_tready`` comes from registers only, and admission reserves room for the edges already in the ingress and hash stages.
+     - ``s_edge_tready`` is a register backed by one skid entry. The hash register holds an edge until every dispatch queue has room for that edge's own requests and a slot is free. The plan's rule of room for two requests for every edge in flight, plus two, reached only 97.6% in a queue model with 8-entry queues.
      - placed timing of the ingress ports in the first full flow run
    * - R11
      - The kit's SRAM views charge 1.345 pJ per clock edge, about 2.9 mW per clock pin at this rate. Adding the specified figures on top counts about 104 mW for the 20 macros instead of 32.4 mW.
@@ -70,8 +70,8 @@ Before design work the plan was checked against the requirements by working conc
    * - R12
      - Setting the stash size from the synthesized count misses the placed target by about 1,000 instances per partition (hold buffers on 552 SRAM inputs, the clock tree, port buffers).
      - medium
-     - ``STASH_ENTRIES`` is set from the first placement's count, and the synthesized count is recorded beside it.
-     - run record of the first placement with both counts
+     - ``STASH_ENTRIES`` is set from the first placement's count, and the synthesized count is recorded beside it. With 16 entries, the largest allowed, the first placement of the partition (ideal clocks) has 21,108 instances and synthesis 19,148.
+     - run record of the first placements with 8 and 16 entries and both counts
 
    * - M1
      - Found by the message model with two pending entries: an edge (A, A) misses, its write-back starts a chain that ends with the stash full, so A holds entry 1 as overflow. A new key B then takes entry 0, and the lookup of A in the next edge cannot reserve an entry, so that edge never retires and B is never written back.

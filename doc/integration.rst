@@ -6,9 +6,9 @@ Conway-VDB integration
 Placement in the chip
 ---------------------
 
-The block is an L. Its outline is a rectangle of about 544 x 272 um (first cut) with a notch of 35% of the width and 40% of the height cut out of the south-east corner, about 190.4 x 108.8 um. The chip's HBM PHY sits in that notch. The block has no cells, wires or power grid over the notch, and the bumps over it belong to the PHY.
+The block is an L. Its outline is a rectangle of 590.114 x 276.590 um with a notch of 35% of the width and 40% of the height cut out of the south-east corner, 206.540 x 110.636 um. The outline is derived from the first placement of the partition and has not been placed at the top yet. The chip's HBM PHY sits in that notch. The block has no cells, wires or power grid over the notch, and the bumps over it belong to the PHY.
 
-The block is placed in orientation N so that its pins face their neighbours: the edge parser to the west, the graph writer a block away to the north, and the AXI4-Lite fabric and scan to the south. The final outline will come from the first synthesis and placement, and the LEF is the reference for it.
+The block is placed in orientation N so that its pins face their neighbours: the edge parser to the west, the graph writer a block away to the north, and the AXI4-Lite fabric and scan to the south. The LEF is the reference for the final outline.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The block is placed in orientation N so that its pins face their neighbours: the
    * - north, along the north-west corner
      - ``m_dense_`` (66 pins), ``m_vertex_`` (98 pins)
    * - south, west arm only
-     - ``s_axil_`` (98 pins), ``axil_clk``, ``axil_rst_n``, ``scan_en``, ``scan_in[83:0]``, ``scan_out[83:0]``
+     - ``s_axil_`` (98 pins), ``axil_clk``, ``axil_rst_n``, ``scan_en``, ``scan_in[97:0]``, ``scan_out[97:0]``
    * - east and the notch edges
      - none
 
@@ -76,7 +76,7 @@ The block was timed with these external delays, counted from the mean clock arri
 Power
 -----
 
-The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over the first-cut outline that gives 47 bumps (24 VDD, 23 VSS), since the 8 sites over the notch are the PHY's. The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The IR report from the virus run is part of the hand-off, and its SRAM power figures are estimates.
+The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's. The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The IR report from the virus run is part of the hand-off, and its SRAM power figures are estimates.
 
 Hand-off views
 --------------
