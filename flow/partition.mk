@@ -1,4 +1,4 @@
-# vdb_partition: synthesis, floorplan and placement
+# vdb_partition: synthesis to the routed layout, GDS and the views for the top
 
 PARTITION_BUILD = $(ROOT)/$(BUILD)/partition
 PARTITION_CONFIG = $(ROOT)/flow/partition/config.mk
@@ -13,35 +13,115 @@ FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 # latches and clock gates are never added by the layout steps.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQN*
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD)/work \
-  PARTITION_BUILD=$(PARTITION_BUILD) DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  PARTITION_BUILD=$(PARTITION_BUILD) DONT_USE_CELLS='$(PARTITION_DONT_USE)' CTS_ARGS='$(PARTITION_CTS_ARGS)' \
   -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
 
-.PHONY: partition partition-synth partition-floorplan partition-place partition-report partition-early ci-partition-place
+# stage databases and hand-off files
+PARTITION_PLACED = $(PARTITION_RESULTS)/3_place.odb
+PARTITION_CTS = $(PARTITION_RESULTS)/4_cts.odb
+PARTITION_GRT = $(PARTITION_RESULTS)/5_1_grt.odb
+PARTITION_ROUTED = $(PARTITION_RESULTS)/5_route.odb
+PARTITION_FINAL_DEF = $(PARTITION_BUILD)/vdb_partition_final.def
+PARTITION_FINAL_GDS = $(PARTITION_BUILD)/vdb_partition_final.gds
+PARTITION_VIEWS = $(PARTITION_BUILD)/views
+PARTITION_VIEW_CORNERS = slow typical fast
+PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/vdb_partition.lef $(PARTITION_VIEWS)/vdb_partition.v \
+  $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/vdb_partition_$(corner).lib \
+  $(PARTITION_VIEWS)/vdb_partition_$(corner).spef)
+PARTITION_SRAM_POWER_LIB = $(PARTITION_BUILD)/power/fakeram_256x128.lib
 
-partition: partition-report
+# $(call partition_report,STAGE,SDC,REPORT,DEF)
+define partition_report
+$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/partition/report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+  PARTITION_STAGE=$(1) PARTITION_STAGE_SDC=$(2) PARTITION_REPORT=$(PARTITION_BUILD)/$(3) PARTITION_DEF=$(4)
+endef
+
+.PHONY: partition partition-synth partition-floorplan partition-place partition-report partition-early \
+  ci-partition-place partition-cts partition-grt partition-route partition-finish partition-views \
+  partition-sram-power
+
+partition: partition-views partition-sram-power
 
 partition-synth: $(PARTITION_NETLIST)
 
 $(PARTITION_NETLIST): $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
 	$(call synthesize,vdb_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION_BUILD)/synth,$(FAKERAM_LIB))
 
-# The flow starts afresh from the netlist: it takes under a minute, and stale stages never survive.
-partition-floorplan: $(PARTITION_NETLIST)
-	rm -rf $(PARTITION_BUILD)/work
-	mkdir -p $(PARTITION_RESULTS)
-	cp $(PARTITION_NETLIST) $(PARTITION_RESULTS)/1_2_yosys.v
-	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
-	$(PARTITION_FLOW) floorplan
+# Floorplan and placement start afresh from the netlist: they take under a minute, and stale
+# stages never survive. Each later stage starts from the database of the one before.
+define partition_floorplan
+rm -rf $(PARTITION_BUILD)/work
+mkdir -p $(PARTITION_RESULTS)
+cp $(PARTITION_NETLIST) $(PARTITION_RESULTS)/1_2_yosys.v
+cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
+$(PARTITION_FLOW) floorplan
+endef
 
-partition-place: partition-floorplan
+partition-floorplan: $(PARTITION_NETLIST)
+	$(partition_floorplan)
+
+partition-place: $(PARTITION_PLACED)
+
+$(PARTITION_PLACED): $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) \
+  $(wildcard flow/partition/floorplan.tcl flow/partition/macros.tcl flow/partition/pins.tcl \
+  flow/partition/pdn.tcl flow/partition/supply_pins.tcl flow/common/scan_*.tcl)
+	$(partition_floorplan)
 	$(PARTITION_FLOW) place
 
 # figures of the placed partition, and its DEF for the early sign-off
 partition-report: partition-place
-	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/partition/report.tcl RUN_LOG_NAME_STEM=3_report \
-	  PARTITION_REPORT=$(PARTITION_BUILD)/place_report.txt PARTITION_DEF=$(PARTITION_BUILD)/vdb_partition_placed.def
+	$(call partition_report,3_place,3_place.sdc,place_report.txt,$(PARTITION_BUILD)/vdb_partition_placed.def)
 
 ci-partition-place: partition-report
 
 partition-early: partition-report
 	signoff run signoff/vdb_partition.toml --early $(PARTITION_BUILD)/vdb_partition_placed.def
+
+# clock tree, with timing repair against it at both corners
+partition-cts: $(PARTITION_CTS)
+
+$(PARTITION_CTS): $(PARTITION_PLACED) flow/partition/cts_pre.tcl flow/partition/cts_post.tcl tools/tools.mk
+	$(PARTITION_FLOW) do-cts
+	$(call partition_report,4_cts,4_cts.sdc,cts_report.txt,$(PARTITION_BUILD)/vdb_partition_cts.def)
+
+# global routing, with repair on its parasitics
+partition-grt: $(PARTITION_GRT)
+
+$(PARTITION_GRT): $(PARTITION_CTS)
+	$(PARTITION_FLOW) do-5_1_grt
+	$(call partition_report,5_1_grt,5_1_grt.sdc,grt_report.txt,$(PARTITION_BUILD)/vdb_partition_grt.def)
+
+# detailed routing and filler cells
+partition-route: $(PARTITION_ROUTED)
+
+$(PARTITION_ROUTED): $(PARTITION_GRT)
+	$(PARTITION_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and GDS, and the figures on extracted parasitics
+partition-finish: $(PARTITION_FINAL_GDS)
+
+$(PARTITION_FINAL_GDS): $(PARTITION_ROUTED)
+	$(PARTITION_FLOW) do-finish
+	$(PARTITION_FLOW) do-gds
+	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_FINAL_DEF)
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL_GDS)
+	$(call partition_report,6_final,6_final.sdc,final_report.txt,)
+
+# Views for the top, one corner a session: with several corners loaded, every timing view would
+# take the slow clock-to-output. The SDC loses its driving cells, which the model would otherwise
+# count into every arc.
+partition-views: $(PARTITION_VIEW_FILES)
+
+$(PARTITION_VIEW_FILES) &: $(PARTITION_FINAL_GDS) $(PARTITION_SDC) flow/partition/abstract.tcl
+	mkdir -p $(PARTITION_VIEWS)
+	sed '/set_driving_cell/d' $(PARTITION_SDC) > $(PARTITION_VIEWS)/vdb_partition_views.sdc
+	$(foreach corner,$(PARTITION_VIEW_CORNERS),\
+	  $(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/partition/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
+	  CORNERS=$(corner) PARTITION_VIEWS=$(PARTITION_VIEWS) &&) true
+
+# SRAM power view for sign-off: the specification's macro power replaces the kit's own figures
+partition-sram-power: $(PARTITION_SRAM_POWER_LIB)
+
+$(PARTITION_SRAM_POWER_LIB): $(FAKERAM_LIB) flow/common/sram_power_view.py
+	mkdir -p $(dir $@)
+	python3 flow/common/sram_power_view.py $(FAKERAM_LIB) $@

@@ -37,9 +37,12 @@ against = "mean"
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
+# The kit's view charges about 2.9 mW of internal power per clock pin, and its own leakage. Power
+# uses a copy without both, so each SRAM counts only with the specification's macro power.
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+lib = { typical = "build/partition/power/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

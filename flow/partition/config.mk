@@ -22,6 +22,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/partition/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# cell-free strip at the east edge for the extra straps beside the notch
+export STRAP_STRIP_WIDTH = 4.32
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/partition/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PDN_TCL = $(PROJECT_ROOT)/flow/partition/pdn.tcl
@@ -38,3 +40,25 @@ export SCAN_CHAIN_LIMIT = 450
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+
+# corners: setup and hold are repaired at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 10
+# Hold keeps 10 ps in hand, because flat timing across the hierarchy reads hold inside a partition
+# a few ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree: BUFx12f cells, options of the tree builder in the tool include
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/partition/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/partition/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC_FILE = $(SDC_FILE)
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+
+# finish: the SRAM model has no layout of its own
+export GDS_ALLOW_EMPTY = fakeram.*

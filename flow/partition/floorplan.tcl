@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # timing repair are taken to add another 15% to the scan netlist, and taps half a percent of the core.
 #   core = (1.15 * (cells + scan) + macros) / (0.54 - 0.005)
 # The height stays at the first cut (390 rows, 105.3 um), so the spine and the hub keep their places,
-# and the width takes the growth.
+# and the width takes the growth. The strap strip has no rows, so it is added beyond that core.
 set target_utilization 0.54
 set growth 1.15
 set tap_share 0.005
@@ -37,7 +37,8 @@ set site_width 0.054
 set core_height [expr {390 * $row_height}]
 set final_area [expr {$growth * ($cell_area + $scan_area) + $macro_area}]
 set core_area [expr {$final_area / ($target_utilization - $tap_share)}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set strip_width $::env(STRAP_STRIP_WIDTH)
+set core_width [expr {ceil(($core_area / $core_height + $strip_width) / $site_width) * $site_width}]
 
 # The margin keeps pins clear of the end caps and is a whole number of sites and rows.
 set margin_x [expr {20 * $site_width}]

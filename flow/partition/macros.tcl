@@ -15,7 +15,7 @@ set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 # A keep-out strip along the east edge stays free of cells, so that the copies beside the PHY notch
 # can take extra M5 and M6 straps there without pushing out the stash compare.
 # The rows are cut short there, so end caps and taps stay out of it too.
-set strip_width [expr {round(4.32 * $micron)}]
+set strip_width [expr {round($::env(STRAP_STRIP_WIDTH) * $micron)}]
 set strip_start [expr {[$core xMax] - $strip_width}]
 foreach row [$block getRows] {
   set site [$row getSite]

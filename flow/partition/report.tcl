@@ -1,8 +1,31 @@
-# Figures of the placed partition, and its DEF
+# Figures of the partition at one stage of the flow, and its DEF
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(PARTITION_STAGE)
+load_design $stage.odb $::env(PARTITION_STAGE_SDC)
+if {$::env(PARTITION_DEF) ne ""} {
+  write_def $::env(PARTITION_DEF)
+}
+
+# parasitics of the stage: placement, global routes, or the extracted layout at each corner
+if {[string match 3_* $stage]} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  if {[string match 6_* $stage]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(PARTITION_BUILD)/$stage.spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(PARTITION_BUILD)/$stage.spef
+    }
+  } elseif {[string match 4_* $stage]} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -73,6 +96,34 @@ check_placement -verbose
 report_worst_slack -max -digits 1 >> $::env(PARTITION_REPORT)
 report_tns -max -digits 1 >> $::env(PARTITION_REPORT)
 report_worst_slack -min -digits 1 >> $::env(PARTITION_REPORT)
+report_tns -min -digits 1 >> $::env(PARTITION_REPORT)
+foreach corner $::env(CORNERS) {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1 >> $::env(PARTITION_REPORT)
+  }
+}
+
+# clock tree: latency, skew and the worst slew at any pin of the clock network
+if {![string match 3_* $stage]} {
+  foreach corner $::env(CORNERS) {
+    report_clock_latency -scenes $corner -digits 1 >> $::env(PARTITION_REPORT)
+    report_clock_skew -scenes $corner -digits 1 >> $::env(PARTITION_REPORT)
+  }
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set report [open $::env(PARTITION_REPORT) a]
+  puts $report [format "clock slew            %.1f ps at %s (worst corner)" $worst_slew $worst_pin]
+  close $report
+}
 report_checks -path_delay max -group_path_count 20 -format end >> $::env(PARTITION_REPORT)
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(PARTITION_REPORT)
-write_def $::env(PARTITION_DEF)
