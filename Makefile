@@ -16,6 +16,7 @@ include flow/top.mk
 include signoff/signoff.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include scripts/targets.mk
 
 # reference model and document checks
 pytest:
@@ -25,7 +26,7 @@ docs:
 	python3 scripts/check_docs.py doc/*.rst
 
 # the checks run on every landing
-ci: docs pytest ci-signoff-function ci-partition-place ci-floorplan ci-equiv ci-signoff-early
+ci: docs pytest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
 
 clean:
 	rm -rf $(BUILD)/*

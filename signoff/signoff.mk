@@ -1,15 +1,18 @@
 # Sign-off runs: the landing checks and the full runs of each level
 
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_CORES ?= 6
 
 .PHONY: ci-signoff-function ci-signoff-early signoff signoff-partition signoff-top
 
 # lock, design and bench at both levels; the partition is tested where it stands
 ci-signoff-function:
-	signoff run signoff/vdb_partition.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-partition-function
-	signoff run signoff/vdb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-top-function
+	signoff run signoff/vdb_partition.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-partition-function
+	signoff run signoff/vdb_top.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-top-function
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+TOP_EARLY_NETLIST = $(TOP_NETLIST)
 
 # constraints and taps before routing: the placed partition, and the top's synthesized netlist
 ci-signoff-early: partition-report $(TOP_EARLY_NETLIST)
