@@ -8,6 +8,16 @@ BUILD := build
 
 all: partition top
 
+# Stages rerun when the content of their inputs changes, not their dates, so a fresh checkout
+# reuses what the build folder already holds. STAMP_FILES_name lists a stamp's inputs.
+STAMPS = $(BUILD)/stamps
+
+$(STAMPS)/%.sha: FORCE
+	@python3 scripts/content_stamp.py $@ $(STAMP_FILES_$*)
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk

@@ -44,7 +44,11 @@ partition: partition-views partition-sram-power
 
 partition-synth: $(PARTITION_NETLIST)
 
-$(PARTITION_NETLIST): $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
+STAMP_FILES_partition_synth = $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk
+STAMP_FILES_partition_layout = $(PARTITION_SDC) flow/partition/config.mk \
+  $(wildcard flow/partition/*.tcl flow/common/*.tcl)
+
+$(PARTITION_NETLIST): $(STAMPS)/partition_synth.sha
 	$(call synthesize,vdb_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION_BUILD)/synth,$(FAKERAM_LIB))
 
 # Floorplan and placement start afresh from the netlist: they take under a minute, and stale
@@ -62,9 +66,7 @@ partition-floorplan: $(PARTITION_NETLIST)
 
 partition-place: $(PARTITION_PLACED)
 
-$(PARTITION_PLACED): $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) \
-  $(wildcard flow/partition/floorplan.tcl flow/partition/macros.tcl flow/partition/pins.tcl \
-  flow/partition/pdn.tcl flow/partition/supply_pins.tcl flow/common/scan_*.tcl)
+$(PARTITION_PLACED): $(PARTITION_NETLIST) $(STAMPS)/partition_layout.sha
 	$(partition_floorplan)
 	$(PARTITION_FLOW) place
 
@@ -80,7 +82,7 @@ partition-early: partition-report
 # clock tree, with timing repair against it at both corners
 partition-cts: $(PARTITION_CTS)
 
-$(PARTITION_CTS): $(PARTITION_PLACED) flow/partition/cts_pre.tcl flow/partition/cts_post.tcl tools/tools.mk
+$(PARTITION_CTS): $(PARTITION_PLACED)
 	$(PARTITION_FLOW) do-cts
 	$(call partition_report,4_cts,4_cts.sdc,cts_report.txt,$(PARTITION_BUILD)/vdb_partition_cts.def)
 
@@ -112,7 +114,7 @@ $(PARTITION_FINAL_GDS): $(PARTITION_ROUTED)
 # count into every arc.
 partition-views: $(PARTITION_VIEW_FILES)
 
-$(PARTITION_VIEW_FILES) &: $(PARTITION_FINAL_GDS) $(PARTITION_SDC) flow/partition/abstract.tcl
+$(PARTITION_VIEW_FILES) &: $(PARTITION_FINAL_GDS)
 	mkdir -p $(PARTITION_VIEWS)
 	sed '/set_driving_cell/d' $(PARTITION_SDC) > $(PARTITION_VIEWS)/vdb_partition_views.sdc
 	$(foreach corner,$(PARTITION_VIEW_CORNERS),\
@@ -122,6 +124,8 @@ $(PARTITION_VIEW_FILES) &: $(PARTITION_FINAL_GDS) $(PARTITION_SDC) flow/partitio
 # SRAM power view for sign-off: the specification's macro power replaces the kit's own figures
 partition-sram-power: $(PARTITION_SRAM_POWER_LIB)
 
-$(PARTITION_SRAM_POWER_LIB): $(FAKERAM_LIB) flow/common/sram_power_view.py
+STAMP_FILES_sram_power = $(FAKERAM_LIB) flow/common/sram_power_view.py
+
+$(PARTITION_SRAM_POWER_LIB): $(STAMPS)/sram_power.sha
 	mkdir -p $(dir $@)
 	python3 flow/common/sram_power_view.py $(FAKERAM_LIB) $@

@@ -24,7 +24,9 @@ BENCH_RTL := rtl/vdb_pkg.sv rtl/vdb_h3_pkg.sv \
 BENCH_FILES := tb/vdb_tb_pkg.sv tb/vdb_tb.sv
 BENCH_EXE := $(BENCH_DIR)/obj/Vvdb_tb
 
-$(BENCH_EXE): $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
+STAMP_FILES_bench = $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk
+
+$(BENCH_EXE): $(STAMPS)/bench.sha
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module vdb_tb --Mdir $(BENCH_DIR)/obj -o Vvdb_tb \
