@@ -27,6 +27,7 @@ include signoff/signoff.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include scripts/targets.mk
+include scripts/ir.mk
 
 # reference model and document checks
 pytest:
