@@ -28,6 +28,7 @@ include scripts/checks.mk
 include tools/equiv.mk
 include scripts/targets.mk
 include scripts/ir.mk
+include tools/dft.mk
 
 # reference model and document checks
 pytest:

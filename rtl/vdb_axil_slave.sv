@@ -94,7 +94,9 @@ module vdb_axil_slave
   logic write_refused;
 
   always_ff @(posedge axil_clk) begin
-    if (write_now) begin
+    if (reset) begin
+      write_refused <= 1'b0;
+    end else if (write_now) begin
       write_refused <= kick_limit_refused;
     end
   end
