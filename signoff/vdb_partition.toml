@@ -2,6 +2,13 @@
 include = "signoff/vdb_partition.limits.toml"
 design = "designs/vdb_partition.json"
 
+# The virus run gives the sign-off power; -D power_workload=test=sustained with the window
+# power_from=fill_end_ns and power_to=sustained_end_ns gives the sustained run's power beside it.
+[vars]
+power_workload = "test=virus"
+power_from = "virus_start_ns"
+power_to = "virus_end_ns"
+
 [files]
 synth = "build/partition/synth/vdb_partition.v"
 def = "build/partition/vdb_partition_final.def"
@@ -56,6 +63,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 mode = "func"
-workload = "test=virus"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - partition-place-stash8
+     - df0a216
+     - partition
+     - detailed placement
+     - +92.4
+     - 0
+     - +16
+     - not run
+     - not run
+     - 18,847
+     - partition-first-placement
+   * - partition-place-stash16
+     - ff2ff34
+     - partition
+     - detailed placement
+     - +108.1
+     - 0
+     - +15.6
+     - not run
+     - not run
+     - 19,747
+     - partition-first-placement
+   * - top-place-stub
+     - a60bb7e
+     - top
+     - detailed placement
+     - +60.6
+     - 0
+     - +25.7
+     - not run
+     - not run
+     - 150,276
+     - top-first-placement
+   * - partition-tl
+     - 0502c4f, before the strip change
+     - partition
+     - sign-off of timing, layout, logic, decks
+     - +86.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 19,747
+     - partition-routed
+   * - vdb_partition
+     - 0502c4f
+     - partition
+     - whole sign-off
+     - +98.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 20,211
+     - partition-routed
