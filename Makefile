@@ -42,3 +42,10 @@ ci: docs pytest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equ
 
 clean:
 	rm -rf $(BUILD)/*
+
+# layout pictures for the README (generated files, committed)
+.PHONY: pictures
+pictures: partition
+	PICTURE_LEFS="$(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	PICTURE_DEF=$(PARTITION_FINAL_DEF) PICTURE_IMAGE=doc/images/vdb_partition.png PICTURE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
