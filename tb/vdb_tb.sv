@@ -241,6 +241,7 @@ module vdb_tb;
   int vertex_ready_pct = 100;
   longint cycle = 0;
   int core_low_edges = 0;
+  bit core_started = 1'b0;
   int tready_wait = -1;
   bit dense_stalled = 1'b0;
   bit vertex_stalled = 1'b0;
@@ -254,7 +255,7 @@ module vdb_tb;
 
     if (!rst_n) begin
       core_low_edges++;
-      if (core_low_edges >= 4) begin
+      if (core_low_edges >= 3) begin
         if (s_edge_tready) fail($sformatf("s_edge_tready high %0d cycles into a core reset", core_low_edges));
         if (m_dense_tvalid) fail($sformatf("m_dense_tvalid high %0d cycles into a core reset", core_low_edges));
         if (m_vertex_tvalid) fail($sformatf("m_vertex_tvalid high %0d cycles into a core reset", core_low_edges));
@@ -268,8 +269,6 @@ module vdb_tb;
       if (handshake) begin
         edges_discarded++;
       end
-      dense_stalled = 1'b0;
-      vertex_stalled = 1'b0;
       tready_wait = -1;
     end else begin
       // first edge after a reset
@@ -284,6 +283,7 @@ module vdb_tb;
         tready_wait = 0;
       end
       core_low_edges = 0;
+      core_started = 1'b1;
 
       if (tready_wait >= 0) begin
         if (s_edge_tready) begin
@@ -309,6 +309,16 @@ module vdb_tb;
           phase_first = cycle;
         end
         phase_last = cycle;
+      end
+    end
+
+    // A beat that was valid when the reset was sampled can still leave at the next edge,
+    // and it must be correct. From the edge after that both streams must be idle. Outputs
+    // of the first reset are not judged before it has acted.
+    if (rst_n || (core_started && core_low_edges <= 2)) begin
+      if (!rst_n && core_low_edges == 2) begin
+        dense_stalled = 1'b0;
+        vertex_stalled = 1'b0;
       end
 
       // dense stream
@@ -363,6 +373,9 @@ module vdb_tb;
       end
       vertex_stalled = m_vertex_tvalid && !m_vertex_tready;
       vertex_held = m_vertex_tdata;
+    end else begin
+      dense_stalled = 1'b0;
+      vertex_stalled = 1'b0;
     end
 
     in_history[cycle % 64] = bench_in;
@@ -423,7 +436,7 @@ module vdb_tb;
         kick_limit_reg = KICK_LIMIT_RESET;
         base_id_reg = '0;
       end
-      if (axil_low_edges >= 4) begin
+      if (axil_low_edges >= 3) begin
         if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid) begin
           fail($sformatf("register port ready or valid high %0d cycles into its reset (aw %b w %b b %b ar %b r %b)",
                          axil_low_edges, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
@@ -730,6 +743,15 @@ module vdb_tb;
   // Stimulus
 
   logic [63:0] known_keys [$];
+
+  // state of the overflow fill
+  int fill_part;
+  logic [63:0] fill_base;
+  logic [63:0] fill_pool [$];
+  int unsigned fill_kicks;
+  int unsigned fill_stash;
+  int unsigned fill_overflows;
+  int fill_next;
 
   function automatic void offer(input logic [63:0] source, input logic [63:0] destination);
     offer_queue.push_back({destination, source});
@@ -1364,6 +1386,69 @@ module vdb_tb;
     for (int i = 0; i < 8; i++) offer(local_pool[i], pool[i]);
     wait_drain(8000);
     check_counters();
+
+    test_placement();
+  endtask
+
+  // a key of the given partition with the given bucket in each way
+  function automatic logic [63:0] key_at(input int part, input logic [7:0] b0, input logic [7:0] b1,
+                                         input logic [7:0] b2, input logic [7:0] b3);
+    logic [HASH_BITS-1:0] target;
+    target = {b3, b2, b1, b0, 2'(part)};
+    return key_with_hash(target, random64());
+  endfunction
+
+  // Rows picked by hash after a core reset. In partition 1 the first chain kicks way 0 and the
+  // second way 1, and each victim moves on to an empty row of way 3, so the buckets stored in
+  // its row decide where it lands. A row of way 3 at bucket 234 is set before those moves and
+  // looked up after them. Partition 0 then fills nine stash entries.
+  task automatic test_placement();
+    localparam int PART = 1;
+    logic [63:0] placed [$];
+    logic [63:0] base;
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    wait_drain(4000);
+    reg_write(REG_KICK_LIMIT, 32'd8);
+
+    // first chain: the way 0 victim goes to way 3 row 0x30, after row 234 of way 3 was set
+    placed.push_back(key_at(PART, 8'h21, 8'h42, 8'h63, 8'h30));
+    placed.push_back(key_at(PART, 8'h21, 8'h42, 8'h70, 8'h71));
+    placed.push_back(key_at(PART, 8'h21, 8'h42, 8'h63, 8'h72));
+    placed.push_back(key_at(PART, 8'h21, 8'h42, 8'h63, 8'd234));
+    placed.push_back(key_at(PART, 8'h21, 8'h42, 8'h63, 8'd234));
+
+    // second chain: the way 1 victim has bucket 0x15 in way 3, with bit 6 clear
+    placed.push_back(key_at(PART, 8'h05, 8'h50, 8'h51, 8'h52));
+    placed.push_back(key_at(PART, 8'h05, 8'h06, 8'h07, 8'h15));
+    placed.push_back(key_at(PART, 8'h05, 8'h06, 8'h07, 8'h53));
+    placed.push_back(key_at(PART, 8'h05, 8'h06, 8'h07, 8'h08));
+    placed.push_back(key_at(PART, 8'h05, 8'h06, 8'h07, 8'h08));
+
+    foreach (placed[i]) begin
+      offer(placed[i], placed[i]);
+      wait_drain(4000);
+    end
+    poll_reg(REG_KICKS + 8'(4 * PART), 32'd2, "KICKS after two one-kick chains");
+    check_reg(REG_STASH_LEVEL + 8'(4 * PART), 32'd0, "STASH_LEVEL after two one-kick chains");
+    foreach (placed[i]) offer(placed[i], placed[(i + 3) % placed.size()]);
+    foreach (placed[i]) offer(placed[(i + 7) % placed.size()], placed[i]);
+    wait_drain(4000);
+    check_counters();
+
+    // nine chains of eight kicks in partition 0, each ending in the stash
+    base = isolated_key(0);
+    for (int i = 0; i < 13; i++) begin
+      offer(colliding_key(base, i), colliding_key(base, i));
+      wait_drain(4000);
+    end
+    poll_reg(REG_KICKS, 32'd72, "KICKS[0] after nine chains");
+    check_reg(REG_STASH_LEVEL, 32'd9, "STASH_LEVEL[0] after nine chains");
+    for (int i = 0; i < 13; i++) offer(colliding_key(base, i), placed[i % placed.size()]);
+    for (int i = 0; i < 13; i++) offer(placed[i % placed.size()], colliding_key(base, 12 - i));
+    wait_drain(4000);
+    check_counters();
   endtask
 
   // Base ID written during a core reset, kick limit kept through a core reset, limit lowered
@@ -1373,11 +1458,9 @@ module vdb_tb;
     logic [63:0] base;
     logic [63:0] pool [$];
     logic [31:0] value;
-    int unsigned kicks;
-    int unsigned stash;
-    int unsigned overflows = 0;
-    int next_key;
     int unsigned blocked_edge;
+    logic [63:0] pair [6];
+    logic [63:0] new_source;
     offer_gap_pct = 0;
     dense_ready_pct = 100;
     vertex_ready_pct = 100;
@@ -1418,46 +1501,77 @@ module vdb_tb;
     poll_reg(REG_KICKS + 8'(4 * PART), 32'd125, "KICKS of the chain after the lowered limit");
     check_reg(REG_STASH_LEVEL + 8'(4 * PART), 32'd3, "STASH_LEVEL");
 
-    // smallest limit until three carried entries overflow, then until every pending entry holds one
+    // smallest limit: the stash fills first, then carried entries stay as overflow
     reg_write(REG_KICK_LIMIT, 32'd1);
-    kicks = 125;
-    stash = 3;
-    next_key = 7;
-    for (int stage = 0; stage < 2; stage++) begin
-      int target = stage == 0 ? 3 : PENDING_ENTRIES;
-      while (overflows < target && next_key < 4 + 16 + PENDING_ENTRIES + 4) begin
-        offer(colliding_key(base, next_key), pool[next_key % 16]);
-        next_key++;
-        wait_drain(4000);
-        kicks++;
-        poll_reg(REG_KICKS + 8'(4 * PART), kicks, "KICKS at limit 1");
-        reg_read(REG_STASH_LEVEL + 8'(4 * PART), value);
-        if (value == stash + 1) begin
-          stash++;
-          check_reg(REG_OVERFLOWS + 8'(4 * PART), overflows, "OVERFLOWS while the stash fills");
-        end else if (value == stash) begin
-          overflows++;
-          expect_overflow_mask[PART] = 1'b1;
-          check_reg(REG_OVERFLOWS + 8'(4 * PART), overflows, "OVERFLOWS with the stash full");
-        end else begin
-          fail($sformatf("STASH_LEVEL reads %0d after %0d entries", value, stash));
-          stash = value;
-        end
-      end
-      $display("overflow: stash of %0d entries, %0d overflows after %0d colliding keys", stash, overflows, next_key);
-      if (overflows < target) fatal($sformatf("only %0d carried entries overflowed", overflows));
-      reg_read(REG_STATUS, value);
-      if (value[3:0] !== 4'b0010) fail($sformatf("STATUS %h, expected overflow in partition 1 only", value));
+    fill_part = PART;
+    fill_base = base;
+    fill_pool = pool;
+    fill_kicks = 125;
+    fill_stash = 3;
+    fill_overflows = 0;
+    fill_next = 7;
+    fill_overflow(3);
+    lookup_every_key();
 
-      // every key keeps its ID, and the partition still takes new keys
-      if (stage == 0) begin
-        for (int i = 0; i < next_key; i++) offer(colliding_key(base, i), pool[(i + 7) % 16]);
-        for (int i = 0; i < next_key; i++) offer(pool[i % 16], colliding_key(base, next_key - 1 - i));
-        for (int i = 0; i < 6; i++) offer(fresh_key(PART), pool[i]);
-        wait_drain(8000);
-        check_counters();
-      end
+    // With entries 0 to 11 held, two new keys of one edge are admitted back to back and
+    // must take two different entries.
+    fill_overflow(12);
+    for (int i = 0; i < 3; i++) begin
+      pair[2 * i] = fresh_key(PART);
+      pair[2 * i + 1] = fresh_key(PART);
+      offer(pair[2 * i], pair[2 * i + 1]);
     end
+    wait_drain(8000);
+    for (int i = 0; i < 6; i++) offer(pair[5 - i], pool[i]);
+    wait_drain(8000);
+    check_counters();
+
+    fill_overflow(14);
+    lookup_every_key();
+
+    // With 15 entries held the one left goes to the new source, and the known destination
+    // of the same edge then waits for an entry that is never freed.
+    fill_overflow(15);
+    blocked_edge = edges_total;
+    new_source = fresh_key(PART);
+    offer(new_source, colliding_key(base, 0));
+    for (int i = 0; i < 300; i++) offer(pool[i % 16], pool[(i + 5) % 16]);
+    wait_clk(3000);
+    if (offer_queue.size() == 0) fail("ingress kept taking edges behind an edge that cannot be admitted");
+    if (expect_dense.size() == 0 || expect_dense_edge[0] != blocked_edge) begin
+      fail("edges before the one that cannot be admitted did not all come out");
+    end
+    if (expect_vertex.size() != 1 || expect_vertex[0][63:0] !== new_source) begin
+      fail($sformatf("%0d vertex records still owed, expected only that of the blocked source", expect_vertex.size()));
+    end
+    $display("overflow: ingress stopped after %0d edges behind a partition with one free entry",
+             edges_total - blocked_edge);
+    check_reg(REG_OVERFLOWS + 8'(4 * PART), 32'd15, "OVERFLOWS with 15 pending entries held");
+
+    // a core reset is the way out
+    core_reset(CORE_RESET_CYCLES);
+    wait_drain(20000);
+    check_counters();
+
+    // the same fill in partition 3 until every pending entry holds an overflow
+    pool.delete();
+    for (int i = 0; i < 16; i++) pool.push_back(fresh_key(i % 4 == 3 ? 0 : i % 4));
+    for (int i = 0; i < 8; i++) offer(pool[2 * i], pool[2 * i + 1]);
+    base = isolated_key(3);
+    for (int i = 0; i < 4; i++) begin
+      offer(colliding_key(base, i), pool[i]);
+      wait_drain(4000);
+    end
+    fill_part = 3;
+    fill_base = base;
+    fill_pool = pool;
+    fill_kicks = 0;
+    fill_stash = 0;
+    fill_overflows = 0;
+    fill_next = 4;
+    fill_overflow(11);
+    lookup_every_key();
+    fill_overflow(PENDING_ENTRIES);
 
     // With every pending entry held by an overflow the partition refuses lookups, so the
     // ingress stops at the first edge that needs it and nothing after that edge comes out.
@@ -1470,11 +1584,51 @@ module vdb_tb;
       fail("edges before the one that needs the refusing partition did not all come out");
     end
     $display("overflow: ingress stopped after %0d edges behind the refusing partition", edges_total - blocked_edge);
-    check_reg(REG_OVERFLOWS + 8'(4 * PART), PENDING_ENTRIES, "OVERFLOWS with every pending entry held");
+    check_reg(REG_OVERFLOWS + 8'd12, PENDING_ENTRIES, "OVERFLOWS with every pending entry held");
 
-    // a core reset is the way out
     core_reset(CORE_RESET_CYCLES);
     wait_drain(20000);
+    check_counters();
+  endtask
+
+  // Overflow fill at kick limit 1. Each colliding key of fill_base makes one kick, and the
+  // victim goes to the stash until it is full and then stays in the pending table.
+  task automatic fill_overflow(input int unsigned target);
+    logic [31:0] value;
+    while (fill_overflows < target && fill_next < 4 + 16 + PENDING_ENTRIES + 4) begin
+      offer(colliding_key(fill_base, fill_next), fill_pool[fill_next % 16]);
+      fill_next++;
+      wait_drain(4000);
+      fill_kicks++;
+      poll_reg(REG_KICKS + 8'(4 * fill_part), fill_kicks, "KICKS at limit 1");
+      reg_read(REG_STASH_LEVEL + 8'(4 * fill_part), value);
+      if (value == fill_stash + 1) begin
+        fill_stash++;
+        check_reg(REG_OVERFLOWS + 8'(4 * fill_part), fill_overflows, "OVERFLOWS while the stash fills");
+      end else if (value == fill_stash) begin
+        fill_overflows++;
+        expect_overflow_mask[fill_part] = 1'b1;
+        check_reg(REG_OVERFLOWS + 8'(4 * fill_part), fill_overflows, "OVERFLOWS with the stash full");
+      end else begin
+        fail($sformatf("STASH_LEVEL reads %0d after %0d entries", value, fill_stash));
+        fill_stash = value;
+      end
+    end
+    $display("overflow: partition %0d, stash of %0d entries, %0d overflows after %0d colliding keys", fill_part,
+             fill_stash, fill_overflows, fill_next);
+    if (fill_overflows < target) fatal($sformatf("only %0d carried entries overflowed", fill_overflows));
+    reg_read(REG_STATUS, value);
+    if (value[3:0] !== expect_overflow_mask) begin
+      fail($sformatf("STATUS %h, expected overflow bits %b", value, expect_overflow_mask));
+    end
+  endtask
+
+  // every key keeps its ID, and the partition still takes new keys
+  task automatic lookup_every_key();
+    for (int i = 0; i < fill_next; i++) offer(colliding_key(fill_base, i), fill_pool[(i + 7) % 16]);
+    for (int i = 0; i < fill_next; i++) offer(fill_pool[i % 16], colliding_key(fill_base, fill_next - 1 - i));
+    for (int i = 0; i < 6; i++) offer(fresh_key(fill_part), fill_pool[i]);
+    wait_drain(8000);
     check_counters();
   endtask
 
