@@ -1,0 +1,18 @@
+name,figure,value
+vdb_partition,bench_cycles,10000
+vdb_partition,bench_edge_rate_pct,100
+vdb_partition,bench_fill_edge_rate_pct,54.905
+vdb_partition,bench_virus_end_ns,5605.12
+vdb_partition,bench_virus_start_ns,3725
+vdb_partition,cell_area_um2,4613.67
+vdb_partition,core_area_um2,19122.7
+vdb_partition,die_area_um2,20211.3
+vdb_partition,excepted_endpoints,0
+vdb_partition,exceptions,0
+vdb_partition,hold_slack_ns,0.008177
+vdb_partition,period_ns,0.941
+vdb_partition,power_mw,13.2461
+vdb_partition,setup_slack_ns,0.098472
+vdb_partition,synth_cells,19144
+vdb_partition,timed_endpoints,45520
+vdb_partition,wire_length_um,210509
