@@ -894,8 +894,10 @@ module vdb_tb;
 
     // measured part, at most 400 more vertices
     phase_begin();
+    $display("FIGURE sustained_start_ns %0.3f", $realtime);
     graph_edges(10000, 5, 3, 3, 400);
     wait_drain(40000);
+    $display("FIGURE sustained_end_ns %0.3f", $realtime);
     rate = phase_rate();
     cycles = phase_last - phase_first + 1;
     $display("sustained: %0d edges in %0d cycles with %0d vertices in the tables", phase_count, cycles,
