@@ -3,7 +3,7 @@ include = "signoff/vdb_partition.limits.toml"
 design = "designs/vdb_partition.json"
 
 # The virus run gives the sign-off power; -D power_workload=test=sustained with the window
-# power_from=fill_end_ns and power_to=sustained_end_ns gives the sustained run's power beside it.
+# power_from=sustained_start_ns and power_to=sustained_end_ns gives the sustained run's power beside it.
 [vars]
 power_workload = "test=virus"
 power_from = "virus_start_ns"
