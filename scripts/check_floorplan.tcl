@@ -610,7 +610,9 @@ if {[catch {
         set cell_area [expr {$cell_area + $inst_area}]
       }
     }
-    set utilization [expr {($cell_area + $macro_area) / $core_area}]
+    # The strap strip carries no rows, and the floorplan sizes the rows beside it, so it is left out.
+    set row_area [expr {$core_area - double($strip) * ($core_y2 - $core_y1)}]
+    set utilization [expr {($cell_area + $macro_area) / $row_area}]
 
     # The floorplan sizes the core for its target after a growth of the cell area. The cells
     # placed now are at least the netlist it sized from, so the utilization now is at least
