@@ -26,21 +26,41 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+set register [at_mean_arrival axil_clk]
 
-# scan chains, 40% of the period each way
-set_input_delay {*}$core -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan chains take 40% of the period each way. Chain 29 holds the register port's flops and
+# shifts on axil_clk, the others on clk.
+set core_scan_in {}
+set core_scan_out {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set name [get_name $port]
+  if {$name ne "scan_in\[29\]" && $name ne "scan_out\[29\]"} {
+    lappend [expr {[string match scan_in* $name] ? "core_scan_in" : "core_scan_out"}] $port
+  }
+}
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[29]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[29]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[29]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[29]}]
 
-# functional ports are quiet while shifting; the same share keeps their paths timed
-set quiet_in [get_ports {s_edge_tdata[*] s_edge_tvalid m_dense_tready m_vertex_tready rst_n axil_rst_n
-  s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready
-  s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
-set quiet_out [get_ports {s_edge_tready m_dense_tdata[*] m_dense_tvalid m_vertex_tdata[*] m_vertex_tvalid
-  s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*]
-  s_axil_rresp[*] s_axil_rvalid}]
+# Functional ports are quiet while shifting, and keep the same share. Each interface counts from
+# its own clock, as in functional mode.
+set quiet_in [get_ports {s_edge_tdata[*] s_edge_tvalid m_dense_tready m_vertex_tready rst_n}]
+set quiet_out [get_ports {s_edge_tready m_dense_tdata[*] m_dense_tvalid m_vertex_tdata[*] m_vertex_tvalid}]
 set_input_delay {*}$core -max 4000 $quiet_in
 set_input_delay {*}$core -min 0 $quiet_in
 set_output_delay {*}$core -max 4000 $quiet_out
 set_output_delay {*}$core -min 0 $quiet_out
+
+set register_in [get_ports {axil_rst_n s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set register_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+  s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$register -max 4000 $register_in
+set_input_delay {*}$register -min 0 $register_in
+set_output_delay {*}$register -max 4000 $register_out
+set_output_delay {*}$register -min 0 $register_out

@@ -1,4 +1,4 @@
-# vdb_top: synthesis, floorplan and placement, with the partitions as hard macros
+# vdb_top: synthesis to the routed layout and GDS, with the partitions as hard macros
 
 TOP_BUILD ?= $(BUILD)/top
 TOP_CONFIG = $(ROOT)/flow/top/config.mk
@@ -11,26 +11,57 @@ TOP_RTL ?= rtl/vdb_pkg.sv rtl/vdb_h3_pkg.sv \
 REGFILE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 REGFILE_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
-# partition abstract, as the partition flow writes it
-PARTITION_VIEWS ?= $(BUILD)/partition/abstract
+# partition views and GDS, as the partition flow writes them
+PARTITION_VIEWS ?= $(BUILD)/partition/views
 PARTITION_LEF ?= $(PARTITION_VIEWS)/vdb_partition.lef
 PARTITION_LIB ?= $(PARTITION_VIEWS)/vdb_partition_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/vdb_partition_fast.lib
+PARTITION_GDS ?= $(BUILD)/partition/vdb_partition_final.gds
+
+include tools/top_flow.mk
 
 # Runs of the top use four threads.
 TOP_THREADS = 4
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQN*
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ROOT)/$(TOP_BUILD) \
   PARTITION_LEF=$(abspath $(PARTITION_LEF)) PARTITION_LIB=$(abspath $(PARTITION_LIB)) \
+  PARTITION_FAST_LIB=$(abspath $(PARTITION_FAST_LIB)) PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
+  CTS_ARGS='$(TOP_CTS_ARGS)' $(TOP_TOOL_HOOKS) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top top-synth top-floorplan top-place top-report top-early top-sources
+# stage databases and hand-off files
+TOP_PLACED = $(TOP_RESULTS)/3_place.odb
+TOP_CTS = $(TOP_RESULTS)/4_cts.odb
+TOP_GRT = $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL_DEF = $(TOP_BUILD)/vdb_top_final.def
+TOP_FINAL_GDS = $(TOP_BUILD)/vdb_top_final.gds
+TOP_REGFILE_POWER_LIB = $(TOP_BUILD)/power/fakeregfile_128x64.lib
 
-top: top-report
+# $(call top_report,STAGE,REPORT,DEF)
+define top_report
+$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/top/report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+  TOP_STAGE=$(1) TOP_REPORT=$(ROOT)/$(TOP_BUILD)/$(2) TOP_DEF=$(ROOT)/$(TOP_BUILD)/$(3) > /dev/null
+head -20 $(TOP_BUILD)/$(2)
+endef
+
+# $(call top_picture,DEF,IMAGE)
+define top_picture
+TOP_DEF=$(TOP_BUILD)/$(1) TOP_IMAGE=$(TOP_BUILD)/$(2) \
+  TOP_LEFS="$(ASAP7_LEFS) $(REGFILE_LEF) $(PARTITION_LEF)" QT_QPA_PLATFORM=offscreen \
+  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+endef
+
+.PHONY: top top-synth top-floorplan top-place top-report top-cts top-grt top-route top-finish \
+  top-regfile-power top-early top-sources
+
+top: top-report top-finish top-regfile-power
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST) top-floorplan top-place top-report: TOOL_THREADS = $(TOP_THREADS)
+$(TOP_NETLIST) $(TOP_PLACED) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL_GDS) top-floorplan top-report: \
+  TOOL_THREADS = $(TOP_THREADS)
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl
 	$(call synthesize,vdb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(abspath $(PARTITION_LIB)) $(REGFILE_LIB))
 
@@ -44,18 +75,59 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) floorplan
 
-top-place: top-floorplan
-	$(TOP_FLOW) place
+# Floorplan and placement start again from the netlist whenever the outline or a script of theirs
+# changes. Each later stage starts from the database of the one before.
+top-place: $(TOP_PLACED)
 
-# slow-corner timing, own instance count, DEF and picture of the placed top
+$(TOP_PLACED): $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_LEF) $(PARTITION_LIB) $(TOP_CONFIG) \
+  $(wildcard flow/top/outline.py flow/top/floorplan.tcl flow/top/macros.tcl flow/top/straps.tcl \
+  flow/top/pins.tcl flow/top/grid.tcl flow/top/bumps.tcl flow/common/scan_*.tcl)
+	rm -f $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW) floorplan place
+
+# figures, DEF and picture of the placed top
 top-report: top-place
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/top/placed.tcl RUN_LOG_NAME_STEM=3_report \
-	  TOP_REPORT=$(ROOT)/$(TOP_BUILD)/placed_report.txt TOP_DEF=$(ROOT)/$(TOP_BUILD)/vdb_top_placed.def > /dev/null
-	head -3 $(TOP_BUILD)/placed_report.txt
-	grep "^instances" $(TOP_BUILD)/placed_report.txt
-	TOP_DEF=$(TOP_BUILD)/vdb_top_placed.def TOP_IMAGE=$(TOP_BUILD)/vdb_top_placed.png \
-	  TOP_LEFS="$(ASAP7_LEFS) $(REGFILE_LEF) $(PARTITION_LEF)" QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	$(call top_report,3_place,placed_report.txt,vdb_top_placed.def)
+	$(call top_picture,vdb_top_placed.def,vdb_top_placed.png)
+
+# clock trees, with timing repair against them at both corners
+top-cts: $(TOP_CTS)
+
+$(TOP_CTS): $(TOP_PLACED) flow/top/cts_pre.tcl flow/top/cts_post.tcl tools/top_flow.mk
+	$(TOP_FLOW) do-cts
+	$(call top_report,4_cts,cts_report.txt,vdb_top_cts.def)
+
+# global routing, with repair on its parasitics
+top-grt: $(TOP_GRT)
+
+$(TOP_GRT): $(TOP_CTS) flow/top/global_route_pre.tcl tools/top_global_route.tcl
+	$(TOP_FLOW) do-5_1_grt
+	$(call top_report,5_1_grt,grt_report.txt,vdb_top_grt.def)
+
+# detailed routing and filler cells
+top-route: $(TOP_ROUTED)
+
+$(TOP_ROUTED): $(TOP_GRT) flow/top/route_post.tcl tools/top_routed_repair.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and GDS with the partitions' layout merged in, and the figures on
+# extracted parasitics
+top-finish: $(TOP_FINAL_GDS)
+
+$(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS) flow/top/final_pre.tcl
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
+	$(call top_report,6_final,final_report.txt,vdb_top_final_report.def)
+	$(call top_picture,vdb_top_final.def,vdb_top_final.png)
+
+# Regfile power view for sign-off: the specification's macro power replaces the kit's own figures.
+top-regfile-power: $(TOP_REGFILE_POWER_LIB)
+
+$(TOP_REGFILE_POWER_LIB): $(REGFILE_LIB) flow/common/sram_power_view.py
+	mkdir -p $(dir $@)
+	python3 flow/common/sram_power_view.py $(REGFILE_LIB) $@
 
 # constraints and taps of the placed top
 top-early: top-report

@@ -14,8 +14,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 TOP_EARLY_NETLIST = $(TOP_NETLIST)
 
-# constraints and taps before routing: the placed partition, and the top's synthesized netlist
-ci-signoff-early: partition-report $(TOP_EARLY_NETLIST)
+# constraints and taps before routing: the placed partition, and the top's synthesized netlist.
+# The macros' views and power copies that the configurations name are built first.
+ci-signoff-early: partition-report partition $(TOP_EARLY_NETLIST) top-regfile-power
 	signoff run signoff/vdb_partition.toml --early $(PARTITION_BUILD)/vdb_partition_placed.def --out $(SIGNOFF_OUT)/ci-partition-early
 	signoff run signoff/vdb_top.toml --early $(TOP_EARLY_NETLIST) --out $(SIGNOFF_OUT)/ci-top-early
 

@@ -12,13 +12,26 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/vdb_top_func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# partition abstract and the reorder regfiles
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/partition/abstract
+# partition views and the reorder regfiles
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/partition/views
 export PARTITION_LEF ?= $(PARTITION_VIEWS)/vdb_partition.lef
 export PARTITION_LIB ?= $(PARTITION_VIEWS)/vdb_partition_slow.lib
+export PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/vdb_partition_fast.lib
+export PARTITION_GDS ?= $(PROJECT_ROOT)/build/partition/vdb_partition_final.gds
+REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(PARTITION_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PARTITION_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(PARTITION_LIB) $(REGFILE_LIB)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+
+# The regfile model has no layout, and the merge would stop at its empty cell.
 export GDS_ALLOW_EMPTY = fake.*
+
+# corners: setup and hold are repaired at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB) $(REGFILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB) $(REGFILE_LIB)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # floorplan: the die follows the partition outline
 TOP_OUTLINE = python3 $(TOP_FLOW_DIR)/outline.py
@@ -54,3 +67,17 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# clock tree: regfile clock pins hang on the register tree, and timing is repaired in our own hook
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+export MIN_CLK_ROUTING_LAYER = M4
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
+
+# finish: M8 and M9 get resistance before the final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl

@@ -63,12 +63,30 @@ set row_width 0
 foreach inst $regfiles {
   set row_width [expr {$row_width + [[$inst getMaster] getWidth] + $regfile_gap}]
 }
+
+# The regfile pins are M4 stubs on the west edge, which the router reaches only on an M4 track, so
+# the row goes down to the first row edge that puts them on one.
+set tech [[ord::get_db] getTech]
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set track_offset [lindex $m4_tracks 0]
+set pin_box [lindex [[lindex [[[[lindex $regfiles 0] getMaster] findMTerm wclk] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set y [expr {$core_y2 - $egress_band - [[[lindex $regfiles 0] getMaster] getHeight]}]
+set y [expr {$core_y1 + (($y - $core_y1) / $row_height) * $row_height}]
+while {($y + $pin_centre - $track_offset) % $track_pitch != 0} {
+  set y [expr {$y - $row_height}]
+}
+
 set x [expr {$north_x - $crossbar_band - $row_width + $regfile_gap}]
+# Regfiles sit 0.378 um past the 0.432 um grid of sites and M5 tracks. There the router reached
+# their pin stubs cleanly, and at other offsets it left hundreds of violations against the M4
+# supply rails that start 24 nm past the stubs.
+set regfile_grid [expr {round(0.432 * $dbu)}]
+set regfile_offset [expr {round(0.378 * $dbu)}]
 foreach inst $regfiles {
   set regfile_master [$inst getMaster]
-  set x [expr {$core_x1 + (($x - $core_x1) / $site_width) * $site_width}]
-  set y [expr {$core_y2 - $egress_band - [$regfile_master getHeight]}]
-  set y [expr {$core_y1 + (($y - $core_y1) / $row_height) * $row_height}]
+  set x [expr {(($x - $regfile_offset) / $regfile_grid) * $regfile_grid + $regfile_offset}]
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -orientation R0 -exact
   $inst setPlacementStatus LOCKED

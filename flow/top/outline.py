@@ -12,7 +12,8 @@ ROW_HEIGHT = 0.27
 EDGE_MARGIN = 2.0
 HUB_WIDTH = 198.0
 SPINE_HEIGHT = 57.4
-CHANNEL_MIN = 4.0
+# Channels carry neither cells nor ports, which face the spine, so a narrow one serves.
+CHANNEL_MIN = 2.0
 CHANNEL_MAX = 12.0
 NOTCH_CLEARANCE = 2.0
 NOTCH_WIDTH_SHARE = 0.35
