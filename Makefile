@@ -45,7 +45,10 @@ clean:
 
 # layout pictures for the README (generated files, committed)
 .PHONY: pictures
-pictures: partition
+pictures: partition top
+	PICTURE_LEFS="$(ASAP7_LEFS) $(REGFILE_LEF) $(PARTITION_LEF)" \
+	PICTURE_DEF=$(BUILD)/top/vdb_top_final.def PICTURE_IMAGE=doc/images/vdb_top.png PICTURE_RESOLUTION=0.8 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/picture_top.log 2>&1
 	PICTURE_LEFS="$(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	PICTURE_DEF=$(PARTITION_FINAL_DEF) PICTURE_IMAGE=doc/images/vdb_partition.png PICTURE_RESOLUTION=0.4 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/picture.log 2>&1

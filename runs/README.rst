@@ -72,3 +72,25 @@ Each row is one run that decided something. Slack is the worst over the corners 
      - 0
      - 20,211
      - partition-routed
+   * - top-tl
+     - dbb24ac
+     - top
+     - sign-off of timing, layout, logic, LVS; DRC stopped at 99 of 348 windows
+     - +37.3
+     - 0
+     - +10.2
+     - 131 edges over the reserve, none over tracks
+     - 0 router, DRC deck open
+     - 170,150
+     - top-routed
+   * - partition-power-sustained
+     - 0502c4f
+     - partition
+     - power and IR on the sustained run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,211
+     - power-sustained-virus

@@ -4,7 +4,4 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-foreach control {"Shape Types/Routing" "Shape Types/Special Nets" "Shape Types/Pins" "Shape Types/Pin Markers"} {
-  gui::set_display_controls $control visible false
-}
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_IMAGE)
