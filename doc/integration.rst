@@ -6,9 +6,9 @@ Conway-VDB integration
 Placement in the chip
 ---------------------
 
-The block is an L. Its outline is a rectangle of 590.114 x 276.590 um with a notch of 35% of the width and 40% of the height cut out of the south-east corner, 206.540 x 110.636 um. The outline is derived from the first placement of the partition and has not been placed at the top yet. The chip's HBM PHY sits in that notch. The block has no cells, wires or power grid over the notch, and the bumps over it belong to the PHY.
+The block is an L. Its outline is a rectangle of 615.170 x 276.590 um (170,150 um\ :sup:`2`) with a notch of 35% of the width and 40% of the height cut out of the south-east corner, 215.309 x 110.636 um (x 399.861 to 615.170, y 0 to 110.636). This is the outline of the routed top, derived from the partition outline of 188.082 x 107.460 um as derived in the Conway-VDB specification, section Floorplan. The chip's HBM PHY sits in that notch. The block has no cells, wires or power grid over the notch, and the bumps over it belong to the PHY.
 
-The block is placed in orientation N so that its pins face their neighbours: the edge parser to the west, the graph writer a block away to the north, and the AXI4-Lite fabric and scan to the south. The LEF is the reference for the final outline.
+The block is placed in orientation N so that its pins face their neighbours: the edge parser to the west, the graph writer a block away to the north, and the AXI4-Lite fabric and scan to the south. The routed top keeps these pin sides.
 
 .. list-table::
    :header-rows: 1
@@ -76,36 +76,38 @@ The block was timed with these external delays, counted from the mean clock arri
 Power
 -----
 
-The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's. The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The IR report from the virus run is part of the hand-off, and its SRAM power figures are estimates.
+The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's.
+
+The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The block draws about 64.1 mW on the virus run (run top-tl). At 1.25 times that load the drop is 1.54% in the top and 0.62% in a partition, 2.16% together. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the final database. None of them is committed.
+The hand-off views come from the routed databases, and none of them is committed. Their state is as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-   * - GDS
-     - the merged layout of the top and its four partitions
-   * - LEF
-     - outline with the notch, pins and obstructions
-   * - Liberty
-     - one timing model for each corner (slow, typical, fast)
-   * - netlist
-     - the final Verilog netlist with the partitions as modules
-   * - SPEF
-     - parasitics for each corner
+     - state
+   * - partition views
+     - ``make partition`` writes the partition's LEF, Liberty and SPEF for the slow, typical and fast corners, its netlist and its SDC under ``build/partition/views``
+   * - GDS and DEF of the block
+     - ``make top`` writes the merged layout of the top and its four partitions
+   * - SPEF of the top
+     - for each corner, from the extraction of the top's sign-off run
    * - SDC
-     - one for each mode (``func`` and ``shift``)
-   * - pin order
-     - every port with its edge, layer and position, in the order along each edge
+     - one for each mode (``func`` and ``shift``), in ``constraints``
    * - IR report
-     - static drop maps of both supplies under the virus load, with the hot spots traced to their cause
+     - static drop maps of both supplies under the virus load, from ``make ir-map-top`` and ``make ir-map-partition``
+   * - LEF and Liberty of the block
+     - not built yet
+   * - pin order
+     - not built yet
+
+The block's own abstract (a LEF with the notch, pins and obstructions, and Liberty timing models) and its pin order file do not exist yet. Until they do, the pin sides above and the outline of the routed DEF are the reference.
 
 Status
 ------
 
-At this stage nothing is signed off. The README lists what is open.
+The block is not signed off. The partition passes its whole sign-off (run vdb_partition). The routed top passes sign-off of its timing, layout, logic and LVS, but its DRC has not run over every window, and the top has had no whole sign-off run. The README lists what is still open.

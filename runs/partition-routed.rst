@@ -49,4 +49,4 @@ The whole run failed two checks. ``record`` had no row yet in ``runs/signoff.csv
    FAIL  mutants      1 of 2 items passed, 746 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-The survivors are listed in the function checks record; each gets a better test in the bench. The clock insertion delay is 233 ps at SS and 166 ps at TT against the plan's "near 150 ps". The tree depth is set by the gated branches behind the ICGx1 clock gates. It meets skew and slew, and the top tree takes the partition's latency from its Liberty view, so we left it.
+The survivors are listed in the function checks record; each gets a better test in the bench. The clock insertion delay is 233 ps at SS and 163 ps at TT in run vdb_partition against the plan's "near 150 ps". The tree depth is set by the gated branches behind the ICGx1 clock gates. It meets skew and slew, and the top tree takes the partition's latency from its Liberty view, so we left it.
