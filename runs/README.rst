@@ -3,6 +3,8 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
+The RTL is frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl on uses that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
