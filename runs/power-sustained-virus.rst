@@ -33,3 +33,34 @@ Both figures are estimates, because each SRAM counts only its specified 1.8 mW.
      - 0.497%
 
 In the partition the two workloads come within 1.4% of each other. The SRAMs are more than half of it at a fixed figure, and the virus's chains move fewer lookups through the compare logic than one edge a cycle does, so the sustained run is the slightly higher one here. Its drop is the same to within 0.003 points, well inside the partition's 0.8%.
+
+At the top the sustained run is the higher one, by 14%:
+
+::
+
+   signoff run signoff/vdb_top.toml --only power,ir -D power_workload=+test=sustained \
+     -D power_from=sustained_start_ns -D power_to=sustained_end_ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - virus (top-tl)
+     - sustained (top-power-sustained)
+   * - total power
+     - 64.1 mW
+     - 73.0 mW
+   * - of it, macros (partitions and register files)
+     - 56.6 mW
+     - 56.7 mW
+   * - of it, the top's own logic
+     - 7.5 mW
+     - 16.3 mW
+   * - IR drop, worst rail, at virus or sustained power
+     - 1.23%
+     - 1.37%
+   * - at 1.25 times
+     - 1.54%
+     - 1.72%
+
+The top's own logic more than doubles on the sustained run, because the virus's chains hold the ingest well below one edge a cycle and with it the hash, dispatch and retirement logic, as the review's row R8 predicted. Each partition counts with the power of its own run, so the partitions' part is the same in both columns. The sustained run therefore sets the top's IR drop: 1.72% at 1.25 times against the top's 2.0% share, and 2.34% for the block with the partition's 0.62%, against 3%. No spot is above 2.5% (``make ir-map-top IR_TOP_RUN=build/signoff/top-power-sustained``). The sustained run was taken on the layout with the bump pads drawn as M9 stripes (130 source points), the virus run on the layout before that change (52 points), so the two drops are not from one grid; the virus figure on the new grid is in the top's DRC record.
