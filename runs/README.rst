@@ -96,3 +96,25 @@ The RTL is frozen at commit c06e998, whose change (the reset of the AXI4-Lite wr
      - not run
      - 20,211
      - power-sustained-virus
+   * - topdrc-drc
+     - 5e0f996
+     - top
+     - DRC over all 348 windows, timing and IR
+     - +37.4
+     - 0
+     - +10.2
+     - as top-tl
+     - 0
+     - 170,150
+     - top-drc
+   * - top-power-sustained
+     - 5e0f996
+     - top
+     - power and IR on the sustained run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 170,150
+     - power-sustained-virus

@@ -55,7 +55,7 @@ Sign-off of the routed top, by groups (``--only timing,layout`` as top-tl, ``--o
    figures: setup_slack_ns=0.0373 hold_slack_ns=0.0102 ir_drop_pct=1.232 power_mw=64.11
             macro_power_mw=56.59 clock_skew_ns=0.0287 clock_slew_ps=35.3 placed_cells=51152
 
-The DRC check was stopped after 99 of 348 windows, about 100 minutes short of its end, with markers in classes that stock blocks do not break: M9.W.5 (36, the 16 um bump landing pads against a 2 um M9 width limit), GCUT.AUX.1 (249, at the edges of decap fillers) and router width and area rules on M2 to M5 (186). These stand open in signoff/pending until the fixes are run.
+The DRC check was stopped after 99 of 348 windows, about 100 minutes short of its end, with markers in classes that stock blocks do not break: M9.W.5 (36, the 16 um bump landing pads against a 2 um M9 width limit), GCUT.AUX.1 (249, at the edges of decap fillers) and router width and area rules on M2 to M5 (186). The top's DRC record gives the fix of the first and the cause of the others.
 
 The project's own targets (``make targets`` on the routed top with sign-off's extracted SPEF and the partition's views, and ``make ir-map-top``) all pass:
 
