@@ -118,3 +118,14 @@ The RTL is frozen at commit c06e998, whose change (the reset of the AXI4-Lite wr
      - not run
      - 170,150
      - power-sustained-virus
+   * - vdb_top
+     - 5e0f996
+     - top
+     - whole sign-off, SIGNOFF PASS, figures recorded
+     - +37.4
+     - 0
+     - +10.2
+     - as top-tl
+     - 0
+     - 170,150
+     - top-drc

@@ -16,3 +16,22 @@ vdb_partition,setup_slack_ns,0.098472
 vdb_partition,synth_cells,19144
 vdb_partition,timed_endpoints,45520
 vdb_partition,wire_length_um,210509
+vdb_top,bench_cycles,10000
+vdb_top,bench_edge_rate_pct,100
+vdb_top,bench_fill_edge_rate_pct,54.905
+vdb_top,bench_sustained_end_ns,10913.2
+vdb_top,bench_sustained_start_ns,1466.55
+vdb_top,bench_virus_end_ns,5605.12
+vdb_top,bench_virus_start_ns,3725
+vdb_top,cell_area_um2,8806.73
+vdb_top,core_area_um2,166487
+vdb_top,die_area_um2,170150
+vdb_top,excepted_endpoints,0
+vdb_top,exceptions,2
+vdb_top,hold_slack_ns,0.010242
+vdb_top,period_ns,0.941
+vdb_top,power_mw,64.1056
+vdb_top,setup_slack_ns,0.037362
+vdb_top,synth_cells,36602
+vdb_top,timed_endpoints,55136
+vdb_top,wire_length_um,551503

@@ -24,3 +24,15 @@ The other six rules (GCUT.AUX.1 249, M4.W.5 128, M5.W.5 24, M2.A.1 17, V1.M2.EN.
      - 1.26%, 1.06%
 
 Sign-off still leaves 311,839 markers in 14 rules that stock blocks break too (V7.M8.AUX.2, V4.M5.AUX.2, M1.S.2, LIG.S.4-5 and others) and does not judge them. LVS was rerun by the whole sign-off that followed.
+
+The whole sign-off of the top followed on this layout (``signoff run signoff/vdb_top.toml -j 8 --record``, 45 minutes), with the partition's whole run of commit 0502c4f as its level below:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2720 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS vdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.0374 hold_slack_ns=0.0102 ir_drop_pct=1.260 power_mw=64.11
+            placed_cells=51151 all_levels_cells=113067 bench_edge_rate_pct=100
+
