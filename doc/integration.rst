@@ -110,4 +110,4 @@ The block's own abstract (a LEF with the notch, pins and obstructions, and Liber
 Status
 ------
 
-The block is not signed off. The partition passes its whole sign-off (run vdb_partition). The routed top passes sign-off of its timing, layout, logic and LVS, but its DRC has not run over every window, and the top has had no whole sign-off run. The README lists what is still open.
+The block is not yet signed off. The partition (run vdb_partition) and the top (run vdb_top) each pass their whole sign-off, both on the cached flow stages, but the sign-off of record is one whole rebuild from a clean checkout with SIGNOFF PASS at both levels. The README lists what is still open.
