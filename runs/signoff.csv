@@ -2,6 +2,8 @@ name,figure,value
 vdb_partition,bench_cycles,10000
 vdb_partition,bench_edge_rate_pct,100
 vdb_partition,bench_fill_edge_rate_pct,54.905
+vdb_partition,bench_sustained_end_ns,10913.2
+vdb_partition,bench_sustained_start_ns,1466.55
 vdb_partition,bench_virus_end_ns,5605.12
 vdb_partition,bench_virus_start_ns,3725
 vdb_partition,cell_area_um2,4613.67
