@@ -20,8 +20,14 @@ ci-signoff-early: partition-report partition $(TOP_EARLY_NETLIST) top-regfile-po
 	signoff run signoff/vdb_partition.toml --early $(PARTITION_BUILD)/vdb_partition_placed.def --out $(SIGNOFF_OUT)/ci-partition-early
 	signoff run signoff/vdb_top.toml --early $(TOP_EARLY_NETLIST) --out $(SIGNOFF_OUT)/ci-top-early
 
-# whole runs, one at a time, partition first
-signoff: signoff-partition signoff-top
+# whole runs, one at a time, partition first, then the project's own checks on the final layouts
+signoff: signoff-partition signoff-top signoff-scripts
+
+.PHONY: signoff-scripts
+signoff-scripts: signoff-top
+	$(MAKE) targets ir-map-partition ir-map-top
+	$(MAKE) check-scan-partition check-scan-top check-xprop-partition check-xprop-top \
+	  SCAN_PARTITION_DEF=$(BUILD)/partition/vdb_partition_final.def SCAN_TOP_DEF=$(BUILD)/top/vdb_top_final.def
 
 signoff-partition: partition
 	signoff run signoff/vdb_partition.toml

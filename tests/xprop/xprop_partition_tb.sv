@@ -72,11 +72,11 @@ module xprop_partition_tb;
   always @(negedge clk) begin
     if (running) begin
       cycle++;
-      check("rsp_valid", 5\'(rsp_valid));
-      check("req_credit", 5\'(req_credit));
-      check("wb_credit", 5\'(wb_credit));
-      check("stat_kick", 5\'(stat_kick));
-      check("stat_overflow", 5\'(stat_overflow));
+      check("rsp_valid", 5'(rsp_valid));
+      check("req_credit", 5'(req_credit));
+      check("wb_credit", 5'(wb_credit));
+      check("stat_kick", 5'(stat_kick));
+      check("stat_overflow", 5'(stat_overflow));
       check("stat_stash_level", stat_stash_level);
     end
   end
