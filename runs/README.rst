@@ -129,3 +129,15 @@ The RTL is frozen at commit c06e998, whose change (the reset of the AXI4-Lite wr
      - 0
      - 170,150
      - top-drc
+   * - clean make signoff
+     - 06923eb
+     - both
+     - whole rebuild from a clean checkout, SIGNOFF PASS at both levels
+     - +98.5 / +37.4
+     - 0
+     - +8.2 / +10.2
+     - as vdb_partition, top-tl
+     - 0
+     - 20,211 / 170,150
+     - top-drc
+

@@ -36,3 +36,15 @@ The whole sign-off of the top followed on this layout (``signoff run signoff/vdb
    figures: setup_slack_ns=0.0374 hold_slack_ns=0.0102 ir_drop_pct=1.260 power_mw=64.11
             placed_cells=51151 all_levels_cells=113067 bench_edge_rate_pct=100
 
+
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh checkout of commit 06923eb rebuilt both levels from the RTL and ran each whole sign-off in turn:
+
+::
+
+   SIGNOFF PASS vdb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS vdb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its first attempt failed only the partition's record check, on the two bench figures of the sustained window that the recorded row predated; every other recorded figure was reproduced. On that run's layouts the project's own checks passed: flat timing 12 of 12, skew 8 of 8, layout targets 6 of 6, IR maps at both levels, and the scan shift through 17 and 98 chains. The partition's four-state bench did not compile from the committed file (escaped quotes in its casts) and passed once that was fixed, as did the top's.
