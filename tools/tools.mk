@@ -34,6 +34,9 @@ endef
 # kit's 60 ps at typical and takes one level out of the tree (5 in place of 6).
 PARTITION_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_R -max_slew 55
 
+# repair of the routed partition
+PARTITION_TOOL_HOOKS = PARTITION_ROUTED_REPAIR=$(ROOT)/tools/partition_routed_repair.tcl
+
 # The stock flow with the router of our choice; the netlist always comes from synthesis above.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
