@@ -13,7 +13,7 @@ FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 # latches and clock gates are never added by the layout steps.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQN*
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD)/work \
-  PARTITION_BUILD=$(PARTITION_BUILD) DONT_USE_CELLS='$(PARTITION_DONT_USE)' CTS_ARGS='$(PARTITION_CTS_ARGS)' \
+  PARTITION_BUILD=$(PARTITION_BUILD) DONT_USE_CELLS='$(PARTITION_DONT_USE)' CTS_ARGS='$(PARTITION_CTS_ARGS)' $(PARTITION_TOOL_HOOKS) \
   -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
 
 # stage databases and hand-off files
@@ -45,7 +45,7 @@ partition: partition-views partition-sram-power
 partition-synth: $(PARTITION_NETLIST)
 
 STAMP_FILES_partition_synth = $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk
-STAMP_FILES_partition_layout = $(PARTITION_SDC) flow/partition/config.mk \
+STAMP_FILES_partition_layout = $(PARTITION_SDC) flow/partition/config.mk tools/partition_routed_repair.tcl \
   $(wildcard flow/partition/*.tcl flow/common/*.tcl)
 
 $(PARTITION_NETLIST): $(STAMPS)/partition_synth.sha

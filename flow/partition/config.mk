@@ -57,8 +57,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/partition/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_SDC_FILE = $(SDC_FILE)
 
-# routing
+# routing, with a last timing repair of the routed layout
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/partition/route_post.tcl
 
 # finish: the SRAM model has no layout of its own
 export GDS_ALLOW_EMPTY = fakeram.*
