@@ -70,7 +70,9 @@
       "+test=pending",
       "+test=chains",
       "+test=overflow",
-      "+test=random +seed=1"
+      "+test=overflow_retry",
+      "+test=random +seed=1",
+      "+test=sustained_random"
     ]
   },
   "spec": "doc/specification.rst",

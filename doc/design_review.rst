@@ -76,7 +76,42 @@ Before design work the plan was checked against the requirements by working conc
    * - M1
      - Found by the message model with two pending entries: an edge (A, A) misses, its write-back starts a chain that ends with the stash full, so A holds entry 1 as overflow. A new key B then takes entry 0, and the lookup of A in the next edge cannot reserve an entry, so that edge never retires and B is never written back.
      - medium
-     - The admission rule stays, because a lookup cannot know at admission whether it will hit. The interface now states that a partition can stop for good once 15 of its 16 pending entries hold overflow, one entry earlier than the plan said.
+     - The admission rule stays, because a lookup cannot know at admission whether it will hit. The interface stated that a partition can stop for good once 15 of its 16 pending entries hold overflow. The second review below found the same case at a load where rows are still free, and overflow entries are now retried.
      - message model (liveness holds below that point), and a bench case that drives 15 keys of one partition into overflow and then sends an edge with a new source and a known destination of that partition
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked four more cases through it. Each row gives the case, what the design as built does with it, and the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - S1
+     - With 15 pending entries in overflow, a new key takes the last entry and a known key of the same edge and partition cannot reserve one, so that edge never retires and the block stops for good. At a kick limit of 1 entries overflow from about 80% load, with some 200 rows still free.
+     - high
+     - Fixed. While a lookup waits for a pending entry, the partition retries its overflow entries as eviction chains, and an entry that lands in an empty row or the stash is freed. A partition still stops where no kick can place any overflow entry, for example with more than 20 keys that share one bucket set.
+     - bench run ``overflow_retry`` (stops for good on the earlier RTL at its edge 107, retires within 60 cycles now), the stops that remain in run ``overflow``, and the reference model's retry cases
+   * - S2
+     - The top's IR run would see only the top's own cells and the register files if nothing gave the four partitions a load, so the drop between the bumps and the partition pins would be understated.
+     - high
+     - Already handled. The sign-off command loads each hardened block with the power of its own run. In the top's run of the first full pass each partition drew 13.25 mW, and the run's 64.1 mW included 56.6 mW of macros (4 partitions and 4 register files).
+     - the top's IR report, whose total power includes all four partitions
+   * - S3
+     - The two clocks enter at separate ports from a divider outside the block, with 8 ps of hold uncertainty between them. An ``axil_clk`` 40 ps late makes a register that reads a core counter with 10 ps of hold slack capture the next value, and no chip-level check sees it.
+     - medium
+     - Fixed. The interface limits the skew between the two ports to 40 ps either way, the constraints add it to the uncertainty of every path between the clocks (68 ps setup, 48 ps hold), and hold is repaired to that. On the layout of the first full pass, two ``s_axil_rdata`` registers would have missed hold by up to 2.8 ps at the fast corner.
+     - flat timing and sign-off timing with the new constraints
+   * - S4
+     - Admission that waits for room for two requests of every edge in flight, plus two, stops the ingress whenever a queue holds 3 requests. With edges in random order every edge sends two lookups and such runs are common, while adjacency-ordered input hides them.
+     - medium
+     - Already handled. The hash register holds only its own edge until each queue has room for that edge's requests (R10), so a queue stops the ingress only when it is full. Edges in random order run at 100.000% of one a cycle.
+     - bench run ``sustained_random`` (10,000 edges, no endpoint shared with the previous edge, fails under 99.9%)
 
 The findings of the Murphi models of the ordering protocol are in the Protocol models section of the Conway-VDB specification, and each counterexample there has its own bench case.

@@ -20,7 +20,7 @@ Clocks and resets
      - core reset, active low, synchronous to ``clk``
    * - ``axil_clk``
      - in
-     - AXI4-Lite clock, ``clk`` divided by 2 with rising edges aligned (1882 ps)
+     - AXI4-Lite clock, ``clk`` divided by 2 with rising edges aligned within 40 ps at the ports (1882 ps)
    * - ``axil_rst_n``
      - in
      - AXI4-Lite reset, active low, synchronous to ``axil_clk``
@@ -83,7 +83,7 @@ Throughput
 
 With both egress streams always ready and no more than one new vertex for each edge on average, the block accepts one edge every cycle while every partition's table is below half full. An eviction chain holds up only lookups in its own partition. Queues hide a chain of up to about 8 kicks from the other partitions. A longer chain fills them, and from then on an edge that needs that partition stops the ingress until the chain ends.
 
-A partition can refuse lookups for good once 15 of its 16 pending entries hold keys that overflowed (see ``OVERFLOWS``), because a lookup reserves a pending entry when it is admitted, before it is known to hit. The ingress then stops at the first edge whose lookup that partition cannot admit. Keys are never dropped, and a key that was given an ID keeps it.
+A lookup reserves a pending entry when it is admitted, before it is known to hit, and keys that overflowed hold pending entries (see ``OVERFLOWS``). While a lookup waits for a free entry, the partition retries its overflow entries as eviction chains, which frees them once they land in empty rows. Such a wait holds up the ingress like a chain does. Only a table so full that no retry can place an overflow entry makes a partition refuse lookups for good, and the ingress then stops at the first edge that needs it. Keys are never dropped, and a key that was given an ID keeps it.
 
 AXI4-Lite register port
 -----------------------
@@ -142,7 +142,7 @@ AXI4-Lite register port
      - ``KICKS[p]``
      - RO
      - 0
-     - entries displaced by eviction in partition ``p``
+     - entries displaced by eviction in partition ``p``, by write-back chains and by retries of overflow entries
    * - ``0x30 + 4p``
      - ``STASH_LEVEL[p]``
      - RO
@@ -152,7 +152,7 @@ AXI4-Lite register port
      - ``OVERFLOWS[p]``
      - RO
      - 0
-     - carried entries held as overflow in partition ``p``
+     - carried entries held as overflow in partition ``p`` at the end of a write-back's chain (retries are not counted)
 
 ``KICK_LIMIT`` and ``BASE_ID`` are cleared only by ``axil_rst_n``. Every other register is core state: the counters and the ``STATUS`` bits ``[4:0]`` are cleared by ``rst_n`` and set or counted by the core. The counters are 32 bits wide and wrap to zero. ``STATUS[8]`` is 1 while the core is in reset. A write to ``KICK_LIMIT`` takes ``wdata[7:0]`` when ``wstrb[0]`` is 1. A write of zero to it leaves the register unchanged and answers ``SLVERR``. A write to ``BASE_ID`` takes each byte whose ``wstrb`` bit is 1. Writes to other offsets change nothing and answer ``OKAY``. Reads of offsets that the table does not name return zero with ``OKAY``.
 

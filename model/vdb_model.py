@@ -62,13 +62,49 @@ class Partition:
     def insert(self, key, dense_id, buckets, kick_limit):
         if not 1 <= kick_limit <= 255:
             raise ValueError(f"kick limit {kick_limit} outside 1 to 255")
-        carried = (key, dense_id, tuple(buckets))
+        outcome, chain_kicks = self._place((key, dense_id, tuple(buckets)), kick_limit)
+        if outcome[0] == "overflow":
+            self.overflow.append(outcome[1])
+            self.overflows = (self.overflows + 1) & ID_MASK
+            outcome = ("overflow", len(self.overflow) - 1)
+        if chain_kicks:
+            self.chains.append((key, chain_kicks) + outcome)
+        return outcome
+
+    def retry(self, kick_limit):
+        # The lowest overflow entry runs as a fresh write-back. It leaves the table when it
+        # lands in a row or the stash, and otherwise holds the entry carried out of its chain.
+        outcome, _ = self._place(self.overflow[0], kick_limit)
+        if outcome[0] == "overflow":
+            self.overflow[0] = outcome[1]
+            return False
+        del self.overflow[0]
+        return True
+
+    def _state(self):
+        return (tuple(tuple(way) for way in self.rows), tuple(self.stash), tuple(self.overflow),
+                self.chain_pointer)
+
+    def retry_until_free(self, kick_limit, free_below):
+        # Retries repeat until the overflow entries number fewer than free_below. A state seen
+        # before means that they never will, as the retries are deterministic.
+        seen = set()
+        while len(self.overflow) >= free_below:
+            state = self._state()
+            if state in seen:
+                return False
+            seen.add(state)
+            self.retry(kick_limit)
+        return True
+
+    def _place(self, carried, kick_limit):
+        buckets = carried[2]
 
         # lowest empty way
         for way in range(WAYS):
             if self.rows[way][buckets[way]] is None:
                 self.rows[way][buckets[way]] = carried
-                return ("way", way)
+                return ("way", way), 0
 
         # eviction chain
         way = self.chain_pointer
@@ -86,26 +122,14 @@ class Partition:
                      if other != way and self.rows[other][carried[2][other]] is None]
             if empty:
                 self.rows[empty[0]][carried[2][empty[0]]] = carried
-                outcome = ("way", empty[0])
-                break
+                return ("way", empty[0]), chain_kicks
             if chain_kicks >= kick_limit:
-                outcome = self._park(carried)
-                break
+                for index, entry in enumerate(self.stash):
+                    if entry is None:
+                        self.stash[index] = carried
+                        return ("stash", index), chain_kicks
+                return ("overflow", carried), chain_kicks
             way = (way + 1) % WAYS
-
-        self.chains.append((key, chain_kicks) + outcome)
-        return outcome
-
-    def _park(self, carried):
-        for index, entry in enumerate(self.stash):
-            if entry is None:
-                self.stash[index] = carried
-                return ("stash", index)
-
-        # The carried entry stays in the starting key's pending entry for good.
-        self.overflow.append(carried)
-        self.overflows = (self.overflows + 1) & ID_MASK
-        return ("overflow", len(self.overflow) - 1)
 
     def find(self, key):
         buckets = buckets_of(h3_hash(key))
@@ -172,10 +196,15 @@ class Block:
         partition = self.partitions[index]
         partition.insert(key, dense_id, buckets_of(hash_value), self.kick_limit)
 
-        # With every pending entry held as overflow the partition refuses lookups. The block
-        # then stops somewhere after this edge, so its outputs are only a prefix of the model's.
-        if self.refusing[index] is None and len(partition.overflow) >= PENDING_ENTRIES:
-            self.refusing[index] = len(self.dense) + 1
+        # From 15 overflow entries on, a new key and one more lookup can take every pending
+        # entry, and the RTL then retries overflow entries until one is free. The RTL may also
+        # retry earlier, while in-flight keys hold the other entries, so from the first overflow
+        # on the model's rows and kick counts can differ from the RTL's. IDs and membership do
+        # not. Where no retry can ever free an entry, the partition refuses lookups, and the
+        # block stops somewhere after this edge, so its outputs are only a prefix of the model's.
+        if self.refusing[index] is None and len(partition.overflow) >= PENDING_ENTRIES - 1:
+            if not partition.retry_until_free(self.kick_limit, PENDING_ENTRIES - 1):
+                self.refusing[index] = len(self.dense) + 1
         return dense_id
 
     def edge(self, source, destination):

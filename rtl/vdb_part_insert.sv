@@ -3,7 +3,8 @@
 // lowest empty way. With all four full it kicks a row: the victim is read, the carried entry
 // is written in its place, and the victim becomes the carried entry, which tries its other
 // three ways next. At the kick limit the carried entry goes to the stash, or stays in the
-// pending table as overflow when the stash is full.
+// pending table as overflow when the stash is full. While a lookup waits for a pending entry
+// and no write-back is queued, the lowest overflow entry is taken back in the same way.
 module vdb_part_insert
   import vdb_pkg::*;
 (
@@ -15,7 +16,16 @@ module vdb_part_insert
   input  logic [PENDING_INDEX_BITS-1:0]         writeback_index,
   input  logic [ID_BITS-1:0]                    writeback_id,
   output logic                                  writeback_pop,
+
+  input  logic                                  head_valid,
+  input  logic                                  pending_available,
+  input  logic                                  resolving,
+  input  logic                                  overflow_valid,
+  input  logic [PENDING_INDEX_BITS-1:0]         overflow_index,
+
+  output logic [PENDING_INDEX_BITS-1:0]         read_index,
   input  logic [KEY_BITS-1:0]                   pending_key,
+  input  logic [ID_BITS-1:0]                    pending_id,
   input  logic [WAYS-1:0][BUCKET_BITS-1:0]      pending_bucket,
 
   output logic                                  memory_free,
@@ -49,6 +59,7 @@ module vdb_part_insert
 
   logic [2:0] state;
   logic first_place;
+  logic retrying;
   logic [PENDING_INDEX_BITS-1:0] start_index;
   logic [WAYS-1:0] empty;
   logic [1:0] kick_way;
@@ -56,6 +67,8 @@ module vdb_part_insert
   logic [7:0] kicks;
   logic [7:0] chain_limit;
 
+  logic retry_start;
+  logic start;
   logic [WAYS-1:0] candidate;
   logic [1:0] place_way;
   logic [1:0] next_way;
@@ -70,7 +83,13 @@ module vdb_part_insert
   logic [ID_BITS-1:0] victim_id;
   logic [WAYS-1:0][BUCKET_BITS-1:0] victim_bucket;
 
+  // start of an insert
   assign writeback_pop = state == STATE_IDLE && writeback_valid;
+  // A retry waits while a lookup still holds a reservation, since a hit releases it next cycle.
+  assign retry_start = state == STATE_IDLE && !writeback_valid && overflow_valid
+                       && head_valid && !pending_available && !resolving;
+  assign start = writeback_pop || retry_start;
+  assign read_index = writeback_valid ? writeback_index : overflow_index;
 
   // Lookups take the memories while the engine is idle and while it checks a fresh entry.
   assign memory_free = state == STATE_IDLE || (state == STATE_CHECK && first_place);
@@ -107,7 +126,7 @@ module vdb_part_insert
   assign finish_overflow = to_overflow;
   assign finish_index = start_index;
   assign stash_insert = to_stash;
-  assign overflow = to_overflow;
+  assign overflow = to_overflow && !retrying;
   assign kick = kicking;
 
   // The check cycle of a chain reads the next way in case the carried entry finds no empty
@@ -151,7 +170,7 @@ module vdb_part_insert
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (writeback_valid) begin
+          if (start) begin
             state <= STATE_CHECK;
           end
         end
@@ -187,9 +206,10 @@ module vdb_part_insert
 
   // chain registers
   always_ff @(posedge clk) begin
-    if (writeback_pop) begin
+    if (start) begin
       first_place <= 1'b1;
-      start_index <= writeback_index;
+      retrying <= !writeback_valid;
+      start_index <= read_index;
     end else if (kicking) begin
       first_place <= 1'b0;
     end
@@ -212,9 +232,9 @@ module vdb_part_insert
 
   // carried entry
   always_ff @(posedge clk) begin
-    if (writeback_pop) begin
+    if (start) begin
       carried_key <= pending_key;
-      carried_id <= writeback_id;
+      carried_id <= writeback_valid ? writeback_id : pending_id;
       carried_bucket <= pending_bucket;
     end else if (kicking) begin
       carried_key <= victim_key;

@@ -2,7 +2,7 @@
 // An admitted lookup reserves the lowest free entry, compares its key with every entry
 // while the ways are read, and one cycle later either takes the entry (MISS) or frees it.
 // The write-back makes the entry KNOWN, and the insert frees it, unless a chain ends in
-// overflow, which leaves the carried entry here for good.
+// overflow, which leaves the carried entry here until a retry of the entry places it.
 module vdb_part_pending
   import vdb_pkg::*;
 (
@@ -29,7 +29,12 @@ module vdb_part_pending
   input  logic                                  writeback,
   input  logic [PENDING_INDEX_BITS-1:0]         writeback_index,
   input  logic [ID_BITS-1:0]                    writeback_id,
+
+  output logic                                  overflow_valid,
+  output logic [PENDING_INDEX_BITS-1:0]         overflow_index,
+  input  logic [PENDING_INDEX_BITS-1:0]         read_index,
   output logic [KEY_BITS-1:0]                   read_key,
+  output logic [ID_BITS-1:0]                    read_id,
   output logic [WAYS-1:0][BUCKET_BITS-1:0]      read_bucket,
 
   input  logic                                  chain_placing,
@@ -52,6 +57,8 @@ module vdb_part_pending
   logic [WAYS-1:0][BUCKET_BITS-1:0] entry_bucket [PENDING_ENTRIES];
   logic [ID_BITS-1:0] entry_id [PENDING_ENTRIES];
   logic [PENDING_ENTRIES-1:0] entry_free;
+  logic [PENDING_ENTRIES-1:0] overflow_next;
+  logic [PENDING_INDEX_BITS-1:0] overflow_lowest;
   logic [PENDING_ENTRIES-1:0] key_equal;
   logic [PENDING_ENTRIES-1:0] key_equal_q;
   logic [PENDING_ENTRIES-1:0] match_known;
@@ -109,6 +116,8 @@ module vdb_part_pending
     end
 
     assign entry_free[i] = state[i] == STATE_FREE;
+    assign overflow_next[i] = !is_resolved && !is_reserved && !is_written_back
+                              && (is_finished ? finish_overflow : state[i] == STATE_OVERFLOW);
     assign match_known[i] = key_equal_q[i] && (state[i] == STATE_KNOWN || state[i] == STATE_OVERFLOW);
     assign match_waiting[i] = key_equal_q[i] && state[i] == STATE_WAITING;
 
@@ -178,8 +187,32 @@ module vdb_part_pending
     end
   end
 
-  // write-back read port
-  assign read_key = entry_key[writeback_index];
-  assign read_bucket = entry_bucket[writeback_index];
+  // The lowest overflow entry is registered from the next state. This keeps the priority
+  // encoder off the insert read port, and the index is never a cycle stale.
+  always_comb begin
+    overflow_lowest = '0;
+    for (int i = PENDING_ENTRIES - 1; i >= 0; i--) begin
+      if (overflow_next[i]) begin
+        overflow_lowest = PENDING_INDEX_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_valid <= 1'b0;
+    end else begin
+      overflow_valid <= |overflow_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overflow_index <= overflow_lowest;
+  end
+
+  // insert read port
+  assign read_key = entry_key[read_index];
+  assign read_id = entry_id[read_index];
+  assign read_bucket = entry_bucket[read_index];
 
 endmodule

@@ -73,7 +73,11 @@ module vdb_partition
   logic [KEY_BITS-1:0] resolve_key;
   logic [WAYS-1:0][BUCKET_BITS-1:0] resolve_bucket;
   logic resolve_miss;
+  logic pending_overflow_valid;
+  logic [PENDING_INDEX_BITS-1:0] pending_overflow_index;
+  logic [PENDING_INDEX_BITS-1:0] pending_read_index;
   logic [KEY_BITS-1:0] pending_read_key;
+  logic [ID_BITS-1:0] pending_read_id;
   logic [WAYS-1:0][BUCKET_BITS-1:0] pending_read_bucket;
 
   logic stash_hit;
@@ -266,7 +270,11 @@ module vdb_partition
     .writeback(writeback_pop),
     .writeback_index(writeback_data[PENDING_INDEX_BITS-1:0]),
     .writeback_id(writeback_data[PENDING_INDEX_BITS +: ID_BITS]),
+    .overflow_valid(pending_overflow_valid),
+    .overflow_index(pending_overflow_index),
+    .read_index(pending_read_index),
     .read_key(pending_read_key),
+    .read_id(pending_read_id),
     .read_bucket(pending_read_bucket),
     .chain_placing(chain_placing),
     .finish(finish),
@@ -303,7 +311,14 @@ module vdb_partition
     .writeback_index(writeback_data[PENDING_INDEX_BITS-1:0]),
     .writeback_id(writeback_data[PENDING_INDEX_BITS +: ID_BITS]),
     .writeback_pop(writeback_pop),
+    .head_valid(head_valid),
+    .pending_available(pending_available),
+    .resolving(resolve),
+    .overflow_valid(pending_overflow_valid),
+    .overflow_index(pending_overflow_index),
+    .read_index(pending_read_index),
     .pending_key(pending_read_key),
+    .pending_id(pending_read_id),
     .pending_bucket(pending_read_bucket),
     .memory_free(memory_free),
     .chain_placing(chain_placing),

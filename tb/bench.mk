@@ -14,7 +14,9 @@ BENCH_PLUSARGS := \
   +test=pending \
   +test=chains \
   +test=overflow \
-  +test=random,+seed=1
+  +test=random,+seed=1 \
+  +test=overflow_retry \
+  +test=sustained_random
 
 BENCH_PERIOD_NS := 0.941
 BENCH_DIR := $(BUILD)/bench

@@ -180,6 +180,7 @@ module vdb_tb;
   logic [63:0] expect_dense [$];
   logic [95:0] expect_vertex [$];
   int expect_dense_edge [$];
+  longint expect_dense_cycle [$];
 
   // shadows of the two settings
   logic [31:0] kick_limit_reg = KICK_LIMIT_RESET;
@@ -225,6 +226,7 @@ module vdb_tb;
     dictionary.delete();
     expect_dense.delete();
     expect_dense_edge.delete();
+    expect_dense_cycle.delete();
     expect_vertex.delete();
     expect_wrapped = 1'b0;
     expect_overflow_mask = '0;
@@ -237,6 +239,7 @@ module vdb_tb;
 
   logic [127:0] offer_queue [$];
   int offer_gap_pct = 0;
+  longint offer_cycle = 0;
   int dense_ready_pct = 100;
   int vertex_ready_pct = 100;
   longint cycle = 0;
@@ -302,6 +305,7 @@ module vdb_tb;
         destination_id = id_of(s_edge_tdata[127:64]);
         expect_dense.push_back({destination_id, source_id});
         expect_dense_edge.push_back(int'(edges_total));
+        expect_dense_cycle.push_back(cycle);
         bench_in++;
         edges_total++;
         phase_count++;
@@ -337,6 +341,7 @@ module vdb_tb;
           int edge_number;
           expected = expect_dense.pop_front();
           edge_number = expect_dense_edge.pop_front();
+          void'(expect_dense_cycle.pop_front());
           if (m_dense_tdata !== expected) begin
             fail($sformatf("edge %0d: m_dense %h, expected %h (source id %h, destination id %h)",
                            edge_number, m_dense_tdata, expected, expected[31:0], expected[63:32]));
@@ -386,6 +391,7 @@ module vdb_tb;
     if (!s_edge_tvalid || handshake) begin
       if (offer_queue.size() > 0 && (offer_gap_pct == 0 || random_below(100) >= offer_gap_pct)) begin
         s_edge_tdata <= offer_queue.pop_front();
+        offer_cycle = cycle;
         s_edge_tvalid <= 1'b1;
       end else begin
         s_edge_tvalid <= 1'b0;
@@ -743,6 +749,7 @@ module vdb_tb;
   // Stimulus
 
   logic [63:0] known_keys [$];
+  logic [127:0] last_offered = '0;
 
   // state of the overflow fill
   int fill_part;
@@ -755,6 +762,7 @@ module vdb_tb;
 
   function automatic void offer(input logic [63:0] source, input logic [63:0] destination);
     offer_queue.push_back({destination, source});
+    last_offered = {destination, source};
   endfunction
 
   // a key never offered before, in the given partition (any when negative)
@@ -1532,7 +1540,9 @@ module vdb_tb;
     lookup_every_key();
 
     // With 15 entries held the one left goes to the new source, and the known destination
-    // of the same edge then waits for an entry that is never freed.
+    // of the same edge then waits for an entry that is never freed. Every held key has the
+    // same four buckets as the rows and the stash, so no retry of an overflow entry can
+    // place one.
     fill_overflow(15);
     blocked_edge = edges_total;
     new_source = fresh_key(PART);
@@ -1575,8 +1585,9 @@ module vdb_tb;
     lookup_every_key();
     fill_overflow(PENDING_ENTRIES);
 
-    // With every pending entry held by an overflow the partition refuses lookups, so the
-    // ingress stops at the first edge that needs it and nothing after that edge comes out.
+    // With every pending entry held by an overflow that no retry can place, the partition
+    // admits no lookup, so the ingress stops at the first edge that needs it and nothing
+    // after that edge comes out.
     blocked_edge = edges_total;
     offer(colliding_key(base, 0), pool[0]);
     for (int i = 0; i < 300; i++) offer(pool[i % 16], pool[(i + 5) % 16]);
@@ -1597,6 +1608,14 @@ module vdb_tb;
   // victim goes to the stash until it is full and then stays in the pending table.
   task automatic fill_overflow(input int unsigned target);
     logic [31:0] value;
+
+    // A lookup that waited for a pending entry since the last fill has had overflow entries
+    // retried, one kick each, so the count restarts from the register.
+    reg_read(REG_KICKS + 8'(4 * fill_part), value);
+    if (value < fill_kicks) fail($sformatf("KICKS reads %0d before a fill, expected at least %0d", value, fill_kicks));
+    if (value > fill_kicks) $display("overflow: retries made %0d kicks since the last fill", value - fill_kicks);
+    fill_kicks = value;
+
     while (fill_overflows < target && fill_next < 4 + 16 + PENDING_ENTRIES + 4) begin
       offer(colliding_key(fill_base, fill_next), fill_pool[fill_next % 16]);
       fill_next++;
@@ -1689,6 +1708,323 @@ module vdb_tb;
     check_counters();
   endtask
 
+  // Retirement bound. While it is set, no edge may wait longer than this at the ingress, or
+  // between its acceptance and its dense beat.
+  int retire_bound = 0;
+  string retire_context = "";
+  longint retire_largest = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_skew);
+      if (retire_bound > 0 && rst_n && core_low_edges == 0) begin
+        if (expect_dense_cycle.size() != 0 && cycle - expect_dense_cycle[0] > retire_largest) begin
+          retire_largest = cycle - expect_dense_cycle[0];
+        end
+        if (expect_dense_cycle.size() != 0 && cycle - expect_dense_cycle[0] > retire_bound) begin
+          fatal($sformatf("cycle %0d: edge %0d, accepted in cycle %0d, has not retired after %0d cycles (%s)", cycle,
+                          expect_dense_edge[0], expect_dense_cycle[0], retire_bound, retire_context));
+        end
+        if (s_edge_tvalid && cycle - offer_cycle > retire_bound) begin
+          fatal($sformatf("cycle %0d: edge %0d, offered in cycle %0d, not accepted after %0d cycles (%s)", cycle,
+                          edges_total, offer_cycle, retire_bound, retire_context));
+        end
+      end
+    end
+  end
+
+  task automatic read_partition(input int part, output int unsigned kicks, output int unsigned stash,
+                                output int unsigned overflows);
+    logic [31:0] value;
+    reg_read(REG_KICKS + 8'(4 * part), value);
+    kicks = value;
+    reg_read(REG_STASH_LEVEL + 8'(4 * part), value);
+    stash = value;
+    reg_read(REG_OVERFLOWS + 8'(4 * part), value);
+    overflows = value;
+  endtask
+
+  // state of the retry run
+  localparam int RETRY_PART = 2;
+  localparam int STASH_SIZE = 16;
+  logic [63:0] retry_stored [$];
+  logic [63:0] retry_other [$];
+  bit retry_seen [logic [63:0]];
+  int retry_bad_way [$];
+  logic [63:0] retry_base;
+  int unsigned retry_new_rows = 0;
+  int unsigned retry_overflows = 0;
+
+  function automatic void retry_offer(input logic [63:0] source, input logic [63:0] destination);
+    offer(source, destination);
+    retry_seen[source] = 1'b1;
+    retry_seen[destination] = 1'b1;
+  endfunction
+
+  function automatic logic [63:0] other_key();
+    return retry_other[random_below(retry_other.size())];
+  endfunction
+
+  function automatic logic [63:0] stored_key();
+    return retry_stored[random_below(retry_stored.size())];
+  endfunction
+
+  // A new key of the partition under test gets a way 0 row of its own, so it never chains.
+  function automatic logic [63:0] retry_new_key();
+    logic [63:0] key;
+    if (retry_new_rows >= 128) begin
+      $display("BENCH FAIL at %0.3f ns: no way 0 row left for a new key", $realtime);
+      $finish;
+    end
+    key = key_at(RETRY_PART, 8'(128 + retry_new_rows), 8'(128 + random_below(128)), 8'(128 + random_below(128)),
+                 8'(128 + random_below(128)));
+    retry_new_rows++;
+    retry_stored.push_back(key);
+    return key;
+  endfunction
+
+  // Kicks that the retries of one cluster's entry make, from the given chain pointer, until a
+  // kick lands on a key with a free row. The keys at bucket c in way 3 and in the way that the
+  // cluster's own chain kicked have no free row.
+  function automatic int retry_kicks(input int pointer, input int bad_way);
+    int count = 0;
+    bit placed;
+    do begin
+      count++;
+      placed = pointer != bad_way && pointer != 3;
+      pointer = (pointer + 1) % 4;
+    end while (!placed);
+    return count;
+  endfunction
+
+  task automatic expect_partition(input int unsigned kicks, input int unsigned stash, input int unsigned overflows,
+                                  input string when);
+    int unsigned kicks_read;
+    int unsigned stash_read;
+    int unsigned overflows_read;
+    poll_reg(REG_KICKS + 8'(4 * RETRY_PART), kicks, $sformatf("KICKS[%0d] %s", RETRY_PART, when));
+    read_partition(RETRY_PART, kicks_read, stash_read, overflows_read);
+    if (stash_read != stash) begin
+      fail($sformatf("STASH_LEVEL[%0d] reads %0d %s, expected %0d", RETRY_PART, stash_read, when, stash));
+    end
+    if (overflows_read != overflows) begin
+      fail($sformatf("OVERFLOWS[%0d] reads %0d %s, expected %0d", RETRY_PART, overflows_read, when, overflows));
+    end
+  endtask
+
+  // Overflow fill at kick limit 1, built so that retries can place the entries. Twenty keys of
+  // one bucket set take the rows at bucket 0 and the whole stash. Cluster j then fills the four
+  // rows at bucket c = j + 1 with keys A0 to A3, and a key K with every bucket at c chains.
+  // Key Ai has bucket c in ways 0 to i and empty rows of its own above. The Ai in the way that
+  // K kicks first (the chain pointer, known from KICKS) has every bucket at c instead, so K's
+  // chain ends in overflow. A retry that kicks A0, A1 or A2 later places it in its own row.
+  task automatic build_overflows(input int clusters);
+    int unsigned kicks;
+    int unsigned stash;
+    int unsigned overflows;
+    retry_bad_way.delete();
+    retry_overflows = 0;
+    retry_base = key_at(RETRY_PART, 8'd0, 8'd0, 8'd0, 8'd0);
+    for (int i = 0; i < 4 + STASH_SIZE; i++) begin
+      retry_offer(colliding_key(retry_base, i), other_key());
+      retry_stored.push_back(colliding_key(retry_base, i));
+      wait_drain(4000);
+    end
+    expect_partition(STASH_SIZE, STASH_SIZE, 0, "with the stash full");
+
+    for (int j = 0; j < clusters; j++) begin
+      logic [7:0] c = 8'(1 + j);
+      int bad;
+      read_partition(RETRY_PART, kicks, stash, overflows);
+      bad = kicks % 4;
+      retry_bad_way.push_back(bad);
+      for (int w = 0; w < 5; w++) begin
+        logic [7:0] bucket [4];
+        logic [63:0] key;
+        for (int x = 0; x < 4; x++) begin
+          bucket[x] = (x <= w || w == bad) ? c : 8'(64 + 4 * j + w);
+        end
+        key = key_at(RETRY_PART, bucket[0], bucket[1], bucket[2], bucket[3]);
+        retry_offer(key, other_key());
+        retry_stored.push_back(key);
+        wait_drain(4000);
+      end
+      retry_overflows++;
+      expect_overflow_mask[RETRY_PART] = 1'b1;
+      expect_partition(kicks + 1, STASH_SIZE, retry_overflows, $sformatf("after cluster %0d", j));
+    end
+    read_partition(RETRY_PART, kicks, stash, overflows);
+    $display("overflow_retry: partition %0d holds %0d overflow entries and %0d stash entries, %0d kicks, %0d rows used",
+             RETRY_PART, overflows, stash, kicks, 4 + 4 * clusters);
+  endtask
+
+  // known and new keys of the partition under test and of the others, back to back
+  task automatic retry_traffic(input int count, input int new_limit);
+    int made_new = 0;
+    for (int i = 0; i < count; i++) begin
+      logic [63:0] endpoint [2];
+      for (int e = 0; e < 2; e++) begin
+        int pick = random_below(100);
+        if (pick < 35) begin
+          endpoint[e] = stored_key();
+        end else if (pick < 45 && made_new < new_limit) begin
+          endpoint[e] = retry_new_key();
+          made_new++;
+        end else if (pick < 85) begin
+          endpoint[e] = other_key();
+        end else begin
+          endpoint[e] = fresh_key((RETRY_PART + 1 + random_below(3)) % 4);
+          retry_other.push_back(endpoint[e]);
+        end
+      end
+      retry_offer(endpoint[0], endpoint[1]);
+    end
+  endtask
+
+  // every key offered since the last core reset, twice
+  task automatic lookup_offered();
+    logic [63:0] keys [$];
+    foreach (retry_seen[key]) keys.push_back(key);
+    for (int i = 0; i < keys.size(); i++) retry_offer(keys[i], keys[keys.size() - 1 - i]);
+    wait_drain(100000);
+  endtask
+
+  // One edge alone, which must be admitted through retries of the lowest overflow entry.
+  task automatic retry_edge(input logic [63:0] source, input logic [63:0] destination, input string what);
+    int unsigned kicks;
+    int unsigned stash;
+    int unsigned overflows;
+    int expected;
+    longint start;
+    read_partition(RETRY_PART, kicks, stash, overflows);
+    expected = retry_kicks(kicks % 4, retry_bad_way[0]);
+    retire_context = $sformatf("%s, %0d overflow entries in partition %0d", what, overflows, RETRY_PART);
+    start = cycle;
+    retry_offer(source, destination);
+    wait_offered(100000);
+    while (expect_dense.size() != 0) @(posedge clk);
+    $display("overflow_retry: %s retired %0d cycles after it was offered", what, cycle - start);
+    wait_clk(16);
+    expect_partition(kicks + expected, STASH_SIZE, retry_overflows,
+                     $sformatf("after %0d retry kicks of which %0d overflowed again", expected, expected - 1));
+  endtask
+
+  // Retries add kicks but never count as overflows.
+  task automatic check_after_traffic();
+    int unsigned kicks;
+    int unsigned stash;
+    int unsigned overflows;
+    int unsigned fill_chains = STASH_SIZE + retry_overflows;
+    read_partition(RETRY_PART, kicks, stash, overflows);
+    $display("overflow_retry: after traffic, partition %0d has %0d kicks (%0d of them by retries), %0d overflows",
+             RETRY_PART, kicks, kicks - fill_chains, overflows);
+    if (kicks <= fill_chains) fail($sformatf("KICKS[%0d] reads %0d, no retry was made", RETRY_PART, kicks));
+    if (stash != STASH_SIZE) fail($sformatf("STASH_LEVEL[%0d] reads %0d after traffic", RETRY_PART, stash));
+    if (overflows != retry_overflows) begin
+      fail($sformatf("OVERFLOWS[%0d] reads %0d after traffic, expected %0d from write-back chains", RETRY_PART,
+                     overflows, retry_overflows));
+    end
+    check_counters();
+  endtask
+
+  task automatic test_overflow_retry();
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    retire_bound = 20000;
+    reg_write(REG_KICK_LIMIT, 32'd1);
+
+    // keys of the other partitions
+    for (int i = 0; i < 24; i++) retry_other.push_back(fresh_key((RETRY_PART + 1 + i % 3) % 4));
+    for (int i = 0; i < 12; i++) retry_offer(retry_other[2 * i], retry_other[2 * i + 1]);
+    wait_drain(4000);
+
+    // 15 entries held: the new source takes the last one and the known destination waits
+    retire_context = "building 15 overflow entries";
+    build_overflows(15);
+    retry_edge(retry_new_key(), colliding_key(retry_base, 0), "edge of a new and a known key with one entry free");
+
+    retire_context = "traffic after the first retry";
+    retry_traffic(1500, 40);
+    wait_drain(100000);
+    retire_context = "lookup of every key after the first retry";
+    lookup_offered();
+    check_after_traffic();
+
+    // every entry held: a known key alone waits, then traffic as before
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    retry_seen.delete();
+    retry_stored.delete();
+    retry_new_rows = 0;
+    retire_context = "building 16 overflow entries";
+    for (int i = 0; i < 12; i++) retry_offer(retry_other[2 * i], retry_other[2 * i + 1]);
+    wait_drain(4000);
+    build_overflows(PENDING_ENTRIES);
+    retry_edge(colliding_key(retry_base, 3), other_key(), "edge of a known key with no entry free");
+    retire_context = "traffic with every entry held at the start";
+    retry_traffic(1500, 40);
+    wait_drain(100000);
+    retire_context = "lookup of every key with every entry held at the start";
+    lookup_offered();
+    check_after_traffic();
+    $display("overflow_retry: longest wait from acceptance to retirement %0d cycles, bound %0d", retire_largest,
+             retire_bound);
+    retire_context = "end of run";
+  endtask
+
+  // Random order without repeats: each endpoint differs from the other and from both endpoints
+  // of the previous edge, so every edge sends two lookups. One endpoint in 100 is new.
+  task automatic test_sustained_random();
+    real fill_rate;
+    real rate;
+    longint cycles;
+    int new_count = 0;
+    int unsigned vertices_before;
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+
+    // fill as the sustained run does
+    phase_begin();
+    for (int i = 0; i < 750; i++) begin
+      offer(fresh_key((2 * i) % 4), fresh_key((2 * i + 1) % 4));
+    end
+    wait_drain(20000);
+    fill_rate = phase_rate();
+    $display("sustained_random: fill of %0d edges accepted at %0.3f%% of cycles", phase_count, fill_rate);
+
+    for (int i = 0; i < 10000; i++) begin
+      logic [63:0] endpoint [2];
+      for (int e = 0; e < 2; e++) begin
+        if (i % 50 == 25 && e == (i / 50) % 2) begin
+          endpoint[e] = fresh_key(new_count % 4);
+          new_count++;
+        end else begin
+          do begin
+            endpoint[e] = known_key();
+          end while (endpoint[e] == last_offered[63:0] || endpoint[e] == last_offered[127:64]
+                     || (e == 1 && endpoint[e] == endpoint[0]));
+        end
+      end
+      offer(endpoint[0], endpoint[1]);
+    end
+
+    // measured part
+    vertices_before = bench_vertices;
+    phase_begin();
+    wait_drain(40000);
+    rate = phase_rate();
+    cycles = phase_last - phase_first + 1;
+    $display("sustained_random: %0d edges in %0d cycles, %0d new vertices, %0d vertices in the tables", phase_count,
+             cycles, bench_vertices - vertices_before, bench_vertices);
+    $display("FIGURE random_edge_rate_pct %0.3f", rate);
+    if (phase_count != 10000) fail($sformatf("%0d edges measured, expected 10000", phase_count));
+    if (rate < 99.9) fail($sformatf("random edge rate %0.3f%% is under the 99.9%% goal", rate));
+    check_counters();
+  endtask
+
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1696,7 +2032,7 @@ module vdb_tb;
     seed_random(seed);
     init_hash_algebra();
     if (hash_rank != HASH_BITS) fatal($sformatf("hash matrix has rank %0d", hash_rank));
-    flip_enable = test_name != "sustained" && test_name != "virus";
+    flip_enable = test_name != "sustained" && test_name != "virus" && test_name != "sustained_random";
     $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     initial_reset();
@@ -1711,6 +2047,8 @@ module vdb_tb;
       "chains": test_chains();
       "overflow": test_overflow();
       "random": test_random();
+      "overflow_retry": test_overflow_retry();
+      "sustained_random": test_sustained_random();
       default: fatal($sformatf("unknown run %s", test_name));
     endcase
 

@@ -301,3 +301,29 @@ def test_cli_overflow_case(tmp_path):
     assert "OVERFLOWS[3] 0x00000010" in lines
     assert "STATUS 0x00000008" in lines
     assert lines[-1] == "refusing partition 3 after 14 edges"
+
+
+def test_overflow_retries_free_entries_while_rows_are_free():
+    # At the smallest kick limit entries overflow well before the table is full. Retries must
+    # place them, so the partition never refuses while rows are free.
+    keys = collisions.partition_keys(1, 880, seed=11)
+    block = Block(kick_limit=1, stash_entries=16).run([(key, key) for key in keys])
+    partition = block.partitions[1]
+    assert partition.overflows >= vdb_model.PENDING_ENTRIES
+    assert len(partition.overflow) < vdb_model.PENDING_ENTRIES - 1
+    assert block.refusing == [None] * 4
+    assert partition.check() == 880
+    assert all(block.find(key) == dense_id for dense_id, key in enumerate(keys))
+
+
+def test_retry_holds_the_carried_entry_when_no_row_is_free():
+    # Colliding keys share their four rows, so a retry only swaps which of them overflows.
+    keys = collisions.stash_keys(0, 4 + 8 + 1)
+    block = Block(kick_limit=1).run(collisions.as_edges(keys))
+    partition = block.partitions[0]
+    before = partition.kicks
+    assert not partition.retry(1)
+    assert len(partition.overflow) == 1
+    assert partition.kicks == before + 1
+    assert partition.overflows == 1
+    assert all(block.find(key) == dense_id for dense_id, key in enumerate(keys))
