@@ -9,6 +9,13 @@ create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The divider lies outside the block, so axil_clk may reach its port up to 40 ps before or
+# after the clk edge it is aligned to. Paths between the two clocks carry that skew on top.
+set_clock_uncertainty -setup 68 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 68 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 48 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks axil_clk] -to [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

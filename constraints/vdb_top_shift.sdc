@@ -7,6 +7,12 @@ create_clock -name axil_clk -period 10000 [get_ports axil_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# port skew between the two clocks, as in functional mode
+set_clock_uncertainty -setup 68 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 68 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 48 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks axil_clk] -to [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

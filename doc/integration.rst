@@ -37,7 +37,7 @@ Clocks and resets
    * - ``clk``
      - 941 ps (1.0625 GHz) in functional mode, 10 ns in shift mode
    * - ``axil_clk``
-     - ``clk`` divided by 2, with its rising edges aligned to every other rising edge of ``clk`` at the block's ports. 10 ns in shift mode.
+     - ``clk`` divided by 2, with its rising edges within 40 ps of every other rising edge of ``clk`` at the block's ports. 10 ns in shift mode.
    * - ``rst_n``
      - active low, synchronous to ``clk``, at least 16 ``clk`` cycles
    * - ``axil_rst_n``
@@ -45,7 +45,7 @@ Clocks and resets
    * - ``scan_en``
      - low in functional mode
 
-The block's constraints take ``axil_clk`` as a generated clock of ``clk`` with no offset at the ports, and every path between the two clocks is timed as a single-cycle path. Any skew between the two clocks at the ports must therefore be small and must come out of the chip's own clock budget. Either reset can be asserted alone at any time.
+The block's constraints take ``axil_clk`` as a generated clock of ``clk`` with no offset at the ports, and every path between the two clocks is timed as a single-cycle path. The rising edge of ``axil_clk`` must reach its port within 40 ps of the ``clk`` edge it is aligned to, early or late, at every corner. The block's timing counts these 40 ps on every path between the two clocks, and the chip's clock budget must keep the skew inside them, because the paths lie inside the block and the chip's timing of the block's ports does not show them. Either reset can be asserted alone at any time.
 
 Port timing
 -----------
