@@ -6,7 +6,7 @@ BUILD := build
 
 .PHONY: all ci model bench pytest docs partition top signoff clean
 
-all: partition top
+all: partition top top-handoff
 
 # Stages rerun when the content of their inputs changes, not their dates, so a fresh checkout
 # reuses what the build folder already holds. STAMP_FILES_name lists a stamp's inputs.

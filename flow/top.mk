@@ -136,3 +136,39 @@ top-early: top-report
 # bump list of the sign-off configuration
 top-sources:
 	python3 flow/top/outline.py sources $(PARTITION_LEF) --toml signoff/vdb_top.toml
+
+# Hand-off views for chip integration, from the routed top and the partition views
+TOP_HANDOFF ?= $(TOP_BUILD)/handoff
+TOP_HANDOFF_CORNERS = slow typical fast
+TOP_HANDOFF_SOURCES = $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(REGFILE_LIB) \
+  $(PARTITION_VIEWS)/vdb_partition.v \
+  $(foreach corner,$(TOP_HANDOFF_CORNERS),$(PARTITION_VIEWS)/vdb_partition_$(corner).lib)
+
+# kit libraries and the flow's Liberty list of each corner
+TOP_HANDOFF_KIT_slow = WC
+TOP_HANDOFF_KIT_typical = TC
+TOP_HANDOFF_KIT_fast = BC
+TOP_HANDOFF_LIST_slow = SLOW_LIB_FILES
+TOP_HANDOFF_LIST_typical = TYPICAL_LIB_FILES
+TOP_HANDOFF_LIST_fast = FAST_LIB_FILES
+
+.PHONY: top-handoff
+
+top-handoff: TOOL_THREADS = $(TOP_THREADS)
+top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) flow/top/handoff.tcl flow/top/pin_order.py
+	@for source in $(TOP_HANDOFF_SOURCES); do \
+	  test -s $$source || { echo "top-handoff: $$source is missing; route the top and the partition first"; exit 1; }; \
+	done
+	mkdir -p $(TOP_HANDOFF)/work
+	sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP_HANDOFF)/work/vdb_top_views.sdc
+	$(foreach corner,$(TOP_HANDOFF_CORNERS),\
+	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/top/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(corner) \
+	  LOG_DIR=$(abspath $(TOP_HANDOFF))/work CORNERS=$(corner) TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) \
+	  TOP_HANDOFF_SDC=$(abspath $(TOP_HANDOFF))/work/vdb_top_views.sdc \
+	  $(TOP_HANDOFF_LIST_$(corner))='$$($(TOP_HANDOFF_KIT_$(corner))_NLDM_LIB_FILES) $(REGFILE_LIB) \
+	  $(abspath $(PARTITION_VIEWS))/vdb_partition_$(corner).lib' > /dev/null &&) true
+	cp $(PARTITION_VIEWS)/vdb_partition.v $(TOP_HANDOFF)/vdb_partition.v
+	cp constraints/vdb_top_func.sdc constraints/vdb_top_shift.sdc $(TOP_HANDOFF)
+	cp $(TOP_FINAL_GDS) $(TOP_HANDOFF)/vdb_top.gds
+	cp $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top.def
+	python3 flow/top/pin_order.py $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top_pins.csv

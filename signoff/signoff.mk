@@ -21,7 +21,11 @@ ci-signoff-early: partition-report partition $(TOP_EARLY_NETLIST) top-regfile-po
 	signoff run signoff/vdb_top.toml --early $(TOP_EARLY_NETLIST) --out $(SIGNOFF_OUT)/ci-top-early
 
 # whole runs, one at a time, partition first, then the project's own checks on the final layouts
-signoff: signoff-partition signoff-top signoff-scripts
+# and the hand-off views. SIGNOFF_RUN_ARGS=--record renews runs/signoff.csv after a change.
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_RUN_ARGS ?=
+
+signoff: signoff-partition signoff-top signoff-scripts top-handoff
 
 .PHONY: signoff-scripts
 signoff-scripts: signoff-top
@@ -30,7 +34,7 @@ signoff-scripts: signoff-top
 	  SCAN_PARTITION_DEF=$(BUILD)/partition/vdb_partition_final.def SCAN_TOP_DEF=$(BUILD)/top/vdb_top_final.def
 
 signoff-partition: partition
-	signoff run signoff/vdb_partition.toml
+	signoff run signoff/vdb_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS)
 
 signoff-top: top signoff-partition
-	signoff run signoff/vdb_top.toml
+	signoff run signoff/vdb_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RUN_ARGS)
