@@ -43,3 +43,22 @@ These survivors remain, each with the reason that no test reaches it:
 - Partition mutant 97 and top mutant 101 add SRAM reads whose data nothing uses.
 - Top mutant 10 leaves one pending entry unmarked after its write-back, so a lookup in that window answers REPEAT instead of HIT; the top resolves both to the same ID through its mirror, so no output differs.
 - Top mutant 15 inverts a credit count bit of one response lane, which matters only with more than 8 responses of one endpoint waiting, and the write ports never let that happen.
+
+After the retry of overflow entries
+-----------------------------------
+
+The whole run clean-f27be97 (commit f27be97, twelve bench runs) caught 27 of 30 in the partition's draw (18 of 20 control) and 29 of 30 in the top's (18 of 20). One survivor was new:
+
+::
+
+   survivor 13 (all): rtl/vdb_part_pending.sv:196: u_pending.overflow_next[9] stuck at 1 as the condition of
+   'overflow_lowest = PENDING_INDEX_BITS'(i);', in the logic of u_pending.overflow_lowest
+
+It makes a retry take entry 9 whenever entries 0 to 8 hold no overflow, even when entry 9 holds none. No run retried while the only overflow entries lay above entry 9, and the retry runs used partition 2, while the draw changes ``u_partition1``. The run ``overflow_retry`` gained a step in partition 1 that holds egress so that new keys wait in entries 0 to 9 and 11 to 15, puts one overflow in entry 10 and makes a known key wait, so that a retry runs. On a copy of the RTL with the mutant it fails:
+
+::
+
+   BENCH FAIL at 14363.945 ns: OVERFLOWS[1] reads 2 after the retry of entry 10, expected 1
+   BENCH FAIL at 14400.594 ns: edge 4978: m_dense 0000002f00000039, expected 0000002f00000044 (source id 00000044, destination id 0000002f)
+
+``signoff run signoff/vdb_partition.toml --only mutants -j 4`` with that bench then caught 28 of 30 (18 of 20 control). Survivors 2, 9, 91 and 98 of this draw are the ones that the first draw left as 2, 9, 90 and 97, for the reasons above, and the top's survivors 10, 101 and 102 are its earlier 10, 100 and 101. The step relies on the output FIFOs holding the eight edges that block egress, and it tests only entry 10, so the same fault at another index is caught only by chance.

@@ -1746,7 +1746,7 @@ module vdb_tb;
   endtask
 
   // state of the retry run
-  localparam int RETRY_PART = 2;
+  int retry_part = 2;
   localparam int STASH_SIZE = 16;
   logic [63:0] retry_stored [$];
   logic [63:0] retry_other [$];
@@ -1777,7 +1777,7 @@ module vdb_tb;
       $display("BENCH FAIL at %0.3f ns: no way 0 row left for a new key", $realtime);
       $finish;
     end
-    key = key_at(RETRY_PART, 8'(128 + retry_new_rows), 8'(128 + random_below(128)), 8'(128 + random_below(128)),
+    key = key_at(retry_part, 8'(128 + retry_new_rows), 8'(128 + random_below(128)), 8'(128 + random_below(128)),
                  8'(128 + random_below(128)));
     retry_new_rows++;
     retry_stored.push_back(key);
@@ -1803,14 +1803,29 @@ module vdb_tb;
     int unsigned kicks_read;
     int unsigned stash_read;
     int unsigned overflows_read;
-    poll_reg(REG_KICKS + 8'(4 * RETRY_PART), kicks, $sformatf("KICKS[%0d] %s", RETRY_PART, when));
-    read_partition(RETRY_PART, kicks_read, stash_read, overflows_read);
+    poll_reg(REG_KICKS + 8'(4 * retry_part), kicks, $sformatf("KICKS[%0d] %s", retry_part, when));
+    read_partition(retry_part, kicks_read, stash_read, overflows_read);
     if (stash_read != stash) begin
-      fail($sformatf("STASH_LEVEL[%0d] reads %0d %s, expected %0d", RETRY_PART, stash_read, when, stash));
+      fail($sformatf("STASH_LEVEL[%0d] reads %0d %s, expected %0d", retry_part, stash_read, when, stash));
     end
     if (overflows_read != overflows) begin
-      fail($sformatf("OVERFLOWS[%0d] reads %0d %s, expected %0d", RETRY_PART, overflows_read, when, overflows));
+      fail($sformatf("OVERFLOWS[%0d] reads %0d %s, expected %0d", retry_part, overflows_read, when, overflows));
     end
+  endtask
+
+  // Egress is held and its FIFOs are filled by edges of known keys, so no edge offered after
+  // these retires and every new key of those edges keeps its pending entry.
+  task automatic hold_egress();
+    dense_ready_pct = 0;
+    vertex_ready_pct = 0;
+    for (int i = 0; i < 8; i++) retry_offer(other_key(), other_key());
+  endtask
+
+  task automatic release_egress();
+    wait_offered(4000);
+    wait_clk(64);
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
   endtask
 
   // Overflow fill at kick limit 1, built so that retries can place the entries. Twenty keys of
@@ -1819,13 +1834,15 @@ module vdb_tb;
   // Key Ai has bucket c in ways 0 to i and empty rows of its own above. The Ai in the way that
   // K kicks first (the chain pointer, known from KICKS) has every bucket at c instead, so K's
   // chain ends in overflow. A retry that kicks A0, A1 or A2 later places it in its own row.
-  task automatic build_overflows(input int clusters);
+  // With held set, K is admitted while that many new keys wait behind held egress, so K's entry
+  // and the overflow it keeps sit just above theirs.
+  task automatic build_overflows(input int clusters, input int held = 0);
     int unsigned kicks;
     int unsigned stash;
     int unsigned overflows;
     retry_bad_way.delete();
     retry_overflows = 0;
-    retry_base = key_at(RETRY_PART, 8'd0, 8'd0, 8'd0, 8'd0);
+    retry_base = key_at(retry_part, 8'd0, 8'd0, 8'd0, 8'd0);
     for (int i = 0; i < 4 + STASH_SIZE; i++) begin
       retry_offer(colliding_key(retry_base, i), other_key());
       retry_stored.push_back(colliding_key(retry_base, i));
@@ -1836,7 +1853,7 @@ module vdb_tb;
     for (int j = 0; j < clusters; j++) begin
       logic [7:0] c = 8'(1 + j);
       int bad;
-      read_partition(RETRY_PART, kicks, stash, overflows);
+      read_partition(retry_part, kicks, stash, overflows);
       bad = kicks % 4;
       retry_bad_way.push_back(bad);
       for (int w = 0; w < 5; w++) begin
@@ -1845,18 +1862,23 @@ module vdb_tb;
         for (int x = 0; x < 4; x++) begin
           bucket[x] = (x <= w || w == bad) ? c : 8'(64 + 4 * j + w);
         end
-        key = key_at(RETRY_PART, bucket[0], bucket[1], bucket[2], bucket[3]);
+        key = key_at(retry_part, bucket[0], bucket[1], bucket[2], bucket[3]);
+        if (w == 4 && held > 0) begin
+          hold_egress();
+          for (int i = 0; i < held / 2; i++) retry_offer(retry_new_key(), retry_new_key());
+        end
         retry_offer(key, other_key());
         retry_stored.push_back(key);
+        if (w == 4 && held > 0) release_egress();
         wait_drain(4000);
       end
       retry_overflows++;
-      expect_overflow_mask[RETRY_PART] = 1'b1;
+      expect_overflow_mask[retry_part] = 1'b1;
       expect_partition(kicks + 1, STASH_SIZE, retry_overflows, $sformatf("after cluster %0d", j));
     end
-    read_partition(RETRY_PART, kicks, stash, overflows);
+    read_partition(retry_part, kicks, stash, overflows);
     $display("overflow_retry: partition %0d holds %0d overflow entries and %0d stash entries, %0d kicks, %0d rows used",
-             RETRY_PART, overflows, stash, kicks, 4 + 4 * clusters);
+             retry_part, overflows, stash, kicks, 4 + 4 * clusters);
   endtask
 
   // known and new keys of the partition under test and of the others, back to back
@@ -1874,7 +1896,7 @@ module vdb_tb;
         end else if (pick < 85) begin
           endpoint[e] = other_key();
         end else begin
-          endpoint[e] = fresh_key((RETRY_PART + 1 + random_below(3)) % 4);
+          endpoint[e] = fresh_key((retry_part + 1 + random_below(3)) % 4);
           retry_other.push_back(endpoint[e]);
         end
       end
@@ -1897,9 +1919,9 @@ module vdb_tb;
     int unsigned overflows;
     int expected;
     longint start;
-    read_partition(RETRY_PART, kicks, stash, overflows);
+    read_partition(retry_part, kicks, stash, overflows);
     expected = retry_kicks(kicks % 4, retry_bad_way[0]);
-    retire_context = $sformatf("%s, %0d overflow entries in partition %0d", what, overflows, RETRY_PART);
+    retire_context = $sformatf("%s, %0d overflow entries in partition %0d", what, overflows, retry_part);
     start = cycle;
     retry_offer(source, destination);
     wait_offered(100000);
@@ -1916,15 +1938,52 @@ module vdb_tb;
     int unsigned stash;
     int unsigned overflows;
     int unsigned fill_chains = STASH_SIZE + retry_overflows;
-    read_partition(RETRY_PART, kicks, stash, overflows);
+    read_partition(retry_part, kicks, stash, overflows);
     $display("overflow_retry: after traffic, partition %0d has %0d kicks (%0d of them by retries), %0d overflows",
-             RETRY_PART, kicks, kicks - fill_chains, overflows);
-    if (kicks <= fill_chains) fail($sformatf("KICKS[%0d] reads %0d, no retry was made", RETRY_PART, kicks));
-    if (stash != STASH_SIZE) fail($sformatf("STASH_LEVEL[%0d] reads %0d after traffic", RETRY_PART, stash));
+             retry_part, kicks, kicks - fill_chains, overflows);
+    if (kicks <= fill_chains) fail($sformatf("KICKS[%0d] reads %0d, no retry was made", retry_part, kicks));
+    if (stash != STASH_SIZE) fail($sformatf("STASH_LEVEL[%0d] reads %0d after traffic", retry_part, stash));
     if (overflows != retry_overflows) begin
-      fail($sformatf("OVERFLOWS[%0d] reads %0d after traffic, expected %0d from write-back chains", RETRY_PART,
+      fail($sformatf("OVERFLOWS[%0d] reads %0d after traffic, expected %0d from write-back chains", retry_part,
                      overflows, retry_overflows));
     end
+    check_counters();
+  endtask
+
+  // The only overflow is in entry 10 of partition 1, and entries 0 to 9 and 11 to 15 hold new keys
+  // that wait behind held egress. A known key then waits, so the retry must take entry 10. Taking a
+  // waiting entry instead would put its key in the table with a stale ID and free the entry
+  // before its write-back. Partition 1 is the instance that the mutant check of the partition
+  // changes, so the step must stay there.
+  task automatic test_retry_above_waiting();
+    int unsigned kicks;
+    int unsigned stash;
+    int unsigned overflows;
+    int expected;
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    retry_part = 1;
+    retry_seen.delete();
+    retry_stored.delete();
+    retry_other.delete();
+    retry_new_rows = 0;
+    for (int i = 0; i < 24; i++) retry_other.push_back(fresh_key((retry_part + 1 + i % 3) % 4));
+    for (int i = 0; i < 12; i++) retry_offer(retry_other[2 * i], retry_other[2 * i + 1]);
+    wait_drain(4000);
+    retire_context = "building an overflow in entry 10";
+    build_overflows(1, 10);
+
+    retire_context = "retry with entries 0 to 9 waiting";
+    read_partition(retry_part, kicks, stash, overflows);
+    expected = retry_kicks(kicks % 4, retry_bad_way[0]);
+    hold_egress();
+    for (int i = 0; i < 7; i++) retry_offer(retry_new_key(), retry_new_key());
+    retry_offer(retry_new_key(), other_key());
+    retry_offer(colliding_key(retry_base, 0), other_key());
+    release_egress();
+    wait_drain(4000);
+    expect_partition(kicks + expected, STASH_SIZE, retry_overflows, "after the retry of entry 10");
+    lookup_offered();
     check_counters();
   endtask
 
@@ -1936,7 +1995,7 @@ module vdb_tb;
     reg_write(REG_KICK_LIMIT, 32'd1);
 
     // keys of the other partitions
-    for (int i = 0; i < 24; i++) retry_other.push_back(fresh_key((RETRY_PART + 1 + i % 3) % 4));
+    for (int i = 0; i < 24; i++) retry_other.push_back(fresh_key((retry_part + 1 + i % 3) % 4));
     for (int i = 0; i < 12; i++) retry_offer(retry_other[2 * i], retry_other[2 * i + 1]);
     wait_drain(4000);
 
@@ -1969,6 +2028,7 @@ module vdb_tb;
     retire_context = "lookup of every key with every entry held at the start";
     lookup_offered();
     check_after_traffic();
+    test_retry_above_waiting();
     $display("overflow_retry: longest wait from acceptance to retirement %0d cycles, bound %0d", retire_largest,
              retire_bound);
     retire_context = "end of run";
