@@ -6,7 +6,7 @@ Conway-VDB integration
 Placement in the chip
 ---------------------
 
-The block is an L. Its outline is a rectangle of 615.170 x 276.590 um (170,150 um\ :sup:`2`) with a notch of 35% of the width and 40% of the height cut out of the south-east corner, 215.309 x 110.636 um (x 399.861 to 615.170, y 0 to 110.636). This is the outline of the routed top, derived from the partition outline of 188.082 x 107.460 um as derived in the Conway-VDB specification, section Floorplan. The chip's HBM PHY sits in that notch. The block has no cells, wires or power grid over the notch, and the bumps over it belong to the PHY.
+The block is an L. Its outline is a rectangle of 616.736 x 276.590 um (170,583 um\ :sup:`2`) with a notch of 35% of the width and 40% of the height cut out of the south-east corner, 215.858 x 110.636 um (x 400.878 to 616.736, y 0 to 110.636). This is the outline of the routed top, derived from the partition outline of 189.648 x 107.460 um as derived in the Conway-VDB specification, section Floorplan. The chip's HBM PHY sits in that notch. The block has no cells, wires or power grid over the notch, and the bumps over it belong to the PHY.
 
 The block is placed in orientation N so that its pins face their neighbours: the edge parser to the west, the graph writer a block away to the north, and the AXI4-Lite fabric and scan to the south. The routed top keeps these pin sides.
 
@@ -78,36 +78,38 @@ Power
 
 The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's.
 
-The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The block draws about 64.1 mW on the virus run (run top-tl). At 1.25 times that load the drop is 1.54% in the top and 0.62% in a partition, 2.16% together. These figures are estimates, because the SRAM power is a fixed figure a macro.
+The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The block draws about 63.8 mW on the virus run and 72.7 mW on the sustained run (run clean-f27be97). At 1.25 times the higher load the drop is 1.74% in the top and 0.89% in a partition, 2.63% together. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------
 
-The hand-off views come from the routed databases, and none of them is committed. Their state is as follows.
+The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``, and ``make partition`` writes the partition's to ``build/partition/views``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - state
-   * - partition views
-     - ``make partition`` writes the partition's LEF, Liberty and SPEF for the slow, typical and fast corners, its netlist and its SDC under ``build/partition/views``
-   * - GDS and DEF of the block
-     - ``make top`` writes the merged layout of the top and its four partitions
-   * - SPEF of the top
-     - for each corner, from the extraction of the top's sign-off run
-   * - SDC
-     - one for each mode (``func`` and ``shift``), in ``constraints``
+   * - file
+     - content
+   * - ``vdb_top.gds``, ``vdb_top.def``
+     - the merged layout of the top and its four partitions
+   * - ``vdb_top.lef``
+     - the block's abstract, with its pins and the whole outline blocked on every layer
+   * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
+     - timing models of the block, each written with only its own corner loaded
+   * - ``vdb_top.v``, ``vdb_partition.v``
+     - the top's netlist without physical-only cells, and the partition's
+   * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
+     - the top's own extracted wires (the partitions' are in their views)
+   * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
+     - the constraints of each mode
+   * - ``vdb_top_pins.csv``
+     - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
    * - IR report
      - static drop maps of both supplies under the virus load, from ``make ir-map-top`` and ``make ir-map-partition``
-   * - LEF and Liberty of the block
-     - not built yet
-   * - pin order
-     - not built yet
 
-The block's own abstract (a LEF with the notch, pins and obstructions, and Liberty timing models) and its pin order file do not exist yet. Until they do, the pin sides above and the outline of the routed DEF are the reference.
+The LEF gives the block as its bounding rectangle, 616.736 by 276.59 um, because the kit's technology LEF has no overlap layer to draw the L. The notch is blocked on every layer in the LEF, so a PHY placed there overlaps the block in any check that reads LEF alone. The notch's corner (x from 400.878 um, y up to 110.636 um) is given by the DEF's placement blockage and by the pin order file, which names no pin on the notch's edges. The Liberty models carry the paths between ``clk`` and ``axil_clk`` inside the block, and only the functional mode has a model.
 
 Status
 ------
 
-The block is not yet signed off. The partition (run vdb_partition) and the top (run vdb_top) each pass their whole sign-off, both on the cached flow stages, but the sign-off of record is one whole rebuild from a clean checkout with SIGNOFF PASS at both levels. The README lists what is still open.
+Both levels were signed off in one ``make signoff`` from a clean checkout of commit f27be97, with SIGNOFF PASS at the partition and at the top and the project's own checks passing on the same layouts (run clean-f27be97). The README lists what is still open.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
-The RTL is frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl on uses that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The one change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry on uses it.
 
 .. list-table::
    :header-rows: 1
@@ -140,4 +140,69 @@ The RTL is frozen at commit c06e998, whose change (the reset of the AXI4-Lite wr
      - 0
      - 20,211 / 170,150
      - top-drc
-
+   * - partition-trial-retry
+     - 75954aa
+     - partition
+     - GDS and views, in a build folder of its own
+     - +56.5
+     - 0
+     - +2.9
+     - not read
+     - not run
+     - 20,380
+     - second-review
+   * - partition-trial-repair
+     - 6584ea8
+     - partition
+     - GDS and views, with the repair of the routed layout
+     - +56.5
+     - 0
+     - +11.7
+     - not read
+     - not run
+     - 20,380
+     - second-review
+   * - top-trial-skew
+     - d28ed88
+     - top
+     - GDS, on the views of partition-trial-repair
+     - +8.0
+     - 0
+     - +11.2
+     - not read
+     - not run
+     - 170,583
+     - second-review
+   * - clean-f27be97
+     - f27be97
+     - both
+     - one make signoff from a clean checkout: SIGNOFF PASS at both levels, the project's own checks, hand-off views; figures recorded
+     - +67.2 / +13.4
+     - 0
+     - +11.5 / +10.8
+     - 7 / 75 edges over the reserve, none over tracks
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - second-review
+   * - partition-power-sustained-f27be97
+     - f27be97
+     - partition
+     - power and IR on the sustained run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,380
+     - power-sustained-virus
+   * - top-power-sustained-f27be97
+     - f27be97
+     - top
+     - power and IR on the sustained run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 170,583
+     - power-sustained-virus

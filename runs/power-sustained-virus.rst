@@ -64,3 +64,30 @@ At the top the sustained run is the higher one, by 14%:
      - 1.72%
 
 The top's own logic more than doubles on the sustained run, because the virus's chains hold the ingest well below one edge a cycle and with it the hash, dispatch and retirement logic, as the review's row R8 predicted. Each partition counts with the power of its own run, so the partitions' part is the same in both columns. The sustained run therefore sets the top's IR drop: 1.72% at 1.25 times against the top's 2.0% share, and 2.34% for the block with the partition's 0.62%, against 3%. No spot is above 2.5% (``make ir-map-top IR_TOP_RUN=build/signoff/top-power-sustained``). The sustained run was taken on the layout with the bump pads drawn as M9 stripes (130 source points), the virus run on the layout before that change (52 points), so the two drops are not from one grid; the virus figure on the new grid is in the top's DRC record.
+
+After the retry of overflow entries
+-----------------------------------
+
+Both runs were repeated on the layouts of run clean-f27be97 (commit f27be97), with the commands above and their own output folders (partition-power-sustained-f27be97, top-power-sustained-f27be97).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - virus
+     - sustained
+   * - partition, total power
+     - 13.09 mW
+     - 13.37 mW
+   * - partition, IR drop, worst rail
+     - 0.710%
+     - 0.711%
+   * - top, total power
+     - 63.8 mW
+     - 72.7 mW
+   * - top, IR drop on VDD
+     - 1.278%
+     - 1.395%
+
+The sustained run stays the higher one at the top, and sets the block's drop at 1.25 times its power: 1.744% in the top and 0.889% in a partition, 2.63% against 3%. The partition's drop rose from 0.50% to 0.71% at about the same power. Its worst nodes moved to single cells among the valid-bit flops at (95.7, 91.0) um, between the second and third SRAM, where the partition now holds about 1,060 more hold buffers and the retry logic. No spot reaches 2.5% at 1.25 times, so the cause was not traced further.
+
