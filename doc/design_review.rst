@@ -101,12 +101,12 @@ A second reading of the plan against the requirements worked four more cases thr
    * - S2
      - The top's IR run would see only the top's own cells and the register files if nothing gave the four partitions a load, so the drop between the bumps and the partition pins would be understated.
      - high
-     - Already handled. The sign-off command loads each hardened block with the power of its own run. In the top's run of the first full pass each partition drew 13.25 mW, and the run's 64.1 mW included 56.6 mW of macros (4 partitions and 4 register files).
+     - Already handled. The sign-off command loads each hardened block with the power of its own run. In the top's run of the first full pass each partition drew 13.25 mW, and the run's 64.1 mW included 56.6 mW of macros (4 partitions and 4 register files). In run clean-f27be97 the figures are 13.09 mW a partition and 55.9 mW of 63.8 mW.
      - the top's IR report, whose total power includes all four partitions
    * - S3
      - The two clocks enter at separate ports from a divider outside the block, with 8 ps of hold uncertainty between them. An ``axil_clk`` 40 ps late makes a register that reads a core counter with 10 ps of hold slack capture the next value, and no chip-level check sees it.
      - medium
-     - Fixed. The interface limits the skew between the two ports to 40 ps either way, the constraints add it to the uncertainty of every path between the clocks (68 ps setup, 48 ps hold), and hold is repaired to that. On the layout of the first full pass, two ``s_axil_rdata`` registers would have missed hold by up to 2.8 ps at the fast corner.
+     - Fixed. The interface limits the skew between the two ports to 40 ps either way, the constraints add it to the uncertainty of every path between the clocks (68 ps setup, 48 ps hold), and hold is repaired to that. On the layout of the first full pass, two ``s_axil_rdata`` registers would have missed hold by up to 2.8 ps at the fast corner. With the constraint, both levels and flat timing meet setup and hold in run clean-f27be97.
      - flat timing and sign-off timing with the new constraints
    * - S4
      - Admission that waits for room for two requests of every edge in flight, plus two, stops the ingress whenever a queue holds 3 requests. With edges in random order every edge sends two lookups and such runs are common, while adjacency-ordered input hides them.
