@@ -206,3 +206,14 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - not run
      - 170,583
      - power-sustained-virus
+   * - clean-8c0446b
+     - 8c0446b
+     - both
+     - one make signoff from a clean checkout with the record compared: SIGNOFF PASS at both levels, the project's own checks, hand-off views
+     - +67.2 / +13.4
+     - 0
+     - +11.5 / +10.8
+     - as clean-f27be97
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - second-review
