@@ -30,3 +30,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 54% utilization of the rows gives 189.648 x 107.460 um
+[[goal]]
+figure = "die_area_um2"
+max = 20380

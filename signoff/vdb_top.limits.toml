@@ -60,3 +60,8 @@ output_ns = [0.0, 0.847]
 [[goal]]
 figure = "bench_edge_rate_pct"
 min = 99.9
+
+# outline at RTL freeze: the bounding box of the L that the partition outline gives, 616.736 x 276.590 um
+[[goal]]
+figure = "die_area_um2"
+max = 170600
