@@ -83,7 +83,7 @@ Throughput
 
 With both egress streams always ready and no more than one new vertex for each edge on average, the block accepts one edge every cycle while every partition's table is below half full. An eviction chain holds up only lookups in its own partition. Queues hide a chain of up to about 8 kicks from the other partitions. A longer chain fills them, and from then on an edge that needs that partition stops the ingress until the chain ends.
 
-A lookup reserves a pending entry when it is admitted, before it is known to hit, and keys that overflowed hold pending entries (see ``OVERFLOWS``). While a lookup waits for a free entry, the partition retries its overflow entries as eviction chains, which frees them once they land in empty rows. Such a wait holds up the ingress like a chain does. Only a table so full that no retry can place an overflow entry makes a partition refuse lookups for good, and the ingress then stops at the first edge that needs it. Keys are never dropped, and a key that was given an ID keeps it.
+A lookup reserves a pending entry when it is admitted, before it is known to hit, and keys that overflowed hold pending entries (see ``OVERFLOWS``). While a lookup waits for a free entry, the partition retries its overflow entries as eviction chains, which frees them once they land in empty rows. Such a wait holds up the ingress like a chain does. Retries take the overflow entries in turn, so each is retried within 16 retries of at most 2 *L* + 5 cycles each at the kick limit *L*. Only a table in which no retry can place an overflow entry makes a partition refuse lookups for good, and the ingress then stops at the first edge that needs it. The engine then stops retrying after 64 retries that placed nothing, so ``KICKS[p]`` stays constant, while ``STATUS[p]`` is set and ``STASH_LEVEL[p]`` reads 16. A core reset is the only way out. Keys are never dropped, and a key that was given an ID keeps it.
 
 AXI4-Lite register port
 -----------------------
@@ -183,6 +183,8 @@ Partition ports
 ---------------
 
 ``vdb_partition`` is one cuckoo table with four ways. All its ports lie on one long edge. Every functional input and output is registered inside the partition. The three channels use valid with credit return, so the sender keeps a credit count and may send only while it holds a credit. After its reset ends, every receiver returns one credit a cycle for each free entry of its buffer. A receiver in reset returns no credits, ignores the credits it receives and holds every valid low. The partition's reset can end some cycles after the top's, so the top starts returning response credits only after the partition's first ``req_credit`` pulse.
+
+The partition's reset follows ``rst_n`` with fixed delays, counted in rising edges of ``clk``. When edge 1 is the first at which ``rst_n`` is sampled low, every valid and credit output is low from edge 2 on, and valid and credit inputs sampled from edge 2 on are ignored. When edge 1 is the first at which ``rst_n`` is sampled high again, the logic leaves reset at edge 2, inputs are taken from edge 4 on, and ``req_credit`` and ``wb_credit`` rise at edge 5 and stay high for exactly 16 and 4 cycles. The earliest request that the top can send after a reset therefore arrives at edge 6.
 
 .. list-table::
    :header-rows: 1
