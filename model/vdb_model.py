@@ -12,8 +12,9 @@ WAYS = 4
 ROWS_PER_WAY = 256
 PARTITIONS = 4
 PENDING_ENTRIES = 16
-STASH_ENTRIES = 8
+STASH_ENTRIES = 16
 KICK_LIMIT_RESET = 8
+FAILED_RETRY_LIMIT = 64
 ID_MASK = 0xFFFFFFFF
 KEY_MASK = (1 << 64) - 1
 
@@ -51,6 +52,9 @@ class Partition:
         self.rows = [[None] * ROWS_PER_WAY for _ in range(WAYS)]
         self.stash = [None] * stash_entries
         self.overflow = []
+        self.overflow_way = []
+        self.retry_index = 0
+        self.failed_retries = 0
         self.chain_pointer = 0
         self.kicks = 0
         self.overflows = 0
@@ -62,9 +66,11 @@ class Partition:
     def insert(self, key, dense_id, buckets, kick_limit):
         if not 1 <= kick_limit <= 255:
             raise ValueError(f"kick limit {kick_limit} outside 1 to 255")
+        self.failed_retries = 0
         outcome, chain_kicks = self._place((key, dense_id, tuple(buckets)), kick_limit)
         if outcome[0] == "overflow":
             self.overflow.append(outcome[1])
+            self.overflow_way.append(outcome[2])
             self.overflows = (self.overflows + 1) & ID_MASK
             outcome = ("overflow", len(self.overflow) - 1)
         if chain_kicks:
@@ -72,32 +78,34 @@ class Partition:
         return outcome
 
     def retry(self, kick_limit):
-        # The lowest overflow entry runs as a fresh write-back. It leaves the table when it
-        # lands in a row or the stash, and otherwise holds the entry carried out of its chain.
-        outcome, _ = self._place(self.overflow[0], kick_limit)
+        # Retries go round the overflow list, which holds the entries in the order in which they
+        # overflowed. The RTL goes round by pending-table index and can take another entry, one
+        # more reason why rows and kick counts can differ from the RTL's (see Block._resolve).
+        index = self.retry_index if self.retry_index < len(self.overflow) else 0
+        outcome, _ = self._place(self.overflow[index], kick_limit, self.overflow_way[index])
         if outcome[0] == "overflow":
-            self.overflow[0] = outcome[1]
+            self.overflow[index] = outcome[1]
+            self.overflow_way[index] = outcome[2]
+            self.retry_index = index + 1
+            self.failed_retries += 1
             return False
-        del self.overflow[0]
+        del self.overflow[index]
+        del self.overflow_way[index]
+        self.retry_index = index
+        self.failed_retries = 0
         return True
 
-    def _state(self):
-        return (tuple(tuple(way) for way in self.rows), tuple(self.stash), tuple(self.overflow),
-                self.chain_pointer)
-
     def retry_until_free(self, kick_limit, free_below):
-        # Retries repeat until the overflow entries number fewer than free_below. A state seen
-        # before means that they never will, as the retries are deterministic.
-        seen = set()
+        # Retries run until the overflow entries number fewer than free_below, or until
+        # FAILED_RETRY_LIMIT retries in a row have placed nothing. Only a write-back, through
+        # insert(), or a new partition after a core reset lets them run again.
         while len(self.overflow) >= free_below:
-            state = self._state()
-            if state in seen:
+            if self.failed_retries >= FAILED_RETRY_LIMIT:
                 return False
-            seen.add(state)
             self.retry(kick_limit)
         return True
 
-    def _place(self, carried, kick_limit):
+    def _place(self, carried, kick_limit, first_way=None):
         buckets = carried[2]
 
         # lowest empty way
@@ -106,8 +114,9 @@ class Partition:
                 self.rows[way][buckets[way]] = carried
                 return ("way", way), 0
 
-        # eviction chain
-        way = self.chain_pointer
+        # Eviction chain. A retry starts at the way after the last kick of the chain that left
+        # its entry in overflow, since that way would only take the previous key back.
+        way = self.chain_pointer if first_way is None else first_way
         self.chain_pointer = (self.chain_pointer + 1) % WAYS
         chain_kicks = 0
         while True:
@@ -128,7 +137,7 @@ class Partition:
                     if entry is None:
                         self.stash[index] = carried
                         return ("stash", index), chain_kicks
-                return ("overflow", carried), chain_kicks
+                return ("overflow", carried, (way + 1) % WAYS), chain_kicks
             way = (way + 1) % WAYS
 
     def find(self, key):
@@ -200,7 +209,7 @@ class Block:
         # entry, and the RTL then retries overflow entries until one is free. The RTL may also
         # retry earlier, while in-flight keys hold the other entries, so from the first overflow
         # on the model's rows and kick counts can differ from the RTL's. IDs and membership do
-        # not. Where no retry can ever free an entry, the partition refuses lookups, and the
+        # not. Where 64 retries in a row free no entry, the partition refuses lookups, and the
         # block stops somewhere after this edge, so its outputs are only a prefix of the model's.
         if self.refusing[index] is None and len(partition.overflow) >= PENDING_ENTRIES - 1:
             if not partition.retry_until_free(self.kick_limit, PENDING_ENTRIES - 1):

@@ -207,9 +207,9 @@ def test_chain_runs_through_every_way_to_the_limit():
 
 
 def test_stash_fill_and_overflow():
-    keys = collisions.stash_keys(1, 4 + 8 + 3)
+    keys = collisions.stash_keys(1, 4 + 16 + 3)
     block = Block(kick_limit=2).run(collisions.as_edges(keys))
-    expect(block, KICKS_1=11 * 2, STASH_LEVEL_1=8, OVERFLOWS_1=3, STATUS=0x2)
+    expect(block, KICKS_1=19 * 2, STASH_LEVEL_1=16, OVERFLOWS_1=3, STATUS=0x2)
     assert block.refusing == [None] * 4
     assert all(block.find(key) == dense_id for dense_id, key in enumerate(keys))
 
@@ -221,10 +221,14 @@ def test_smaller_stash():
 
 
 def test_partition_refuses_when_pending_entries_overflow():
-    keys = collisions.stash_keys(3, 4 + 8 + 16)
+    keys = collisions.stash_keys(3, 4 + 16 + 16)
     block = Block(kick_limit=1).run(collisions.as_edges(keys))
-    expect(block, OVERFLOWS_3=16, STATUS=0x8)
-    assert block.refusing == [None, None, None, 14]
+    expect(block, OVERFLOWS_3=16, STASH_LEVEL_3=16, STATUS=0x8)
+    assert block.refusing == [None, None, None, 18]
+
+    # Sixteen stash chains and 16 overflow chains of one kick each, and the 64 failed retries
+    # after the 15th overflow, in edge 18.
+    expect(block, KICKS_3=16 + 16 + 64)
 
 
 def test_random_load_keeps_every_key():
@@ -291,7 +295,7 @@ def test_cli_chain_case_round_trip(tmp_path):
 
 
 def test_cli_overflow_case(tmp_path):
-    result = run_cli("collisions.py", "--edges", "stash", "3", "28")
+    result = run_cli("collisions.py", "--edges", "stash", "3", "36")
     assert result.returncode == 0, result.stderr
     edges = tmp_path / "overflow.txt"
     edges.write_text(result.stdout)
@@ -299,8 +303,9 @@ def test_cli_overflow_case(tmp_path):
     assert result.returncode == 0, result.stderr
     lines = result.stdout.splitlines()
     assert "OVERFLOWS[3] 0x00000010" in lines
+    assert "STASH_LEVEL[3] 0x00000010" in lines
     assert "STATUS 0x00000008" in lines
-    assert lines[-1] == "refusing partition 3 after 14 edges"
+    assert lines[-1] == "refusing partition 3 after 18 edges"
 
 
 def test_overflow_retries_free_entries_while_rows_are_free():
@@ -318,12 +323,141 @@ def test_overflow_retries_free_entries_while_rows_are_free():
 
 def test_retry_holds_the_carried_entry_when_no_row_is_free():
     # Colliding keys share their four rows, so a retry only swaps which of them overflows.
-    keys = collisions.stash_keys(0, 4 + 8 + 1)
+    # The 17th chain kicks key 16 out of way 0, and its retry kicks key 17 out of way 1.
+    keys = collisions.stash_keys(0, 4 + 16 + 1)
     block = Block(kick_limit=1).run(collisions.as_edges(keys))
     partition = block.partitions[0]
+    assert partition.overflow[0][0] == keys[16]
+    assert partition.overflow_way == [1]
     before = partition.kicks
     assert not partition.retry(1)
+    assert partition.overflow[0][0] == keys[17]
+    assert partition.overflow_way == [2]
+    assert partition.rows[1][1][0] == keys[16]
     assert len(partition.overflow) == 1
     assert partition.kicks == before + 1
     assert partition.overflows == 1
     assert all(block.find(key) == dense_id for dense_id, key in enumerate(keys))
+
+
+@pytest.mark.parametrize("kick_limit", [1, 8, 255])
+def test_retries_take_overflow_entries_in_turn(kick_limit):
+    # Entry 0 holds a key of a bucket set that fills its four rows and the stash, which no
+    # kick can place. Entry 1 holds C, whose rows in ways 0 to 2 hold keys with an empty row
+    # in a higher way. The entries overflow at a kick limit of 1, and the limit under test
+    # applies to the retries.
+    partition = Partition(stash_entries=6)
+    wall = collisions.stash_keys(0, 4 + 6 + 1)
+    fillers = [collisions.solve(compose_hash(0, buckets))
+               for buckets in ((40, 50, 51, 52), (40, 41, 53, 54), (40, 41, 42, 55))]
+    crowded, kicker = collisions.keys_with_hash(compose_hash(0, (40, 41, 42, 43)), 2)
+    keys = wall + fillers + [crowded, kicker]
+    insert_all(partition, keys, kick_limit=1)
+
+    # Seven chains bring the chain pointer to way 3, so the last key kicks C out of way 3.
+    assert len(partition.overflow) == 2
+    assert partition.overflow[0][0] in wall
+    assert partition.overflow[1][0] == crowded
+    assert partition.overflow_way == [3, 0]
+    assert partition.rows[3][43][0] == kicker
+    kicks = partition.kicks
+
+    # The first retry fails on entry 0 from way 3 on. The second starts at way 0, after the
+    # kick that left C in overflow, and the way-0 filler it kicks finds its way-1 row empty.
+    assert partition.retry_until_free(kick_limit, 2)
+    assert len(partition.overflow) == 1
+    assert partition.overflow[0][0] in wall
+    assert partition.overflow_way == [(3 + kick_limit) % 4]
+    assert partition.rows[0][40][0] == crowded
+    assert partition.rows[1][50][0] == fillers[0]
+    assert partition.kicks == kicks + kick_limit + 1
+    assert partition.overflows == 2
+    assert partition.failed_retries == 0
+    assert partition.check() == len(keys)
+    assert all(partition.find(key) == dense_id for dense_id, key in enumerate(keys))
+
+
+def test_retry_starts_after_the_way_of_its_last_kick():
+    # Four entries overflow from chains that kick ways 0 to 3 in turn, which brings the chain
+    # pointer back to way 0. Retries started at the pointer would then kick each entry's own
+    # way every time and swap the same two full keys back. Started after that way, the
+    # fourth entry kicks a key whose way-1 row is empty.
+    partition = Partition()
+    wall = collisions.stash_keys(0, 4 + 16)
+    movable = collisions.solve(compose_hash(0, (40, 41, 42, 43)))
+    pairs = [collisions.keys_with_hash(compose_hash(0, buckets), 2)
+             for buckets in ((50, 1, 2, 3), (0, 51, 2, 3), (0, 1, 52, 3))]
+    pairs.append([collisions.solve(compose_hash(0, (40, 1, 2, 53))),
+                  collisions.solve(compose_hash(0, (0, 1, 2, 53)))])
+    first = [pair[0] for pair in pairs]
+    second = [pair[1] for pair in pairs]
+    keys = wall + [movable] + first + second
+    insert_all(partition, keys, kick_limit=1)
+
+    assert [entry[0] for entry in partition.overflow] == first
+    assert partition.overflow_way == [1, 2, 3, 0]
+    assert [partition.rows[way][50 + way][0] for way in range(4)] == second
+    assert partition.chain_pointer == 0
+    kicks = partition.kicks
+
+    # The first three kick wall keys out of the wall's rows and keep them.
+    assert partition.retry_until_free(1, 4)
+    assert partition.kicks == kicks + 4
+    assert partition.failed_retries == 0
+    assert all(entry[0] in wall for entry in partition.overflow)
+    assert partition.overflow_way == [2, 3, 0]
+    assert [partition.rows[way][way][0] for way in (1, 2, 3)] == first[:3]
+    assert partition.rows[0][40][0] == first[3]
+    assert partition.rows[1][41][0] == movable
+    assert partition.check() == len(keys)
+    assert all(partition.find(key) == dense_id for dense_id, key in enumerate(keys))
+
+
+@pytest.mark.parametrize("kick_limit", [1, 8, 255])
+def test_retries_stop_after_64_that_place_nothing(kick_limit):
+    # Every key shares one bucket set, so each retry kicks to the limit and overflows again.
+    keys = collisions.stash_keys(2, 4 + 16 + 15 + 1)
+    partition = Partition()
+    insert_all(partition, keys[:-1], kick_limit)
+    kicks = (16 + 15) * kick_limit
+    assert partition.kicks == kicks
+    assert not partition.retry_until_free(kick_limit, 15)
+    assert partition.kicks == kicks + 64 * kick_limit
+    assert partition.failed_retries == 64
+
+    # No retry starts again until a write-back.
+    assert not partition.retry_until_free(kick_limit, 15)
+    assert not partition.retry_until_free(kick_limit, 1)
+    assert partition.kicks == kicks + 64 * kick_limit
+
+    # The write-back overflows too, and 64 more retries run behind it.
+    partition.insert(keys[-1], len(keys) - 1, buckets_of(h3_hash(keys[-1])), kick_limit)
+    assert partition.kicks == kicks + 65 * kick_limit
+    assert not partition.retry_until_free(kick_limit, 15)
+    assert partition.kicks == kicks + 129 * kick_limit
+    assert partition.failed_retries == 64
+    assert partition.overflows == 16
+    assert len(partition.overflow) == 16
+    assert all(partition.find(key) == dense_id for dense_id, key in enumerate(keys))
+
+
+def test_retry_after_a_freed_entry_takes_the_next_one(monkeypatch):
+    # Only the retry order and the way kept with each entry are under test, so the chain is
+    # replaced by one that frees key 2 and otherwise hands back the way after its start.
+    partition = Partition()
+    partition.overflow = [(key, key, (0, 0, 0, 0)) for key in (1, 2, 3)]
+    partition.overflow_way = [1, 2, 3]
+    order = []
+
+    def place(carried, kick_limit, first_way=None):
+        order.append((carried[0], first_way))
+        if carried[0] == 2:
+            return ("way", 0), 1
+        return ("overflow", carried, (first_way + 1) % 4), 1
+
+    monkeypatch.setattr(partition, "_place", place)
+    for _ in range(5):
+        partition.retry(8)
+    assert order == [(1, 1), (2, 2), (3, 3), (1, 2), (3, 0)]
+    assert [entry[0] for entry in partition.overflow] == [1, 3]
+    assert partition.overflow_way == [3, 1]
