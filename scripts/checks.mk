@@ -55,3 +55,15 @@ check-floorplan-selftest:
 
 # CI places only the partition, so the top's check runs with the full build.
 ci-floorplan: check-floorplan-selftest check-floorplan-partition
+
+# Cells of both levels by RTL unit, from the results of one whole sign-off run. Name the run and
+# its commit, for example: make size-table SIZE_RUN=clean-8c0446b SIZE_COMMIT=8c0446b
+SIZE_RUN ?=
+SIZE_COMMIT ?=
+.PHONY: size-table
+size-table:
+	python3 scripts/size_by_unit.py --run '$(SIZE_RUN)' --commit '$(SIZE_COMMIT)' \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LEF_DIR)/fakeregfile_128x64.lef \
+	  --partition $(PARTITION_NETLIST) $(PARTITION_FINAL_DEF) $(SIGNOFF_OUT)/vdb_partition/report.json \
+	  --top $(TOP_NETLIST) $(TOP_FINAL_DEF) $(SIGNOFF_OUT)/vdb_top/report.json \
+	  --output runs/size-by-unit.rst
