@@ -38,7 +38,17 @@ set core_height [expr {390 * $row_height}]
 set final_area [expr {$growth * ($cell_area + $scan_area) + $macro_area}]
 set core_area [expr {$final_area / ($target_utilization - $tap_share)}]
 set strip_width $::env(STRAP_STRIP_WIDTH)
-set core_width [expr {ceil(($core_area / $core_height + $strip_width) / $site_width) * $site_width}]
+set sized_width [expr {ceil(($core_area / $core_height + $strip_width) / $site_width) * $site_width}]
+
+# The outline has been fixed since the RTL freeze at 3,472 sites, the width this sizing gave then.
+# A later netlist may not grow it, so the sizing only reports the width it would ask for, and
+# more than 1% over the fixed width stops the flow.
+set core_width [expr {3472 * $site_width}]
+puts [format "Partition core width sized from the netlist %.3f um, fixed at %.3f um" $sized_width $core_width]
+if {$sized_width > 1.01 * $core_width} {
+  utl::error FLW 9021 [format "The netlist asks for a core %.3f um wide, over the fixed %.3f um." \
+    $sized_width $core_width]
+}
 
 # The margin keeps pins clear of the end caps and is a whole number of sites and rows.
 set margin_x [expr {20 * $site_width}]
