@@ -83,7 +83,7 @@ Throughput
 
 With both egress streams always ready and no more than one new vertex for each edge on average, the block accepts one edge every cycle while every partition's table is below half full. An eviction chain holds up only lookups in its own partition. Queues hide a chain of up to about 8 kicks from the other partitions. A longer chain fills them, and from then on an edge that needs that partition stops the ingress until the chain ends.
 
-A lookup reserves a pending entry when it is admitted, before it is known to hit, and keys that overflowed hold pending entries (see ``OVERFLOWS``). While a lookup waits for a free entry, the partition retries its overflow entries as eviction chains, which frees them once they land in empty rows. Such a wait holds up the ingress like a chain does. Retries take the overflow entries in turn, so each is retried within 16 retries of at most 2 *L* + 5 cycles each at the kick limit *L*. Only a table in which no retry can place an overflow entry makes a partition refuse lookups for good, and the ingress then stops at the first edge that needs it. The engine then stops retrying after 64 retries that placed nothing, so ``KICKS[p]`` stays constant, while ``STATUS[p]`` is set and ``STASH_LEVEL[p]`` reads 16. A core reset is the only way out. Keys are never dropped, and a key that was given an ID keeps it.
+A lookup reserves a pending entry when it is admitted, before it is known to hit, and keys that overflowed hold pending entries (see ``OVERFLOWS``). While a lookup waits for a free entry, the partition retries its overflow entries as eviction chains, which frees them once they land in empty rows. Such a wait holds up the ingress like a chain does. Retries take the overflow entries in turn, so each is retried within 16 retries of at most 2 *L* + 5 cycles each at the kick limit *L*. Only a table in which no retry can place an overflow entry makes a partition refuse lookups for good, and the ingress then stops at the first edge that needs it. The engine then stops retrying after 64 retries that placed nothing, so ``KICKS[p]`` stays constant, while ``STATUS[p]`` stays set and ``STASH_LEVEL[p]`` reads 16, the stash size of this build. A core reset is the only way out. Keys are never dropped, and a key that was given an ID keeps it.
 
 AXI4-Lite register port
 -----------------------
