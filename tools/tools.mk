@@ -31,8 +31,10 @@ $(GATESYN) --run-record $(4)/run.json $(ROOT)/tools/synth.tcl > $(4)/synth.log 2
 endef
 
 # Clock tree of the partition: leaves aim at 55 ps of slew at the slow corner, which stays under the
-# kit's 60 ps at typical and takes one level out of the tree (5 in place of 6).
-PARTITION_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_R -max_slew 55
+# kit's 60 ps at typical and takes one level out of the tree (5 in place of 6). The gated branches
+# keep five levels whatever the options, so the buffers are LVT, which cuts the insertion delay at
+# SS from about 275 to 225 ps and the derate that shift and SRAM paths see with it.
+PARTITION_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_slew 55
 
 # repair of the routed partition
 PARTITION_TOOL_HOOKS = PARTITION_ROUTED_REPAIR=$(ROOT)/tools/partition_routed_repair.tcl
