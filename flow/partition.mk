@@ -27,7 +27,7 @@ PARTITION_VIEWS = $(PARTITION_BUILD)/views
 PARTITION_VIEW_CORNERS = slow typical fast
 PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/vdb_partition.lef $(PARTITION_VIEWS)/vdb_partition.v \
   $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/vdb_partition_$(corner).lib \
-  $(PARTITION_VIEWS)/vdb_partition_$(corner).spef)
+  $(PARTITION_VIEWS)/vdb_partition_$(corner).spef $(PARTITION_VIEWS)/vdb_partition_$(corner)_latency.txt)
 PARTITION_SRAM_POWER_LIB = $(PARTITION_BUILD)/power/fakeram_256x128.lib
 
 # $(call partition_report,STAGE,SDC,REPORT,DEF)

@@ -25,6 +25,21 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Mean latency of the registers at this corner, late, for the top's tree: the model's clock tree
+# paths give only the earliest and the latest register, SRAMs included.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set latency [open $views/vdb_partition_${view_corner}_latency.txt w]
+puts $latency [format "%.1f" [expr {$total / $count}]]
+close $latency
+
 # The model holds the tree's own delay from the clock pin, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name vdb_partition_$view_corner -cell_name vdb_partition $views/vdb_partition_$view_corner.lib

@@ -56,6 +56,9 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/partition/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/partition/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_SDC_FILE = $(SDC_FILE)
+export MACRO_CLOCK_TCL = $(PROJECT_ROOT)/flow/common/macro_clock.tcl
+export SRAM_CLOCK_TAP_HEIGHT = 3
+export SCAN_REORDER_TCL = $(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 
 # routing, with a last timing repair of the routed layout
 export MIN_CLK_ROUTING_LAYER = M4

@@ -18,6 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/vdb_partition.lef
 export PARTITION_LIB ?= $(PARTITION_VIEWS)/vdb_partition_slow.lib
 export PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/vdb_partition_fast.lib
 export PARTITION_GDS ?= $(PROJECT_ROOT)/build/partition/vdb_partition_final.gds
+export PARTITION_LATENCY ?= $(PARTITION_VIEWS)/vdb_partition_slow_latency.txt
 REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(PARTITION_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PARTITION_LIB) $(REGFILE_LIB)
@@ -73,6 +74,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
+export MACRO_CLOCK_TCL = $(PROJECT_ROOT)/flow/common/macro_clock.tcl
+export REGFILE_CLOCK_TAP_HEIGHT = 3
+export SCAN_REORDER_TCL = $(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 
 # routing

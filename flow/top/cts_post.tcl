@@ -1,101 +1,24 @@
 # Regfile clock pins back on the tree, then timing repair against the built tree
 
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
+source $::env(MACRO_CLOCK_TCL)
 
-proc is_tree_cell {inst} {
-  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
-}
-
-# Every net of the tree below a root net, through its buffers and inverters. Clock gates end the
-# walk, since their branches carry a gated clock.
-proc tree_nets {root} {
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# Each regfile gets a copy of the nearest leaf buffer, fed from that buffer's own input net, for
-# both its clock pins. Its clock then passes as many tree levels as the registers' clock.
+# Both clock pins of a regfile share one buffer, level with the leaves' parents as in the partition.
 set regfiles [dict create]
 foreach entry $::regfile_clock_pins {
   lassign $entry inst_name pin_name root_name
-  dict lappend regfiles $inst_name [list $pin_name $root_name]
+  dict lappend regfiles $inst_name $pin_name
+  dict set roots $inst_name $root_name
 }
-set added 0
-dict for {inst_name pins} $regfiles {
-  set regfile [$block findInst $inst_name]
-  set root_name [lindex $pins 0 1]
-  set pin_box [[$regfile findITerm [lindex $pins 0 0]] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  set nearest "NULL"
-  set nearest_distance inf
-  foreach net [tree_nets [$block findNet $root_name]] {
-    set driver [tree_driver $net]
-    if {$driver eq "NULL" || ![is_tree_cell $driver] || ![drives_registers $net]} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $driver
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq "NULL"} {
-    utl::error FLW 9030 "No leaf of the $root_name tree found for $inst_name."
-  }
-
-  set feed [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "regfile_clock_buffer_$added"]
-  set net [odb::dbNet_create $block "regfile_clock_$added"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$regfile findITerm [lindex $pin 0]] connect $net
-  }
-  $buffer setLocation [expr {$pin_x - round(3.0 * $micron)}] $pin_y
-  $buffer setPlacementStatus PLACED
-  incr added
-  puts [format "regfile %s clocked by %s, fed like %s (%.1f um away)" $inst_name \
-    [$buffer getName] [$nearest getName] [expr {$nearest_distance / double($micron)}]]
+set index 0
+dict for {inst_name pin_names} $regfiles {
+  hang_macro_clock $block [$block findNet [dict get $roots $inst_name]] $inst_name $pin_names \
+    $::env(REGFILE_CLOCK_TAP_HEIGHT) 40 regfile_clock_$index
+  incr index
 }
 global_connect
 detailed_placement
-set_dont_touch [get_cells regfile_clock_buffer_*]
+set_dont_touch [get_cells regfile_clock_*_buffer]
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
@@ -106,11 +29,75 @@ proc mean_register_arrival {clock_name} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }
   return [expr {$total / $count}]
 }
+
+# The tree builder balances a partition by the clock tree paths of its model, which run from its
+# earliest to its latest register, and left the partitions' registers 20 to 40 ps ahead of the
+# top's. That moved the mean arrival of the whole block, against which the ports are timed, and
+# cost flat hold at the top's inputs. A chain in front of each partition's clock pin brings the
+# mean of its registers, as the partition's views give it, to the mean of the top's.
+set partition_file [open $::env(PARTITION_LATENCY)]
+set partition_latency [string trim [read $partition_file]]
+close $partition_file
+set clk_arrival [mean_register_arrival clk]
+set target [expr {$clk_arrival - $partition_latency}]
+
+# BUFx6f keeps the pin's edge near the tree's own and adds about 20 ps a step. A step that would
+# leave the pin further from its target than before is taken back.
+set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vdb_partition"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set pin_name [$inst getName]/clk
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set start [get_property [get_pins $pin_name] arrival_max_rise]
+  set count 0
+  while {$count < 10} {
+    set before [get_property [get_pins $pin_name] arrival_max_rise]
+    if {$before >= $target} {
+      break
+    }
+    set feed [$pin getNet]
+    set name "[$inst getName]_clock_delay_$count"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set after [get_property [get_pins $pin_name] arrival_max_rise]
+    if {abs($after - $target) >= abs($before - $target)} {
+      $pin disconnect
+      $pin connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    incr count
+  }
+  puts [format "%s: %d delay buffers, clock pin from %.1f to %.1f ps against %.1f ps" [$inst getName] \
+    $count $start [get_property [get_pins $pin_name] arrival_max_rise] $target]
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells *_clock_delay_*]
+estimate_parasitics -placement
 
 # The axil_clk tree is far shorter than the clk tree. A chain of buffers between its port and its
 # root brings its registers to the mean latency of the clk registers, so that the timed paths
@@ -147,6 +134,9 @@ set_dont_touch [get_cells axil_clock_delay_*]
 estimate_parasitics -placement
 puts [format "axil_clk: %d delay buffers, register latency %.1f ps against %.1f ps of clk" \
   [llength $chain] [mean_register_arrival axil_clk] [mean_register_arrival clk]]
+
+# scan chains in tree order, ahead of hold repair
+source $::env(SCAN_REORDER_TCL)
 
 # Port delays now count from the mean arrival of the built trees.
 source $::env(TOP_SDC_FILE)
