@@ -114,4 +114,89 @@ A second reading of the plan against the requirements worked four more cases thr
      - Already handled. The hash register holds only its own edge until each queue has room for that edge's requests (R10), so a queue stops the ingress only when it is full. Edges in random order run at 100.000% of one a cycle.
      - bench run ``sustained_random`` (10,000 edges, no endpoint shared with the previous edge, fails under 99.9%)
 
+Review of the retry
+-------------------
+
+The retry of overflow entries changed the architecture after the second review, so it was reviewed once more, from the requirements and the changed specification alone, by working concrete cases through the retry rules. The reviewer checked the cycle counts against the engine's cycle table and ran a small model of the rules (kept outside the repository) for case T4. Each row gives the case, the finding, what the specification and the RTL now do, and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - case
+     - finding
+     - outcome
+     - test or run
+   * - T1
+     - A retry with limit *L* traced through the cycle table: 2 *L* + 5 cycles from one retry's start to the next, 7 cycles to a placement at the first kick, 15 (2 *L* + 5) + 7 = 322 and 7,732 cycles at 8 and 255.
+     - correct, if the idle cycle is the retry's first
+     - Rule 1 now names the idle cycle in which the condition holds as the retry's first cycle.
+     - bench runs ``rotation`` and ``rotation +kick_limit=255`` (bound from the first retry to the admission of the waiting lookup)
+   * - T2
+     - A failed retry at a limit of 8 ends through the stash-full step, and its kicks write only rows whose valid flop is set.
+     - correct
+     - The claim that a failed retry leaves the valid flops and the stash as they were stands.
+     - bench run ``unplaceable`` (``STASH_LEVEL`` stays 16, no row is lost) and the reference model's retry cases
+   * - T3
+     - Rule 4 let a retry end in the stash, which cannot happen, since the stash is full whenever an entry is ``OVERFLOW``.
+     - ambiguity
+     - Rule 4 now says that a retry never ends in the stash.
+     - not tested, since the rules leave no way to reach it
+   * - T4
+     - At a kick limit of 1 with 4, 8, 12 or 16 entries in overflow, taking the entries in turn gives each the same ``chain_pointer`` at every retry. Each retry then kicks the same way and swaps the same two keys back, and the partition stops with entries that one kick into another way would place (935 of 2,000 trials with 4 entries in the reviewer's model).
+     - defect
+     - Fixed in the specification before the RTL: a retry starts at the way after the last kick of the chain that left the entry in overflow, and the entry keeps that way with its key. The reviewer's model then had no stuck trial.
+     - the reference model's case ``test_retry_starts_after_the_way_of_its_last_kick`` (fails with the first way ignored) and bench run ``overflow_retry`` (16 entries in overflow at a kick limit of 1)
+   * - T5
+     - A write-back arrives two cycles after a retry started. "Goes first" did not say whether the retry is abandoned.
+     - ambiguity
+     - Rule 5 now says that a retry runs to its end, the write-back waits up to 2 *L* + 3 cycles and is taken ahead of any further retry.
+     - bench run ``overflow_retry`` (write-backs arrive while retries run)
+   * - T6
+     - Entry 3 cannot be placed and entry 9 can: the order is 3, 9, 3. Wrap-around after entry 15, and the start after a core reset.
+     - correct; reset value unclear
+     - Rule 2 now says that the search starts with entry 0 itself after a core reset.
+     - bench runs ``rotation`` (lower entry unplaceable, higher entry placed) and ``unplaceable`` (a core reset and traffic after the stop)
+   * - T7
+     - 16 entries in overflow, none placeable: the engine stops after 64 retries (1,344 cycles at a limit of 8). A late write-back can only come while fewer than 16 entries are ``OVERFLOW``.
+     - ambiguity
+     - The specification defines the stop and what the ports, ``STATUS`` and the counters show, and that a late write-back starts the count again.
+     - bench runs ``unplaceable`` and ``unplaceable +kick_limit=255`` (``KICKS`` grows by exactly 64 *L*, then stays)
+   * - T8
+     - A retry while a lookup holds a reservation; a lookup of the carried key; reuse of an entry freed by a retry.
+     - correct
+     - Rule 1 waits for the reservation, and the mirror argument for reuse holds.
+     - no directed test; bench runs ``overflow_retry`` and ``random`` pass with retries and reuse, without a check aimed at the race
+   * - T9
+     - The same edges with a write-back one cycle earlier or later give different kick counts and table layouts after the first overflow.
+     - ambiguity
+     - The specification now says that kick counts and places of keys depend on timing after the first overflow, while IDs and membership do not, and that the first kick uses ``chain_pointer`` before it steps.
+     - the reference model's note and its membership checks in every bench run
+   * - T10
+     - What sets and clears ``STATUS[p]``, and ``STASH_LEVEL`` with another stash size.
+     - ambiguity
+     - ``STATUS[p]`` is set by the first write-back overflow and cleared only by a core reset; the stop reads ``STASH_ENTRIES``.
+     - bench run ``unplaceable``
+   * - T11
+     - Software raises ``KICK_LIMIT`` after the engine stopped retrying.
+     - ambiguity
+     - Rule 6 now says that a write to ``KICK_LIMIT`` does not start the count again, so only a write-back or a core reset does.
+     - not tested
+   * - T12
+     - All 16 entries ``PENDING`` and none ``OVERFLOW``; an intake head that also lacks a response credit.
+     - ambiguity
+     - Rule 1 now needs at least one ``OVERFLOW`` entry and holds whether or not the head also waits for a credit.
+     - not tested directly; bench run ``pending`` fills the pending table with no entry in overflow and passes
+   * - T13
+     - One edge a cycle below half load, an eviction holding up only its own partition, IDs in first-arrival order.
+     - correct
+     - Retries need a full stash, so they start near 80% load and hold only their own partition.
+     - bench runs ``sustained`` and ``sustained_random``
+   * - T14
+     - The retry adds the step from ``OVERFLOW`` to ``FREE`` and a new escape from a stop, which the Murphi models do not cover.
+     - ambiguity
+     - The specification gives the reason: the retry changes where keys sit, not the order of requests, responses, write-backs or retirements, and it stalls the SRAMs like a chain.
+     - none; the models are unchanged
+
 The findings of the Murphi models of the ordering protocol are in the Protocol models section of the Conway-VDB specification, and each counterexample there has its own bench case.

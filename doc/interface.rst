@@ -184,7 +184,7 @@ Partition ports
 
 ``vdb_partition`` is one cuckoo table with four ways. All its ports lie on one long edge. Every functional input and output is registered inside the partition. The three channels use valid with credit return, so the sender keeps a credit count and may send only while it holds a credit. After its reset ends, every receiver returns one credit a cycle for each free entry of its buffer. A receiver in reset returns no credits, ignores the credits it receives and holds every valid low. The partition's reset can end some cycles after the top's, so the top starts returning response credits only after the partition's first ``req_credit`` pulse.
 
-The partition's reset follows ``rst_n`` with fixed delays, counted in rising edges of ``clk``. When edge 1 is the first at which ``rst_n`` is sampled low, every valid and credit output is low from edge 2 on, and valid and credit inputs sampled from edge 2 on are ignored. When edge 1 is the first at which ``rst_n`` is sampled high again, the logic leaves reset at edge 2, inputs are taken from edge 4 on, and ``req_credit`` and ``wb_credit`` rise at edge 5 and stay high for exactly 16 and 4 cycles. The earliest request that the top can send after a reset therefore arrives at edge 6.
+The partition's reset follows ``rst_n`` with fixed delays, counted in rising edges of ``clk``. When edge 1 is the first at which ``rst_n`` is sampled low, every valid and credit output is low from edge 2 on, and valid and credit inputs sampled from edge 2 on are ignored. When edge 1 is the first at which ``rst_n`` is sampled high again, the logic leaves reset at edge 2, inputs are taken from edge 4 on, and ``req_credit`` and ``wb_credit`` rise at edge 5 and stay high while credits are owed: 16 and 4 cycles in a row when nothing is taken meanwhile, and one cycle more for each entry taken before the burst ends. The earliest request that the top can send after a reset therefore arrives at edge 6.
 
 .. list-table::
    :header-rows: 1
