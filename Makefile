@@ -38,7 +38,7 @@ docs:
 	python3 scripts/check_docs.py doc/*.rst
 
 # the checks run on every landing
-ci: docs pytest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
+ci: docs pytest bench ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
 
 clean:
 	rm -rf $(BUILD)/*

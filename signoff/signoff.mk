@@ -29,7 +29,7 @@ signoff: signoff-partition signoff-top signoff-scripts top-handoff
 
 .PHONY: signoff-scripts
 signoff-scripts: signoff-top
-	$(MAKE) targets ir-map-partition ir-map-top
+	$(MAKE) bench targets ir-map-partition ir-map-top
 	$(MAKE) check-scan-partition check-scan-top check-xprop-partition check-xprop-top \
 	  SCAN_PARTITION_DEF=$(BUILD)/partition/vdb_partition_final.def SCAN_TOP_DEF=$(BUILD)/top/vdb_top_final.def
 

@@ -23,7 +23,9 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_RTL := rtl/vdb_pkg.sv rtl/vdb_h3_pkg.sv \
   $(filter-out rtl/vdb_pkg.sv rtl/vdb_h3_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard sim/*.sv))
-BENCH_FILES := tb/vdb_tb_pkg.sv tb/vdb_tb.sv
+# The probes bind to the partition's internal signals, so only this RTL bench has them. The
+# design files list the bench without them, since sign-off also runs it on flattened netlists.
+BENCH_FILES := tb/vdb_tb_pkg.sv tb/vdb_tb.sv tb/vdb_partition_probes.sv
 BENCH_EXE := $(BENCH_DIR)/obj/Vvdb_tb
 
 STAMP_FILES_bench = $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk

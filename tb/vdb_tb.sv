@@ -124,6 +124,7 @@ module vdb_tb;
   int unsigned seed = 1;
   int errors = 0;
   bit flip_enable = 1'b0;
+  bit run_done = 1'b0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
@@ -180,6 +181,8 @@ module vdb_tb;
   logic [63:0] expect_dense [$];
   logic [95:0] expect_vertex [$];
   int expect_dense_edge [$];
+  int retired_edge = -1;
+  longint retired_latency;
   longint expect_dense_cycle [$];
 
   // shadows of the two settings
@@ -341,7 +344,8 @@ module vdb_tb;
           int edge_number;
           expected = expect_dense.pop_front();
           edge_number = expect_dense_edge.pop_front();
-          void'(expect_dense_cycle.pop_front());
+          retired_edge = edge_number;
+          retired_latency = cycle - expect_dense_cycle.pop_front();
           if (m_dense_tdata !== expected) begin
             fail($sformatf("edge %0d: m_dense %h, expected %h (source id %h, destination id %h)",
                            edge_number, m_dense_tdata, expected, expected[31:0], expected[63:32]));
@@ -721,13 +725,36 @@ module vdb_tb;
     repeat (16) @(posedge clk);
   endtask
 
+  // One register read serves every check, because each inlined read adds suspension points to
+  // the test process and those set the bench's build time. Each value is taken at its read.
   task automatic check_counters();
     logic [31:0] status;
-    check_reg(REG_EDGES_IN, bench_in, "EDGES_IN");
-    check_reg(REG_EDGES_OUT, bench_out, "EDGES_OUT");
-    check_reg(REG_NEW_VERTICES, bench_vertices, "NEW_VERTICES");
-    check_reg(REG_NEXT_ID, next_id, "NEXT_ID");
-    reg_read(REG_STATUS, status);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 5; i++) begin
+      logic [7:0] address;
+      logic [31:0] expected;
+      logic [31:0] value;
+      string name;
+      case (i)
+        0: begin address = REG_EDGES_IN; name = "EDGES_IN"; end
+        1: begin address = REG_EDGES_OUT; name = "EDGES_OUT"; end
+        2: begin address = REG_NEW_VERTICES; name = "NEW_VERTICES"; end
+        3: begin address = REG_NEXT_ID; name = "NEXT_ID"; end
+        default: begin address = REG_STATUS; name = "STATUS"; end
+      endcase
+      case (i)
+        0: expected = bench_in;
+        1: expected = bench_out;
+        2: expected = bench_vertices;
+        default: expected = next_id;
+      endcase
+      reg_read(address, value);
+      if (i == 4) begin
+        status = value;
+      end else if (value !== expected) begin
+        fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, expected));
+      end
+    end
     if (status[4] !== expect_wrapped) fail($sformatf("STATUS id_wrapped is %b, expected %b", status[4], expect_wrapped));
     if (status[3:0] !== expect_overflow_mask) begin
       fail($sformatf("STATUS overflow bits are %b, expected %b", status[3:0], expect_overflow_mask));
@@ -1334,6 +1361,7 @@ module vdb_tb;
     random_edges(600);
     wait_drain(20000);
     check_counters();
+    hit_after_writeback();
   endtask
 
   // chains of 8 and 16 kicks in partition 2 while the others carry traffic
@@ -1602,6 +1630,12 @@ module vdb_tb;
     core_reset(CORE_RESET_CYCLES);
     wait_drain(20000);
     check_counters();
+
+    // a lookup that no retry can place
+    test_unplaceable(8);
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    test_unplaceable(255);
   endtask
 
   // Overflow fill at kick limit 1. Each colliding key of fill_base makes one kick, and the
@@ -1736,13 +1770,15 @@ module vdb_tb;
 
   task automatic read_partition(input int part, output int unsigned kicks, output int unsigned stash,
                                 output int unsigned overflows);
-    logic [31:0] value;
-    reg_read(REG_KICKS + 8'(4 * part), value);
-    kicks = value;
-    reg_read(REG_STASH_LEVEL + 8'(4 * part), value);
-    stash = value;
-    reg_read(REG_OVERFLOWS + 8'(4 * part), value);
-    overflows = value;
+    logic [31:0] value [3];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) begin
+      logic [7:0] base = i == 0 ? REG_KICKS : i == 1 ? REG_STASH_LEVEL : REG_OVERFLOWS;
+      reg_read(base + 8'(4 * part), value[i]);
+    end
+    kicks = value[0];
+    stash = value[1];
+    overflows = value[2];
   endtask
 
   // state of the retry run
@@ -1784,18 +1820,17 @@ module vdb_tb;
     return key;
   endfunction
 
-  // Kicks that the retries of one cluster's entry make, from the given chain pointer, until a
-  // kick lands on a key with a free row. The keys at bucket c in way 3 and in the way that the
-  // cluster's own chain kicked have no free row.
-  function automatic int retry_kicks(input int pointer, input int bad_way);
-    int count = 0;
-    bit placed;
-    do begin
-      count++;
-      placed = pointer != bad_way && pointer != 3;
-      pointer = (pointer + 1) % 4;
-    end while (!placed);
-    return count;
+  // Kicks of the first retry after a reset, which takes entry 0 or the lowest overflow entry.
+  // Its first kick goes to the way after the way that the cluster's own chain kicked. There it
+  // meets Ai, which has an empty row of its own unless the way is 3, so one kick places it.
+  // After a kick into way 3 the next retry takes another entry, and its count depends on the
+  // other clusters, so the steps are built to avoid that case.
+  function automatic int retry_kicks(input int bad_way);
+    if ((bad_way + 1) % 4 == 3) begin
+      $display("BENCH FAIL at %0.3f ns: first retry would kick way 3, the step was built wrongly", $realtime);
+      errors++;
+    end
+    return 1;
   endfunction
 
   task automatic expect_partition(input int unsigned kicks, input int unsigned stash, input int unsigned overflows,
@@ -1912,7 +1947,7 @@ module vdb_tb;
     wait_drain(100000);
   endtask
 
-  // One edge alone, which must be admitted through retries of the lowest overflow entry.
+  // One edge alone, admitted once the first retry places the lowest overflow entry.
   task automatic retry_edge(input logic [63:0] source, input logic [63:0] destination, input string what);
     int unsigned kicks;
     int unsigned stash;
@@ -1920,7 +1955,7 @@ module vdb_tb;
     int expected;
     longint start;
     read_partition(retry_part, kicks, stash, overflows);
-    expected = retry_kicks(kicks % 4, retry_bad_way[0]);
+    expected = retry_kicks(retry_bad_way[0]);
     retire_context = $sformatf("%s, %0d overflow entries in partition %0d", what, overflows, retry_part);
     start = cycle;
     retry_offer(source, destination);
@@ -1928,8 +1963,7 @@ module vdb_tb;
     while (expect_dense.size() != 0) @(posedge clk);
     $display("overflow_retry: %s retired %0d cycles after it was offered", what, cycle - start);
     wait_clk(16);
-    expect_partition(kicks + expected, STASH_SIZE, retry_overflows,
-                     $sformatf("after %0d retry kicks of which %0d overflowed again", expected, expected - 1));
+    expect_partition(kicks + expected, STASH_SIZE, retry_overflows, $sformatf("after %0d retry kick", expected));
   endtask
 
   // Retries add kicks but never count as overflows.
@@ -1975,7 +2009,7 @@ module vdb_tb;
 
     retire_context = "retry with entries 0 to 9 waiting";
     read_partition(retry_part, kicks, stash, overflows);
-    expected = retry_kicks(kicks % 4, retry_bad_way[0]);
+    expected = retry_kicks(retry_bad_way[0]);
     hold_egress();
     for (int i = 0; i < 7; i++) retry_offer(retry_new_key(), retry_new_key());
     retry_offer(retry_new_key(), other_key());
@@ -2031,7 +2065,279 @@ module vdb_tb;
     test_retry_above_waiting();
     $display("overflow_retry: longest wait from acceptance to retirement %0d cycles, bound %0d", retire_largest,
              retire_bound);
+
+    // overflow rotation
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    test_rotation(8);
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    test_rotation(255);
     retire_context = "end of run";
+  endtask
+
+  // The loops of the tests below are kept rolled. Verilator unrolls constant loops into the one
+  // process that runs the test, and unrolled they doubled the bench's build time.
+
+  // Lookups of new keys every second edge while their write-backs are taken, so that some
+  // compare falls in the two cycles between the pop and the row write.
+  task automatic hit_after_writeback();
+    logic [63:0] filler [$];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++) filler.push_back(fresh_key(i % 4));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) offer(filler[2 * i], filler[2 * i + 1]);
+    wait_drain(4000);
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++) begin
+      logic [63:0] key = fresh_key(k % 4);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 24; i++) begin
+        offer(key, filler[random_below(16)]);
+        offer(filler[random_below(8)], filler[8 + random_below(8)]);
+      end
+    end
+    wait_drain(8000);
+    check_counters();
+  endtask
+
+  // Overflow rotation and the stop after failed retries
+
+  int kick_limit_run = 8;
+  longint progress_bound;
+
+  // The probes judge their retry bound only while this is set, because only the rotation
+  // steps build the table that the bound assumes.
+  bit progress_judged = 1'b0;
+
+  function automatic void forget_retry_keys();
+    retry_seen.delete();
+    retry_stored.delete();
+    retry_other.delete();
+    retry_new_rows = 0;
+  endfunction
+
+  task automatic set_kick_limit(input int limit);
+    if (kick_limit_reg != 32'(limit)) reg_write(REG_KICK_LIMIT, 32'(limit));
+  endtask
+
+  task automatic offer_alone(input logic [63:0] key);
+    retry_offer(key, other_key());
+    wait_drain(4000);
+  endtask
+
+  // Entry 1 holds A, a key of the bucket-0 set that fills four rows and the stash, so no kick
+  // places it. Entry 2 holds B, the way 3 key G of a ladder whose keys X0 to X2 in ways 0 to 2
+  // have empty rows above their own. A key in way 3 never has an empty row elsewhere, so the
+  // chain that overflows B gets the limit that makes G its last victim, and B's first retry
+  // kicks X0 in way 0. Thirteen more keys of the bucket-0 set hold entries 0 and 3 to 14, and
+  // the new source of the waiting edge takes entry 15. Retries then go to entry 0, A and B.
+  task automatic test_rotation(input int limit);
+    localparam int PART = 2;
+    localparam int HELD = 13;
+    localparam logic [7:0] D = 8'd40;
+    logic [63:0] ladder [3];
+    logic [63:0] family_base;
+    int chains = 0;
+    int build_limit;
+    int unsigned kicks;
+    int waiting_edge;
+    longint reference;
+    longint port_bound;
+    longint start;
+
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    kick_limit_run = limit;
+    progress_bound = 15 * (2 * kick_limit_run + 5) + 7;
+    retire_context = $sformatf("rotation at limit %0d", limit);
+    progress_judged = 1'b1;
+    retry_part = PART;
+    forget_retry_keys();
+    set_kick_limit(1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++) retry_other.push_back(fresh_key((PART + 1 + i % 3) % 4));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++) retry_offer(retry_other[2 * i], retry_other[2 * i + 1]);
+    wait_drain(4000);
+
+    // four rows and the stash of the bucket-0 set
+    retry_base = key_at(PART, 8'd0, 8'd0, 8'd0, 8'd0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4 + STASH_SIZE; i++) offer_alone(colliding_key(retry_base, i));
+    chains += STASH_SIZE;
+    expect_partition(STASH_SIZE, STASH_SIZE, 0, "with the stash full");
+
+    // A in entry 1, behind a new key in entry 0
+    retry_offer(retry_new_key(), colliding_key(retry_base, 4 + STASH_SIZE));
+    wait_drain(4000);
+    chains++;
+    expect_overflow_mask[PART] = 1'b1;
+    expect_partition(STASH_SIZE + 1, STASH_SIZE, 1, "with A held");
+
+    // ladder at buckets 41 to 43, then G in way 3 and F0 to F2 at bucket d
+    ladder[0] = key_at(PART, 8'd41, 8'd90, 8'd90, 8'd90);
+    ladder[1] = key_at(PART, 8'd41, 8'd42, 8'd91, 8'd91);
+    ladder[2] = key_at(PART, 8'd41, 8'd42, 8'd43, 8'd92);
+    /* verilator unroll_disable */
+    foreach (ladder[i]) offer_alone(ladder[i]);
+    offer_alone(key_at(PART, 8'd41, 8'd42, 8'd43, D));
+    family_base = key_at(PART, D, D, D, D);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) offer_alone(colliding_key(family_base, i));
+    expect_partition(STASH_SIZE + 1, STASH_SIZE, 1, "after the ladder");
+
+    // B in entry 2, from a chain that ends at way 3
+    build_limit = 4 - chains % 4;
+    set_kick_limit(build_limit);
+    retry_offer(retry_new_key(), colliding_key(family_base, 3));
+    wait_drain(4000);
+    chains++;
+    kicks = STASH_SIZE + 1 + build_limit;
+    expect_partition(kicks, STASH_SIZE, 2, "with B held");
+
+    // reference edge of the same shape with entries free
+    set_kick_limit(kick_limit_run);
+    waiting_edge = edges_total;
+    retry_offer(retry_new_key(), colliding_key(family_base, 0));
+    wait_drain(4000);
+    reference = retired_edge == waiting_edge ? retired_latency : 0;
+    if (reference == 0) fail("rotation: reference edge did not retire");
+
+    // entries 0 and 3 to 14
+    set_kick_limit(1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < HELD; i++) offer_alone(colliding_key(retry_base, 5 + STASH_SIZE + i));
+    chains += HELD;
+    kicks += HELD;
+    expect_partition(kicks, STASH_SIZE, 2 + HELD, "with 15 entries held");
+    set_kick_limit(kick_limit_run);
+    $display("rotation: partition %0d holds 15 overflow entries, B in entry 2, after %0d chains, %0d kicks, limit %0d",
+             PART, chains, kicks, kick_limit_run);
+
+    // The reference's destination is admitted in the cycle after its source. Here the first
+    // retry waits one cycle more, for the source's compare in P2, and the destination is
+    // admitted within the bound of that retry. From admission on both edges take one path.
+    port_bound = reference + 1 + progress_bound;
+    waiting_edge = edges_total;
+    start = cycle;
+    retry_offer(retry_new_key(), colliding_key(family_base, 0));
+    while (retired_edge != waiting_edge && cycle - start <= port_bound + 200) @(posedge clk);
+    if (retired_edge != waiting_edge) begin
+      fail($sformatf("rotation: waiting edge not retired %0d cycles after it was offered, bound %0d from acceptance at limit %0d",
+                     cycle - start, port_bound, kick_limit_run));
+
+      // A core reset frees the waiting edge, so the steps after this one still run.
+      progress_judged = 1'b0;
+      core_reset(CORE_RESET_CYCLES);
+      wait_drain(20000);
+      return;
+    end else begin
+      $display("rotation: waiting edge retired %0d cycles after acceptance, reference %0d, bound %0d at limit %0d",
+               retired_latency, reference, port_bound, kick_limit_run);
+      if (retired_latency > port_bound) begin
+        fail($sformatf("rotation: waiting edge retired %0d cycles after acceptance, bound %0d (reference %0d + 1 + %0d) at limit %0d",
+                       retired_latency, port_bound, reference, progress_bound, kick_limit_run));
+      end
+    end
+
+    // entry 0 and A fail with L kicks each, and B is placed by its first
+    wait_drain(100000);
+    kicks += 2 * kick_limit_run + 1;
+    wait_clk(16);
+    expect_partition(kicks, STASH_SIZE, 2 + HELD, "after the retries of entry 0, A and B");
+
+    wait_drain(20000);
+    lookup_offered();
+    check_counters();
+    progress_judged = 1'b0;
+  endtask
+
+  // Every pending entry holds a key of the bucket-0 set. A lookup then waits for good, and
+  // after 64 retries of exactly L kicks each the engine stays idle.
+  task automatic test_unplaceable(input int limit);
+    localparam int PART = 0;
+    localparam int RETRY_STOP = 64;
+    int unsigned kicks_before;
+    int unsigned kicks_first;
+    int unsigned kicks_second;
+    int unsigned expected;
+    int unsigned blocked_edge;
+    int unsigned stash;
+    int unsigned overflows;
+    logic [31:0] value;
+    bit ready_seen = 1'b0;
+
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    kick_limit_run = limit;
+    retry_part = PART;
+    forget_retry_keys();
+    set_kick_limit(1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++) retry_other.push_back(fresh_key((PART + 1 + i % 3) % 4));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++) retry_offer(retry_other[2 * i], retry_other[2 * i + 1]);
+    wait_drain(4000);
+
+    retry_base = key_at(PART, 8'd0, 8'd0, 8'd0, 8'd0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4 + STASH_SIZE + PENDING_ENTRIES; i++) offer_alone(colliding_key(retry_base, i));
+    expect_overflow_mask[PART] = 1'b1;
+    expect_partition(STASH_SIZE + PENDING_ENTRIES, STASH_SIZE, PENDING_ENTRIES, "with every entry held");
+    kicks_before = STASH_SIZE + PENDING_ENTRIES;
+
+    set_kick_limit(kick_limit_run);
+    blocked_edge = edges_total;
+    retry_offer(colliding_key(retry_base, 4 + STASH_SIZE), other_key());
+    /* verilator unroll_disable */
+    for (int i = 0; i < 300; i++) offer(other_key(), other_key());
+    wait_clk(RETRY_STOP * (2 * kick_limit_run + 5) + 600);
+
+    expected = kicks_before + RETRY_STOP * kick_limit_run;
+    reg_read(REG_KICKS + 8'(4 * PART), value);
+    kicks_first = value;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk);
+      if (s_edge_tready) ready_seen = 1'b1;
+    end
+    reg_read(REG_KICKS + 8'(4 * PART), value);
+    kicks_second = value;
+    $display("unplaceable: KICKS[%0d] reads %0d, then %0d 2000 cycles later, at limit %0d", PART, kicks_first,
+             kicks_second, kick_limit_run);
+    if (kicks_first != kicks_second) begin
+      fail($sformatf("unplaceable: KICKS[%0d] still moving, %0d then %0d, retries go on after %0d failed ones",
+                     PART, kicks_first, kicks_second, RETRY_STOP));
+    end
+    if (kicks_second != expected) begin
+      fail($sformatf("unplaceable: KICKS[%0d] reads %0d, expected %0d (%0d retries of %0d kicks)", PART, kicks_second,
+                     expected, RETRY_STOP, kick_limit_run));
+    end
+    if (ready_seen) fail("unplaceable: s_edge_tready rose behind a partition that refuses lookups");
+    if (offer_queue.size() == 0) fail("unplaceable: ingress kept taking edges behind the waiting lookup");
+    if (expect_dense.size() == 0 || expect_dense_edge[0] != blocked_edge) begin
+      fail("unplaceable: edges ahead of the waiting lookup did not all come out");
+    end
+    reg_read(REG_STATUS, value);
+    if (!value[PART]) fail($sformatf("unplaceable: STATUS %h without the overflow bit of partition %0d", value, PART));
+    read_partition(PART, kicks_second, stash, overflows);
+    if (stash != STASH_SIZE) fail($sformatf("unplaceable: STASH_LEVEL[%0d] reads %0d", PART, stash));
+    if (overflows != PENDING_ENTRIES) begin
+      fail($sformatf("unplaceable: OVERFLOWS[%0d] reads %0d, expected %0d", PART, overflows, PENDING_ENTRIES));
+    end
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_drain(20000);
+    check_counters();
+    random_edges(300);
+    wait_drain(20000);
+    check_counters();
   endtask
 
   // Random order without repeats: each endpoint differs from the other and from both endpoints
@@ -2115,6 +2421,8 @@ module vdb_tb;
     wait_drain(20000);
     wait_clk(50);
     $display("%0d edges accepted, %0d taken during a reset, %0d cycles", edges_total, edges_discarded, cycle);
+    run_done = 1'b1;
+    wait_clk(2);
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
     end else begin
