@@ -4,7 +4,8 @@
 // is written in its place, and the victim becomes the carried entry, which tries its other
 // three ways next. At the kick limit the carried entry goes to the stash, or stays in the
 // pending table as overflow when the stash is full. While a lookup waits for a pending entry
-// and no write-back is queued, the lowest overflow entry is taken back in the same way.
+// and no write-back is queued, the overflow entries are taken back in turn in the same way,
+// until RETRY_LIMIT retries in a row have placed nothing.
 module vdb_part_insert
   import vdb_pkg::*;
 (
@@ -22,11 +23,13 @@ module vdb_part_insert
   input  logic                                  resolving,
   input  logic                                  overflow_valid,
   input  logic [PENDING_INDEX_BITS-1:0]         overflow_index,
+  output logic [PENDING_INDEX_BITS-1:0]         retry_from,
 
   output logic [PENDING_INDEX_BITS-1:0]         read_index,
   input  logic [KEY_BITS-1:0]                   pending_key,
   input  logic [ID_BITS-1:0]                    pending_id,
   input  logic [WAYS-1:0][BUCKET_BITS-1:0]      pending_bucket,
+  input  logic [1:0]                            pending_way,
 
   output logic                                  memory_free,
   output logic                                  chain_placing,
@@ -36,6 +39,7 @@ module vdb_part_insert
   output logic [KEY_BITS-1:0]                   carried_key,
   output logic [ID_BITS-1:0]                    carried_id,
   output logic [WAYS-1:0][BUCKET_BITS-1:0]      carried_bucket,
+  output logic [1:0]                            overflow_way,
 
   input  logic [WAYS-1:0]                       row_valid,
   output logic [WAYS-1:0]                       valid_set,
@@ -66,6 +70,8 @@ module vdb_part_insert
   logic [1:0] chain_pointer;
   logic [7:0] kicks;
   logic [7:0] chain_limit;
+  logic [RETRY_COUNT_BITS-1:0] retries_failed;
+  logic [1:0] retry_way;
 
   logic retry_start;
   logic start;
@@ -87,7 +93,8 @@ module vdb_part_insert
   assign writeback_pop = state == STATE_IDLE && writeback_valid;
   // A retry waits while a lookup still holds a reservation, since a hit releases it next cycle.
   assign retry_start = state == STATE_IDLE && !writeback_valid && overflow_valid
-                       && head_valid && !pending_available && !resolving;
+                       && head_valid && !pending_available && !resolving
+                       && retries_failed != RETRY_COUNT_BITS'(RETRY_LIMIT);
   assign start = writeback_pop || retry_start;
   assign read_index = writeback_valid ? writeback_index : overflow_index;
 
@@ -204,6 +211,25 @@ module vdb_part_insert
     end
   end
 
+  // Retries stop after RETRY_LIMIT in a row that placed nothing, since they then only move keys
+  // around rows that stay full. A write-back or a placed retry changes the table and starts
+  // the count again.
+  always_ff @(posedge clk) begin
+    if (reset || writeback_pop || (finish && retrying && !finish_overflow)) begin
+      retries_failed <= '0;
+    end else if (to_overflow && retrying) begin
+      retries_failed <= retries_failed + RETRY_COUNT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_from <= '0;
+    end else if (retry_start) begin
+      retry_from <= read_index + PENDING_INDEX_BITS'(1);
+    end
+  end
+
   // chain registers
   always_ff @(posedge clk) begin
     if (start) begin
@@ -215,9 +241,20 @@ module vdb_part_insert
     end
   end
 
+  // A retry kicks first at the way after the last kick of the chain that left the entry in
+  // overflow. Kicking that way again would only swap the same two keys back. The check cycle
+  // has already stepped kick_way, so at the chain's end it holds that next way.
+  assign overflow_way = kick_way;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      retry_way <= pending_way;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (chain_start) begin
-      kick_way <= chain_pointer;
+      kick_way <= retrying ? retry_way : chain_pointer;
       kicks <= 8'd0;
       chain_limit <= kick_limit;
     end else begin

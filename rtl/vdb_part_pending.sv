@@ -32,10 +32,12 @@ module vdb_part_pending
 
   output logic                                  overflow_valid,
   output logic [PENDING_INDEX_BITS-1:0]         overflow_index,
+  input  logic [PENDING_INDEX_BITS-1:0]         retry_from,
   input  logic [PENDING_INDEX_BITS-1:0]         read_index,
   output logic [KEY_BITS-1:0]                   read_key,
   output logic [ID_BITS-1:0]                    read_id,
   output logic [WAYS-1:0][BUCKET_BITS-1:0]      read_bucket,
+  output logic [1:0]                            read_way,
 
   input  logic                                  chain_placing,
   input  logic                                  finish,
@@ -43,7 +45,8 @@ module vdb_part_pending
   input  logic [PENDING_INDEX_BITS-1:0]         finish_index,
   input  logic [KEY_BITS-1:0]                   overflow_key,
   input  logic [ID_BITS-1:0]                    overflow_id,
-  input  logic [WAYS-1:0][BUCKET_BITS-1:0]      overflow_bucket
+  input  logic [WAYS-1:0][BUCKET_BITS-1:0]      overflow_bucket,
+  input  logic [1:0]                            overflow_way
 );
 
   localparam logic [2:0] STATE_FREE = 3'd0;
@@ -56,9 +59,12 @@ module vdb_part_pending
   logic [KEY_BITS-1:0] entry_key [PENDING_ENTRIES];
   logic [WAYS-1:0][BUCKET_BITS-1:0] entry_bucket [PENDING_ENTRIES];
   logic [ID_BITS-1:0] entry_id [PENDING_ENTRIES];
+  logic [1:0] entry_way [PENDING_ENTRIES];
   logic [PENDING_ENTRIES-1:0] entry_free;
   logic [PENDING_ENTRIES-1:0] overflow_next;
+  logic [PENDING_ENTRIES-1:0] overflow_above;
   logic [PENDING_INDEX_BITS-1:0] overflow_lowest;
+  logic [PENDING_INDEX_BITS-1:0] overflow_lowest_above;
   logic [PENDING_ENTRIES-1:0] key_equal;
   logic [PENDING_ENTRIES-1:0] key_equal_q;
   logic [PENDING_ENTRIES-1:0] match_known;
@@ -93,6 +99,7 @@ module vdb_part_pending
     logic id_clk;
     logic [KEY_BITS-1:0] key;
     logic [WAYS-1:0][BUCKET_BITS-1:0] bucket;
+    logic [1:0] way;
     logic [ID_BITS-1:0] id;
 
     assign is_reserved = reserve && reserve_index == PENDING_INDEX_BITS'(i);
@@ -143,8 +150,14 @@ module vdb_part_pending
       end
     end
 
+    // way where a retry of this entry starts, read only while the entry is OVERFLOW
+    always_ff @(posedge key_clk) begin
+      way <= overflow_way;
+    end
+
     assign entry_key[i] = key;
     assign entry_bucket[i] = bucket;
+    assign entry_way[i] = way;
 
     // dense ID
     assign id_load = is_written_back || (is_finished && finish_overflow) || reset;
@@ -187,13 +200,25 @@ module vdb_part_pending
     end
   end
 
-  // The lowest overflow entry is registered from the next state. This keeps the priority
-  // encoder off the insert read port, and the index is never a cycle stale.
+  // Retries take the overflow entries in turn, from retry_from upwards and then from entry 0.
+  // The choice is registered from the next state, which keeps the priority encoders off the
+  // insert read port, and the index is never a cycle stale.
+  always_comb begin
+    overflow_above = '0;
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      overflow_above[i] = overflow_next[i] && PENDING_INDEX_BITS'(i) >= retry_from;
+    end
+  end
+
   always_comb begin
     overflow_lowest = '0;
+    overflow_lowest_above = '0;
     for (int i = PENDING_ENTRIES - 1; i >= 0; i--) begin
       if (overflow_next[i]) begin
         overflow_lowest = PENDING_INDEX_BITS'(i);
+      end
+      if (overflow_above[i]) begin
+        overflow_lowest_above = PENDING_INDEX_BITS'(i);
       end
     end
   end
@@ -207,12 +232,13 @@ module vdb_part_pending
   end
 
   always_ff @(posedge clk) begin
-    overflow_index <= overflow_lowest;
+    overflow_index <= |overflow_above ? overflow_lowest_above : overflow_lowest;
   end
 
   // insert read port
   assign read_key = entry_key[read_index];
   assign read_id = entry_id[read_index];
   assign read_bucket = entry_bucket[read_index];
+  assign read_way = entry_way[read_index];
 
 endmodule

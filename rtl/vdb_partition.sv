@@ -75,6 +75,9 @@ module vdb_partition
   logic resolve_miss;
   logic pending_overflow_valid;
   logic [PENDING_INDEX_BITS-1:0] pending_overflow_index;
+  logic [PENDING_INDEX_BITS-1:0] retry_from;
+  logic [1:0] pending_read_way;
+  logic [1:0] overflow_way;
   logic [PENDING_INDEX_BITS-1:0] pending_read_index;
   logic [KEY_BITS-1:0] pending_read_key;
   logic [ID_BITS-1:0] pending_read_id;
@@ -272,17 +275,20 @@ module vdb_partition
     .writeback_id(writeback_data[PENDING_INDEX_BITS +: ID_BITS]),
     .overflow_valid(pending_overflow_valid),
     .overflow_index(pending_overflow_index),
+    .retry_from(retry_from),
     .read_index(pending_read_index),
     .read_key(pending_read_key),
     .read_id(pending_read_id),
     .read_bucket(pending_read_bucket),
+    .read_way(pending_read_way),
     .chain_placing(chain_placing),
     .finish(finish),
     .finish_overflow(finish_overflow),
     .finish_index(finish_index),
     .overflow_key(carried_key),
     .overflow_id(carried_id),
-    .overflow_bucket(carried_bucket)
+    .overflow_bucket(carried_bucket),
+    .overflow_way(overflow_way)
   );
 
   // stash
@@ -316,10 +322,12 @@ module vdb_partition
     .resolving(resolve),
     .overflow_valid(pending_overflow_valid),
     .overflow_index(pending_overflow_index),
+    .retry_from(retry_from),
     .read_index(pending_read_index),
     .pending_key(pending_read_key),
     .pending_id(pending_read_id),
     .pending_bucket(pending_read_bucket),
+    .pending_way(pending_read_way),
     .memory_free(memory_free),
     .chain_placing(chain_placing),
     .finish(finish),
@@ -328,6 +336,7 @@ module vdb_partition
     .carried_key(carried_key),
     .carried_id(carried_id),
     .carried_bucket(carried_bucket),
+    .overflow_way(overflow_way),
     .row_valid(insert_row_valid),
     .valid_set(valid_set),
     .memory_enable(engine_enable),

@@ -14,6 +14,10 @@ package vdb_pkg;
   localparam int INTAKE_DEPTH = 16;
   localparam int WB_DEPTH = 4;
 
+  // retries of overflow entries in a row that may place nothing
+  localparam int RETRY_LIMIT = 64;
+  localparam int RETRY_COUNT_BITS = 7;
+
   // reorder
   localparam int SLOTS = 128;
   localparam int SLOT_BITS = 7;
