@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
-The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The one change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry on uses it.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,36 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - second-review
+   * - clock-a1
+     - c434b04 on the RTL of 8c0446b
+     - partition
+     - routed: LVT tree buffers, scan chains in tree order, SRAMs on their own buffer
+     - +82.5
+     - 0
+     - +8.4
+     - not read
+     - not run
+     - 20,380
+     - clock-tree
+   * - clock-a2
+     - c434b04 on the RTL of 8c0446b
+     - both
+     - routed: the same at the top, register files on their own buffer; flat hold failed at SS (-4.5 ps)
+     - +10.6 (top, flow)
+     - 0
+     - +4.5 (top FF, flow)
+     - not read
+     - not run
+     - 20,380 / 170,583
+     - clock-tree
+   * - clock-a3
+     - c434b04 on the RTL of 8c0446b
+     - both
+     - routed: partition clock pins delayed to the views' mean latency; flat skew 47.7 ps, flat hold +29.9 ps at SS
+     - +88.5 / +32.1
+     - 0
+     - +13.4 / +11.0
+     - not read
+     - not run
+     - 20,380 / 170,583
+     - clock-tree
