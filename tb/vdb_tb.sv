@@ -2021,6 +2021,63 @@ module vdb_tb;
     check_counters();
   endtask
 
+  // Entry 10 of partition 1 holds a key of the bucket-0 set, which no kick can place, while new
+  // keys wait in every other entry and a known key waits behind them. The first retry takes
+  // entry 10 and every later one has to wrap back to it, so the engine makes 64 retries of L
+  // kicks each and stops. A wrap to entry 9 would take a waiting key with a stale ID, place it
+  // and free the entry, and the known key would then be admitted after a single retry.
+  task automatic test_retry_wrap();
+    localparam int RETRY_STOP = 64;
+    localparam int LIMIT = 1;
+    int unsigned kicks;
+    int unsigned stash;
+    int unsigned overflows;
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready(40);
+    retry_part = 1;
+    forget_retry_keys();
+    set_kick_limit(LIMIT);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++) retry_other.push_back(fresh_key((retry_part + 1 + i % 3) % 4));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++) retry_offer(retry_other[2 * i], retry_other[2 * i + 1]);
+    wait_drain(4000);
+
+    // four rows and the stash of the bucket-0 set
+    retire_context = "bucket-0 set for the wrap";
+    retry_base = key_at(retry_part, 8'd0, 8'd0, 8'd0, 8'd0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4 + STASH_SIZE; i++) offer_alone(colliding_key(retry_base, i));
+    expect_partition(STASH_SIZE, STASH_SIZE, 0, "with the stash full");
+
+    // one more key of the set, admitted behind ten new keys, overflows in entry 10
+    hold_egress();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 5; i++) retry_offer(retry_new_key(), retry_new_key());
+    retry_offer(colliding_key(retry_base, 4 + STASH_SIZE), other_key());
+    release_egress();
+    wait_drain(4000);
+    expect_overflow_mask[retry_part] = 1'b1;
+    expect_partition(STASH_SIZE + 1, STASH_SIZE, 1, "with entry 10 in overflow");
+
+    // entries 0 to 9 and 11 to 15 waiting, then a known key
+    retire_context = "retries wrapping to entry 10";
+    read_partition(retry_part, kicks, stash, overflows);
+    hold_egress();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 7; i++) retry_offer(retry_new_key(), retry_new_key());
+    retry_offer(retry_new_key(), other_key());
+    retry_offer(colliding_key(retry_base, 0), other_key());
+    wait_offered(4000);
+    wait_clk(RETRY_STOP * (2 * LIMIT + 5) + 200);
+    expect_partition(kicks + RETRY_STOP * LIMIT, STASH_SIZE, 1,
+                     $sformatf("after %0d retries of entry 10 with egress held", RETRY_STOP));
+    release_egress();
+    wait_drain(4000);
+    lookup_offered();
+    check_counters();
+  endtask
+
   task automatic test_overflow_retry();
     offer_gap_pct = 0;
     dense_ready_pct = 100;
@@ -2063,6 +2120,7 @@ module vdb_tb;
     lookup_offered();
     check_after_traffic();
     test_retry_above_waiting();
+    test_retry_wrap();
     $display("overflow_retry: longest wait from acceptance to retirement %0d cycles, bound %0d", retire_largest,
              retire_bound);
 
