@@ -1,9 +1,9 @@
-.. Written by scripts/size_by_unit.py from the results of run clean-8c0446b (commit 8c0446b).
+.. Written by scripts/size_by_unit.py from the results of run clean-463c227 (commit 463c227).
 
-Size by unit, run clean-8c0446b
+Size by unit, run clean-463c227
 ===============================
 
-These tables count the cells of run clean-8c0446b (commit 8c0446b) by the RTL unit they belong to. The synthesized netlists and final DEFs read are the files whose sha256 sign-off recorded in its reports. Flops, clock gates and macros keep their RTL instance names, so their unit is read from the name. Combinational cells lose their names, so each is counted with the unit that owns the most named cells in its fan-in and fan-out cones. Flops that reach more than 8 named cells (reset, selects and common operands) are left out of the fan-in. Logic between two units (a read port, a write multiplexer) can therefore land on either side of the RTL border, and the lookup pipeline includes the four way compares.
+These tables count the cells of run clean-463c227 (commit 463c227) by the RTL unit they belong to. The synthesized netlists and final DEFs read are the files whose sha256 sign-off recorded in its reports. Flops, clock gates and macros keep their RTL instance names, so their unit is read from the name. Combinational cells lose their names, so each is counted with the unit that owns the most named cells in its fan-in and fan-out cones. Flops that reach more than 8 named cells (reset, selects and common operands) are left out of the fan-in. Logic between two units (a read port, a write multiplexer) can therefore land on either side of the RTL border, and the lookup pipeline includes the four way compares.
 
 Placed instances are the cells sign-off counts, without fillers, decaps, tap cells and macros. Cells that layout added are counted by kind in the rows marked (added). The hold and repair cells are also listed with the unit of the nearest cell they drive, and repair cells include the logic that timing repair restructured.
 
@@ -26,12 +26,12 @@ Partition (vdb_partition)
    * - port registers
      - 201
      - 59
-     - 10
-     - 270
-     - 270
-     - 559
-     - 127
-     - 3
+     - 9
+     - 269
+     - 269
+     - 429
+     - 36
+     - 4
      - 0
    * - reset tree
      - 4
@@ -39,89 +39,89 @@ Partition (vdb_partition)
      - 1
      - 8
      - 8
-     - 3
+     - 2
      - 0
      - 0
      - 0
    * - intake FIFO
      - 1,787
-     - 186
-     - 1,525
-     - 3,498
-     - 3,498
-     - 1,548
-     - 1,540
-     - 343
+     - 171
+     - 1,516
+     - 3,474
+     - 3,468
+     - 10
+     - 6
+     - 312
      - 0
    * - write-back FIFO
      - 191
-     - 82
+     - 53
      - 141
-     - 414
-     - 414
-     - 96
-     - 96
-     - 24
+     - 385
+     - 384
+     - 2
+     - 2
+     - 19
      - 0
    * - lookup pipeline
      - 293
      - 116
-     - 175
-     - 584
-     - 583
-     - 91
-     - 87
-     - 27
+     - 178
+     - 587
+     - 582
+     - 13
+     - 10
+     - 20
      - 0
    * - pending table
-     - 2,117
-     - 860
-     - 3,886
+     - 2,149
+     - 897
+     - 3,817
      - 6,863
-     - 6,860
-     - 1,266
-     - 1,258
-     - 665
+     - 6,832
+     - 25
+     - 14
+     - 551
      - 0
    * - stash
      - 1,573
-     - 418
-     - 1,570
-     - 3,561
-     - 3,534
-     - 1,085
-     - 1,082
-     - 303
+     - 394
+     - 1,558
+     - 3,525
+     - 3,482
+     - 27
+     - 26
+     - 292
      - 0
    * - insert engine
-     - 161
+     - 174
      - 95
-     - 213
-     - 469
-     - 460
-     - 38
-     - 37
-     - 28
+     - 303
+     - 572
+     - 563
+     - 7
+     - 3
+     - 34
      - 0
    * - valid store
      - 1,024
      - 1,097
-     - 1,959
-     - 4,080
-     - 4,072
-     - 44
-     - 38
-     - 253
+     - 1,956
+     - 4,077
+     - 4,063
+     - 5
+     - 4
+     - 222
      - 0
    * - way memories
      - 0
-     - 1
+     - 2
      - 14
+     - 16
      - 15
-     - 15
-     - 138
+     - 56
      - 0
-     - 147
+     - 136
      - 4
    * - output ports
      - 0
@@ -134,21 +134,21 @@ Partition (vdb_partition)
      - 0
      - 0
    * - all units
-     - 7,351
-     - 2,917
-     - 9,511
-     - 19,779
-     - 19,714
-     - 4,868
-     - 4,265
-     - 1,793
+     - 7,396
+     - 2,887
+     - 9,510
+     - 19,793
+     - 19,666
+     - 576
+     - 101
+     - 1,590
      - 4
    * - clock tree (added)
      -
      -
      -
      -
-     - 377
+     - 366
      -
      -
      -
@@ -158,7 +158,7 @@ Partition (vdb_partition)
      -
      -
      -
-     - 4,868
+     - 576
      -
      -
      -
@@ -168,7 +168,7 @@ Partition (vdb_partition)
      -
      -
      -
-     - 1,793
+     - 1,567
      -
      -
      -
@@ -188,7 +188,7 @@ Partition (vdb_partition)
      -
      -
      -
-     - 0
+     - 23
      -
      -
      -
@@ -218,15 +218,15 @@ Partition (vdb_partition)
      -
      -
      -
-     - **27,021**
+     - **22,467**
      -
      -
      -
      -
 
-Synthesis wrote 19,779 standard cells, which is sign-off's ``synth_cells`` (19,779). Layout removed 65 of them and added 7,307, which gives 27,021 placed instances, the ``placed_cells`` figure of sign-off's report build/signoff/vdb_partition/report.json.
-Every flop was swapped to its scan twin in place, which adds no instance and takes the flops' area from 2,143.6 to 2,682.0 um2 (a factor of 1.25).
-Of the 4,868 hold buffers, 4,265 sit on scan paths alone, so every load they reach is a scan input.
+Synthesis wrote 19,793 standard cells, which is sign-off's ``synth_cells`` (19,793). Layout removed 127 of them and added 2,801, which gives 22,467 placed instances, the ``placed_cells`` figure of sign-off's report build/signoff/vdb_partition/report.json.
+Every flop was swapped to its scan twin in place, which adds no instance and takes the flops' area from 2,156.7 to 2,709.3 um2 (a factor of 1.26).
+Of the 576 hold buffers, 101 sit on scan paths alone, so every load they reach is a scan input.
 
 Top (vdb_top)
 -------------
@@ -250,129 +250,129 @@ Top (vdb_top)
      - 2
      - 24
      - 24
-     - 12
-     - 4
-     - 5
+     - 7
+     - 1
+     - 7
      - 0
    * - ingress and hash
      - 461
-     - 334
-     - 1,156
-     - 1,951
-     - 1,951
-     - 494
-     - 6
-     - 193
+     - 336
+     - 1,143
+     - 1,940
+     - 1,938
+     - 390
+     - 7
+     - 215
      - 0
    * - dispatch queues
      - 3,388
      - 314
-     - 5,462
-     - 9,164
-     - 9,099
-     - 2,782
-     - 2,782
-     - 960
+     - 5,458
+     - 9,160
+     - 9,113
+     - 74
+     - 72
+     - 982
      - 0
    * - dispatch credits and room check
      - 20
-     - 11
+     - 13
      - 40
-     - 71
-     - 71
-     - 9
-     - 9
-     - 4
+     - 73
+     - 73
+     - 0
+     - 0
+     - 5
      - 0
    * - spine stages
      - 1,015
-     - 816
+     - 835
      - 36
-     - 1,867
-     - 1,867
-     - 991
-     - 146
-     - 213
+     - 1,886
+     - 1,885
+     - 362
+     - 34
+     - 263
      - 0
    * - response buffers
      - 2,934
-     - 447
-     - 1,993
-     - 5,374
-     - 5,361
-     - 1,423
-     - 1,423
-     - 430
+     - 457
+     - 2,006
+     - 5,397
+     - 5,390
+     - 77
+     - 77
+     - 417
      - 0
    * - reorder unit
      - 1,308
-     - 1,423
-     - 2,280
-     - 5,011
-     - 4,992
-     - 301
-     - 149
-     - 604
+     - 1,053
+     - 2,536
+     - 4,897
+     - 4,873
+     - 147
+     - 11
+     - 608
      - 4
    * - mirror
      - 2,048
-     - 210
-     - 4,858
-     - 7,116
-     - 6,600
-     - 753
-     - 753
-     - 1,479
+     - 194
+     - 4,862
+     - 7,104
+     - 6,511
+     - 48
+     - 47
+     - 1,470
      - 0
    * - write-back queues
      - 624
-     - 225
-     - 1,175
-     - 2,024
-     - 1,964
-     - 166
-     - 166
-     - 206
+     - 223
+     - 1,174
+     - 2,021
+     - 1,998
+     - 18
+     - 16
+     - 162
      - 0
    * - retire
      - 97
-     - 88
-     - 169
-     - 354
-     - 354
-     - 477
-     - 25
-     - 20
+     - 87
+     - 173
+     - 357
+     - 357
+     - 405
+     - 2
+     - 16
      - 0
    * - egress FIFOs
      - 656
-     - 347
-     - 618
-     - 1,621
-     - 1,613
-     - 1,019
-     - 421
-     - 164
+     - 349
+     - 628
+     - 1,633
+     - 1,627
+     - 559
+     - 8
+     - 185
      - 0
    * - counters
      - 380
-     - 236
-     - 882
-     - 1,498
-     - 1,493
-     - 48
-     - 40
-     - 73
+     - 189
+     - 923
+     - 1,492
+     - 1,438
+     - 21
+     - 1
+     - 153
      - 0
    * - AXI4-Lite slave
      - 126
-     - 190
-     - 323
-     - 639
-     - 639
-     - 283
-     - 6
-     - 70
+     - 182
+     - 327
+     - 635
+     - 635
+     - 185
+     - 3
+     - 78
      - 0
    * - partitions
      - 0
@@ -380,9 +380,9 @@ Top (vdb_top)
      - 0
      - 0
      - 0
+     - 22
      - 0
-     - 0
-     - 607
+     - 592
      - 4
    * - output ports
      - 0
@@ -390,26 +390,26 @@ Top (vdb_top)
      - 33
      - 33
      - 3
-     - 6
+     - 7
      - 0
-     - 273
+     - 315
      - 0
    * - all units
      - 13,069
-     - 4,651
-     - 19,027
-     - 36,747
-     - 36,031
-     - 8,764
-     - 5,930
-     - 5,301
+     - 4,242
+     - 19,341
+     - 36,652
+     - 35,865
+     - 2,322
+     - 279
+     - 5,468
      - 8
    * - clock tree (added)
      -
      -
      -
      -
-     - 1,085
+     - 1,004
      -
      -
      -
@@ -419,7 +419,7 @@ Top (vdb_top)
      -
      -
      -
-     - 8,764
+     - 2,322
      -
      -
      -
@@ -429,7 +429,7 @@ Top (vdb_top)
      -
      -
      -
-     - 4,255
+     - 4,405
      -
      -
      -
@@ -439,7 +439,7 @@ Top (vdb_top)
      -
      -
      -
-     - 387
+     - 366
      -
      -
      -
@@ -449,7 +449,7 @@ Top (vdb_top)
      -
      -
      -
-     - 1,046
+     - 1,063
      -
      -
      -
@@ -479,17 +479,17 @@ Top (vdb_top)
      -
      -
      -
-     - **51,878**
+     - **45,335**
      -
      -
      -
      -
 
-Synthesis wrote 36,747 standard cells, which is sign-off's ``synth_cells`` (36,747). Layout removed 716 of them and added 15,847, which gives 51,878 placed instances, the ``placed_cells`` figure of sign-off's report build/signoff/vdb_top/report.json.
-Every flop was swapped to its scan twin in place, which adds no instance and takes the flops' area from 3,812.8 to 4,776.3 um2 (a factor of 1.25).
-Of the 8,764 hold buffers, 5,930 sit on scan paths alone, so every load they reach is a scan input.
+Synthesis wrote 36,652 standard cells, which is sign-off's ``synth_cells`` (36,652). Layout removed 787 of them and added 9,470, which gives 45,335 placed instances, the ``placed_cells`` figure of sign-off's report build/signoff/vdb_top/report.json.
+Every flop was swapped to its scan twin in place, which adds no instance and takes the flops' area from 3,812.7 to 4,790.9 um2 (a factor of 1.26).
+Of the 2,322 hold buffers, 279 sit on scan paths alone, so every load they reach is a scan input.
 
 Both levels
 -----------
 
-The block places 4 x 27,021 + 51,878 = 159,962 instances. Sign-off's ``all_levels_cells`` (115,752) is a different figure, the synthesized cells without buffers and ties, 4 x 19,760 + 36,712.
+The block places 4 x 22,467 + 45,335 = 135,203 instances. Sign-off's ``all_levels_cells`` (115,713) is a different figure, the synthesized cells without buffers and ties, 4 x 19,774 + 36,617.

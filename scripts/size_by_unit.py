@@ -52,7 +52,8 @@ TOP_UNITS = [
 
 # cells that layout adds, by the names the steps give them
 ADDED_KINDS = [
-    (r"clkbuf_|sram_clock_buffer_|regfile_clock_buffer_|axil_clock_delay_", "clock tree"),
+    (r"clkbuf_|sram_clock_buffer_|regfile_clock_buffer_|axil_clock_delay_"
+     r"|(sram|regfile)_clock_\d+_buffer$|u_partition\d+_clock_delay_\d+$", "clock tree"),
     (r"hold\d+$", "hold buffers"),
     (r"rebuffer\d+$|split\d+$|.*_buf\d*$|max_length\d+$|load_slew\d+$|wire\d+$", "repair buffers"),
     (r"input\d+$|output\d+$", "port buffers"),
