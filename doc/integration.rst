@@ -78,7 +78,7 @@ Power
 
 The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's.
 
-The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The block draws about 63.8 mW on the virus run and 72.7 mW on the sustained run (run clean-f27be97). At 1.25 times the higher load the drop is 1.74% in the top and 0.89% in a partition, 2.63% together. These figures are estimates, because the SRAM power is a fixed figure a macro.
+The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level and its partitions. The block draws about 64.1 mW on the virus run and 73.0 mW on the sustained run (runs clean-463c227 and top-power-sustained-463c227). At 1.25 times the higher load the drop is 1.68% in the top and 0.59% in a partition, 2.27% together. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------
@@ -112,4 +112,4 @@ The LEF gives the block as its bounding rectangle, 616.736 by 276.59 um, because
 Status
 ------
 
-Both levels were signed off in one ``make signoff`` from a clean checkout of commit f27be97, with SIGNOFF PASS at the partition and at the top and the project's own checks passing on the same layouts (run clean-f27be97). The README lists what is still open.
+Both levels were signed off in one ``make signoff`` from a clean checkout of commit 463c227, with SIGNOFF PASS at the partition and at the top and the project's own checks passing on the same layouts (run clean-463c227). The README lists what is still open.

@@ -250,3 +250,47 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - not run
      - 20,380 / 170,583
      - clock-tree
+   * - trial-e3bafe4
+     - e3bafe4
+     - both
+     - whole make signoff with --record on the retry rules and the clock work: SIGNOFF PASS at both levels (28 and 29 checks), own checks passing, figures recorded
+     - +100.2 / +18.2
+     - 0
+     - +11.2 / +8.7
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - clean-463c227
+   * - clean-463c227
+     - 463c227
+     - both
+     - one make signoff from a fresh clone with the lock and the record compared: SIGNOFF PASS at both levels (29 and 30 checks), bench with probes and own checks passing, hand-off views
+     - +100.2 / +18.2
+     - 0
+     - +11.2 / +8.7
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - clean-463c227
+   * - partition-power-sustained-463c227
+     - 463c227
+     - partition
+     - power and IR on the sustained run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,380
+     - power-sustained-virus
+   * - top-power-sustained-463c227
+     - 463c227
+     - top
+     - power and IR on the sustained run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 170,583
+     - power-sustained-virus

@@ -62,3 +62,56 @@ It makes a retry take entry 9 whenever entries 0 to 8 hold no overflow, even whe
    BENCH FAIL at 14400.594 ns: edge 4978: m_dense 0000002f00000039, expected 0000002f00000044 (source id 00000044, destination id 0000002f)
 
 ``signoff run signoff/vdb_partition.toml --only mutants -j 4`` with that bench then caught 28 of 30 (18 of 20 control). Survivors 2, 9, 91 and 98 of this draw are the ones that the first draw left as 2, 9, 90 and 97, for the reasons above, and the top's survivors 10, 101 and 102 are its earlier 10, 100 and 101. The step relies on the output FIFOs holding the eight edges that block egress, and it tests only entry 10, so the same fault at another index is caught only by chance.
+
+After the retry rules
+---------------------
+
+The second form of the retry (commit de913c6) moved the draw, since the draw follows each expression's text. Run trial-e3bafe4 caught 27 of 30 in the partition's draw (18 of 20 control) and 28 of 30 in the top's (18 of 20). Survivor 13 of the partition's draw came back, because the step that caught it no longer reached the wrap of the retry choice: with the new rules the entry in that step is placed by its first retry. The run ``overflow_retry`` gained a step in partition 1 where every retry after the first must wrap to entry 10 while entry 9 holds a pending key, and on a copy of the RTL with the mutant it fails:
+
+::
+
+   BENCH FAIL at 19865.031 ns: KICKS[1] after 64 retries of entry 10 with egress held (24) reads 18, expected 81
+
+``signoff run signoff/vdb_partition.toml --only design,bench,mutants -j 4`` with that step then caught 28 of 30 (18 of 20 control), and run clean-463c227 repeats the figures of both draws. Each survivor now has a clause in the documents and, where a test reaches it, the test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (draw)
+     - change
+     - clause
+     - test
+   * - partition 2 (all)
+     - bit 1 of the kick limit's path into the chain's limit register inverted
+     - Eviction, stash and overflow, step 1: the limit is sampled when the chain starts
+     - none; the change is seen only in write cycles, which always fall on the phase where the value is right, so it acts as an equivalent mutant
+   * - partition 9 (all)
+     - the partition's port handshake asserts three cycles late when ``rst_n`` falls
+     - interface, Partition ports: outputs low from edge 2 after ``rst_n`` is sampled low
+     - reset timing probe in ``make bench`` (``req_credit ... at edge N after rst_n was sampled low``)
+   * - partition 91 (control)
+     - the reset term of one pending entry's key load dropped
+     - none; the key is always loaded again before it is read
+     - none
+   * - partition 99 (control)
+     - all four ways read in a chain's read cycle
+     - specification, Partition pipeline: outside a lookup's P1 at most one way is enabled
+     - SRAM enable probe in ``make bench`` (``4 ways enabled (1111) in a cycle without a lookup admitted``)
+   * - top 10 (all)
+     - a write-back taken from the FIFO leaves its entry ``PENDING``, so a lookup in the next two cycles answers ``REPEAT``
+     - interface, Partition ports: once the write-back is taken from its queue, lookups answer ``HIT``
+     - write-back probe in ``make bench`` (``compared after its write-back was taken answered REPEAT ..., expected HIT``)
+   * - top 15 (all)
+     - one credit count bit of one response lane inverted
+     - none; the bit matters only with more than 8 responses of one endpoint waiting, which the write ports never allow
+     - none
+   * - top 101 (control)
+     - the partition's handshake releases one cycle early, so its first credits come at edge 4
+     - interface, Partition ports: credits rise at edge 5 after the release
+     - reset timing probe in ``make bench`` (``req_credit 1 wb_credit 1 rsp_valid 0 at edge 4 after the release``)
+   * - top 102 (control)
+     - every way of ``u_partition3`` enabled in every cycle
+     - specification, Partition pipeline: an idle partition enables no SRAM
+     - SRAM enable probe in ``make bench``
+
+The probes bind into the partition's RTL hierarchy. The sign-off command's mutant and gate-level runs build the bench on a flattened netlist, where those names do not exist, so its bench leaves the probes out and these mutants stay survivors of its draw. runs/retry-rules.rst shows each probe failing on a copy of the RTL with the fault.

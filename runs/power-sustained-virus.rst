@@ -91,3 +91,4 @@ Both runs were repeated on the layouts of run clean-f27be97 (commit f27be97), wi
 
 The sustained run stays the higher one at the top, and sets the block's drop at 1.25 times its power: 1.744% in the top and 0.889% in a partition, 2.63% against 3%. The partition's drop rose from 0.50% to 0.71% at about the same power. Its worst nodes moved to single cells among the valid-bit flops at (95.7, 91.0) um, between the second and third SRAM, where the partition now holds about 1,060 more hold buffers and the retry logic. No spot reaches 2.5% at 1.25 times, so the cause was not traced further. The maps of the virus runs are ``runs/images/ir_*_retry.png``, beside the first full pass's ``ir_*.png``.
 
+On the layouts of run clean-463c227 (commit 463c227) the same commands gave 13.50 mW and 0.44% in the partition and 73.0 mW and 1.34% in the top, against 13.22 mW and 64.1 mW on the virus run (partition-power-sustained-463c227, top-power-sustained-463c227). The block's drop at 1.25 times is then 2.27%.
