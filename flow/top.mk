@@ -172,3 +172,25 @@ top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) flow/top/handoff.tcl flow/
 	cp $(TOP_FINAL_GDS) $(TOP_HANDOFF)/vdb_top.gds
 	cp $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top.def
 	python3 flow/top/pin_order.py $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top_pins.csv
+
+# Placement by RTL unit and clock tree pictures of both levels (generated, committed)
+UNIT_PICTURES = runs/images
+UNIT_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+UNIT_PICTURE = QT_QPA_PLATFORM=offscreen $(UNIT_PICTURE_PYTHON) scripts/unit_picture.py
+UNIT_PICTURE_PARTITION_LEFS = $(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+UNIT_PICTURE_TOP_LEFS = $(ASAP7_LEFS) $(REGFILE_LEF) $(PARTITION_LEF)
+UNIT_PICTURE_STRIP = $(shell sed -n 's/^export STRAP_STRIP_WIDTH = //p' flow/partition/config.mk)
+
+.PHONY: unit-pictures
+
+unit-pictures: scripts/unit_picture.py
+	@for layout in $(PARTITION_FINAL_DEF) $(TOP_FINAL_DEF) $(PARTITION_LEF); do \
+	  test -s $$layout || { echo "unit-pictures: $$layout is missing; route both levels first"; exit 1; }; \
+	done
+	mkdir -p $(UNIT_PICTURES)
+	$(foreach kind,placement clock,\
+	  $(UNIT_PICTURE) $(kind) $(PARTITION_FINAL_DEF) $(UNIT_PICTURES)/$(kind)_partition.png \
+	  --lef $(UNIT_PICTURE_PARTITION_LEFS) --strip-width $(UNIT_PICTURE_STRIP) --width 1900 --height 800 &&) true
+	$(foreach kind,placement clock,\
+	  $(UNIT_PICTURE) $(kind) $(TOP_FINAL_DEF) $(UNIT_PICTURES)/$(kind)_top.png \
+	  --lef $(UNIT_PICTURE_TOP_LEFS) --level-two g_lane --legend 0.3 --width 2600 --height 900 &&) true

@@ -60,6 +60,23 @@ Own checks
 
 The bench passed all twelve runs with the probes. The clock-path slew check found no SDC that limits the slew on clock paths, so it measured nothing. The maps of the drop at 1.25 times the virus power are runs/images/ir_partition_vdd_clean.png and runs/images/ir_top_vdd_clean.png.
 
+Pictures
+--------
+
+``make unit-pictures`` (scripts/unit_picture.py) drew the final layouts of this run: the placement of each level with its cells colored by RTL unit, and its routed clock nets colored by tree level. Synthesis leaves most gates without an RTL name, so each of those takes the unit of most of its neighbours, and the unit colors are estimates in that sense.
+
+.. image:: images/placement_partition.png
+   :width: 700
+
+.. image:: images/clock_partition.png
+   :width: 700
+
+.. image:: images/placement_top.png
+   :width: 700
+
+.. image:: images/clock_top.png
+   :width: 700
+
 Power on the sustained run
 --------------------------
 
