@@ -104,8 +104,28 @@ The hand-off views come from the routed databases, and none of them is committed
      - the constraints of each mode
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
+   * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
+     - the scan chains of each level, flop by flop
    * - IR report
      - static drop maps of both supplies under the virus load, from ``make ir-map-top`` and ``make ir-map-partition``
+
+The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from the layouts of run clean-463c227, written by ``make top-handoff-scan``, since the description was added after that run. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - chains
+     - longest
+     - flops
+   * - ``vdb_partition_scan.csv``
+     - 17 on ``clk``
+     - 436
+     - 7,396
+   * - ``vdb_top_scan.csv``
+     - 98 (29 on ``clk`` and 1 on ``axil_clk`` in the top, 68 in the partitions)
+     - 447
+     - 42,653
 
 The LEF gives the block as its bounding rectangle, 616.736 by 276.59 um, because the kit's technology LEF has no overlap layer to draw the L. The notch is blocked on every layer in the LEF, so a PHY placed there overlaps the block in any check that reads LEF alone. The notch's corner (x from 400.878 um, y up to 110.636 um) is given by the DEF's placement blockage and by the pin order file, which names no pin on the notch's edges. The Liberty models carry the paths between ``clk`` and ``axil_clk`` inside the block, and only the functional mode has a model.
 

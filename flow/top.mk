@@ -152,10 +152,33 @@ TOP_HANDOFF_LIST_slow = SLOW_LIB_FILES
 TOP_HANDOFF_LIST_typical = TYPICAL_LIB_FILES
 TOP_HANDOFF_LIST_fast = FAST_LIB_FILES
 
-.PHONY: top-handoff
+.PHONY: top-handoff top-handoff-scan
+
+# Scan description of each level. The commit can be given for layouts made from another checkout,
+# for example HANDOFF_COMMIT=463c227.
+HANDOFF_SCAN_PARTITION_DEF ?= $(patsubst $(ROOT)/%,%,$(PARTITION_FINAL_DEF))
+HANDOFF_SCAN_TOP_DEF ?= $(TOP_FINAL_DEF)
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
+HANDOFF_SCAN_WORK = $(TOP_HANDOFF)/work/scan
+
+# $(call handoff_scan,OUTPUT,NETLISTS,DEF,ARGUMENTS)
+define handoff_scan
+python3 scripts/scan_handoff.py $(2) $(foreach lef,$(DFT_LEFS),--lef $(lef)) \
+  --def $(3) --commit '$(HANDOFF_COMMIT)' --output $(1) $(4)
+endef
+
+define top_handoff_scan
+$(call dft_netlist,$(HANDOFF_SCAN_PARTITION_DEF),,$(DFT_LEFS),$(HANDOFF_SCAN_WORK)/vdb_partition.v)
+$(call handoff_scan,$(TOP_HANDOFF)/vdb_partition_scan.csv,$(HANDOFF_SCAN_WORK)/vdb_partition.v,\
+  $(HANDOFF_SCAN_PARTITION_DEF),--top vdb_partition --chains '$(PARTITION_CHAINS)')
+$(call dft_netlist,$(HANDOFF_SCAN_TOP_DEF),,$(DFT_LEFS) $(PARTITION_LEF),$(HANDOFF_SCAN_WORK)/vdb_top.v)
+$(call handoff_scan,$(TOP_HANDOFF)/vdb_top_scan.csv,$(HANDOFF_SCAN_WORK)/vdb_top.v $(HANDOFF_SCAN_WORK)/vdb_partition.v,\
+  $(HANDOFF_SCAN_TOP_DEF),--top vdb_top --chains '$(TOP_CHAINS)' --child vdb_partition --child-chains '$(PARTITION_CHAINS)')
+endef
 
 top-handoff: TOOL_THREADS = $(TOP_THREADS)
-top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) flow/top/handoff.tcl flow/top/pin_order.py
+top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) flow/top/handoff.tcl flow/top/pin_order.py \
+  scripts/scan_chains.py scripts/scan_handoff.py
 	@for source in $(TOP_HANDOFF_SOURCES); do \
 	  test -s $$source || { echo "top-handoff: $$source is missing; route the top and the partition first"; exit 1; }; \
 	done
@@ -172,6 +195,11 @@ top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) flow/top/handoff.tcl flow/
 	cp $(TOP_FINAL_GDS) $(TOP_HANDOFF)/vdb_top.gds
 	cp $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top.def
 	python3 flow/top/pin_order.py $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top_pins.csv
+	$(top_handoff_scan)
+
+# The scan description alone, from layouts that are already routed.
+top-handoff-scan:
+	$(top_handoff_scan)
 
 # Placement by RTL unit and clock tree pictures of both levels (generated, committed)
 UNIT_PICTURES = runs/images

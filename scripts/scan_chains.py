@@ -232,6 +232,7 @@ class Tracer:
         self.netlist = netlist
         self.cache = {}
         self.order = {}
+        self.steps = {}
 
     def next_stops(self, module, net):
         stops = []
@@ -261,6 +262,7 @@ class Tracer:
             return self.cache[key]
         net = module.net(f"scan_in[{chain}]")
         order = self.order.setdefault(key, [])
+        steps = self.steps.setdefault(key, [])
         flops = 0
         inverted = 0
         visited = set()
@@ -272,6 +274,7 @@ class Tracer:
                 result = (flops, inverted, None, f"net {net} reaches {where}")
                 break
             kind, target, extra = stops[0]
+            steps.append(stops[0])
             inverted ^= extra
             if kind == "port":
                 result = (flops, inverted, target, None)
@@ -319,6 +322,20 @@ def parse_chains(text):
     return [(words[index], int(words[index + 1])) for index in range(0, len(words), 2)]
 
 
+def expected_lengths(netlist, top, chains, child=None, child_chains=None):
+    """Chain lengths of a top and its partition copies by the stitching rule, checked against its scan inputs."""
+    expected = stitched_lengths(top, parse_chains(chains))
+    if child:
+        child_lengths = stitched_lengths(netlist.modules[child], parse_chains(child_chains))
+        children = sorted(name for name, (cell, _) in top.instances.items() if cell == child)
+        for _ in children:
+            expected.extend(child_lengths)
+    inputs = len(port_bits(top, "scan_in", "input"))
+    if inputs != len(expected):
+        raise SystemExit(f"{top.name} has {inputs} scan inputs, the stitching rule gives {len(expected)} chains")
+    return expected
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+")
@@ -340,16 +357,7 @@ def main():
     netlist.link()
     top = netlist.modules[arguments.top]
 
-    # expected lengths by the stitching rule
-    expected = stitched_lengths(top, parse_chains(arguments.chains))
-    if arguments.child:
-        child_lengths = stitched_lengths(netlist.modules[arguments.child], parse_chains(arguments.child_chains))
-        children = sorted(name for name, (cell, _) in top.instances.items() if cell == arguments.child)
-        for _ in children:
-            expected.extend(child_lengths)
-    chains = len(port_bits(top, "scan_in", "input"))
-    if chains != len(expected):
-        raise SystemExit(f"{arguments.top} has {chains} scan inputs, the stitching rule gives {len(expected)} chains")
+    expected = expected_lengths(netlist, top, arguments.chains, arguments.child, arguments.child_chains)
 
     # structure as stitched
     tracer = Tracer(netlist)
