@@ -132,12 +132,12 @@ The retry of overflow entries changed the architecture after the second review, 
      - A retry with limit *L* traced through the cycle table: 2 *L* + 5 cycles from one retry's start to the next, 7 cycles to a placement at the first kick, 15 (2 *L* + 5) + 7 = 322 and 7,732 cycles at 8 and 255.
      - correct, if the idle cycle is the retry's first
      - Rule 1 now names the idle cycle in which the condition holds as the retry's first cycle.
-     - bench runs ``rotation`` and ``rotation +kick_limit=255`` (bound from the first retry to the admission of the waiting lookup)
+     - the rotation steps at kick limits 8 and 255 in bench run ``overflow_retry`` (bound from the first retry to the admission of the waiting lookup, checked by the probes of ``make bench``)
    * - T2
      - A failed retry at a limit of 8 ends through the stash-full step, and its kicks write only rows whose valid flop is set.
      - correct
      - The claim that a failed retry leaves the valid flops and the stash as they were stands.
-     - bench run ``unplaceable`` (``STASH_LEVEL`` stays 16, no row is lost) and the reference model's retry cases
+     - the unplaceable steps in bench run ``overflow`` (``STASH_LEVEL`` stays 16, no key is lost) and the reference model's retry cases
    * - T3
      - Rule 4 let a retry end in the stash, which cannot happen, since the stash is full whenever an entry is ``OVERFLOW``.
      - ambiguity
@@ -152,17 +152,17 @@ The retry of overflow entries changed the architecture after the second review, 
      - A write-back arrives two cycles after a retry started. "Goes first" did not say whether the retry is abandoned.
      - ambiguity
      - Rule 5 now says that a retry runs to its end, the write-back waits up to 2 *L* + 3 cycles and is taken ahead of any further retry.
-     - bench run ``overflow_retry`` (write-backs arrive while retries run)
+     - no directed step; listed as open in the README
    * - T6
      - Entry 3 cannot be placed and entry 9 can: the order is 3, 9, 3. Wrap-around after entry 15, and the start after a core reset.
      - correct; reset value unclear
      - Rule 2 now says that the search starts with entry 0 itself after a core reset.
-     - bench runs ``rotation`` (lower entry unplaceable, higher entry placed) and ``unplaceable`` (a core reset and traffic after the stop)
+     - the rotation steps in bench run ``overflow_retry`` (lower entry unplaceable, higher entry placed), its wrap step (every retry after the first wraps to entry 10 while entry 9 is pending) and the unplaceable steps in bench run ``overflow`` (a core reset and traffic after the stop)
    * - T7
      - 16 entries in overflow, none placeable: the engine stops after 64 retries (1,344 cycles at a limit of 8). A late write-back can only come while fewer than 16 entries are ``OVERFLOW``.
      - ambiguity
      - The specification defines the stop and what the ports, ``STATUS`` and the counters show, and that a late write-back starts the count again.
-     - bench runs ``unplaceable`` and ``unplaceable +kick_limit=255`` (``KICKS`` grows by exactly 64 *L*, then stays)
+     - the unplaceable steps at kick limits 8 and 255 in bench run ``overflow`` (``KICKS`` grows by exactly 64 *L*, then stays)
    * - T8
      - A retry while a lookup holds a reservation; a lookup of the carried key; reuse of an entry freed by a retry.
      - correct
@@ -177,7 +177,7 @@ The retry of overflow entries changed the architecture after the second review, 
      - What sets and clears ``STATUS[p]``, and ``STASH_LEVEL`` with another stash size.
      - ambiguity
      - ``STATUS[p]`` is set by the first write-back overflow and cleared only by a core reset; the stop reads ``STASH_ENTRIES``.
-     - bench run ``unplaceable``
+     - the unplaceable steps in bench run ``overflow``
    * - T11
      - Software raises ``KICK_LIMIT`` after the engine stopped retrying.
      - ambiguity
