@@ -25,10 +25,10 @@ ci-signoff-early: partition-report partition $(TOP_EARLY_NETLIST) top-regfile-po
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_RUN_ARGS ?=
 
-signoff: signoff-partition signoff-top signoff-scripts top-handoff
+signoff: signoff-partition signoff-top signoff-sustained signoff-scripts top-handoff
 
 .PHONY: signoff-scripts
-signoff-scripts: signoff-top
+signoff-scripts: signoff-top signoff-sustained
 	$(MAKE) bench targets ir-map-partition ir-map-top
 	$(MAKE) check-scan-partition check-scan-top check-xprop-partition check-xprop-top \
 	  SCAN_PARTITION_DEF=$(BUILD)/partition/vdb_partition_final.def SCAN_TOP_DEF=$(BUILD)/top/vdb_top_final.def
@@ -38,3 +38,14 @@ signoff-partition: partition
 
 signoff-top: top signoff-partition
 	signoff run signoff/vdb_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RUN_ARGS)
+
+# The virus's chains hold the ingest down, so the sustained run's power and IR are taken beside it
+# at both levels, and the IR maps and report use the larger of the two.
+SUSTAINED_WINDOW = -D power_from=sustained_start_ns -D power_to=sustained_end_ns
+
+.PHONY: signoff-sustained
+signoff-sustained: signoff-top
+	signoff run signoff/vdb_partition.toml -j $(SIGNOFF_CORES) --only power,ir \
+	  -D power_workload=test=sustained $(SUSTAINED_WINDOW) --out $(SIGNOFF_OUT)/partition-sustained
+	signoff run signoff/vdb_top.toml -j $(SIGNOFF_TOP_CORES) --only power,ir \
+	  -D power_workload=+test=sustained $(SUSTAINED_WINDOW) --out $(SIGNOFF_OUT)/top-sustained
