@@ -62,11 +62,22 @@ top-synth: $(TOP_NETLIST)
 
 $(TOP_NETLIST) $(TOP_PLACED) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL_GDS) top-floorplan top-report: \
   TOOL_THREADS = $(TOP_THREADS)
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl
+# Stages rerun when the content of their committed inputs changes, and when a built input is newer.
+STAMP_FILES_top_synth = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+STAMP_FILES_top_layout = flow/top/config.mk \
+  $(wildcard flow/top/outline.py flow/top/floorplan.tcl flow/top/macros.tcl flow/top/straps.tcl \
+  flow/top/pins.tcl flow/top/grid.tcl flow/top/bumps.tcl flow/common/scan_*.tcl)
+STAMP_FILES_top_cts = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/common/macro_clock.tcl tools/top_flow.mk
+STAMP_FILES_top_grt = flow/top/global_route_pre.tcl tools/top_global_route.tcl
+STAMP_FILES_top_route = flow/top/route_post.tcl tools/top_routed_repair.tcl
+STAMP_FILES_top_finish = flow/top/final_pre.tcl
+STAMP_FILES_regfile_power = $(REGFILE_LIB) flow/common/sram_power_view.py
+
+$(TOP_NETLIST): $(STAMPS)/top_synth.sha $(PARTITION_LIB)
 	$(call synthesize,vdb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(abspath $(PARTITION_LIB)) $(REGFILE_LIB))
 
 # The flow takes these two files as given, so a new copy restarts it from the floorplan.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(STAMPS)/top_synth.sha
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -79,9 +90,7 @@ top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 # changes. Each later stage starts from the database of the one before.
 top-place: $(TOP_PLACED)
 
-$(TOP_PLACED): $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_LEF) $(PARTITION_LIB) $(TOP_CONFIG) \
-  $(wildcard flow/top/outline.py flow/top/floorplan.tcl flow/top/macros.tcl flow/top/straps.tcl \
-  flow/top/pins.tcl flow/top/grid.tcl flow/top/bumps.tcl flow/common/scan_*.tcl)
+$(TOP_PLACED): $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_LEF) $(PARTITION_LIB) $(STAMPS)/top_layout.sha
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) floorplan place
 
@@ -93,28 +102,28 @@ top-report: top-place
 # clock trees, with timing repair against them at both corners
 top-cts: $(TOP_CTS)
 
-$(TOP_CTS): $(TOP_PLACED) flow/top/cts_pre.tcl flow/top/cts_post.tcl tools/top_flow.mk
+$(TOP_CTS): $(TOP_PLACED) $(STAMPS)/top_cts.sha
 	$(TOP_FLOW) do-cts
 	$(call top_report,4_cts,cts_report.txt,vdb_top_cts.def)
 
 # global routing, with repair on its parasitics
 top-grt: $(TOP_GRT)
 
-$(TOP_GRT): $(TOP_CTS) flow/top/global_route_pre.tcl tools/top_global_route.tcl
+$(TOP_GRT): $(TOP_CTS) $(STAMPS)/top_grt.sha
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,5_1_grt,grt_report.txt,vdb_top_grt.def)
 
 # detailed routing and filler cells
 top-route: $(TOP_ROUTED)
 
-$(TOP_ROUTED): $(TOP_GRT) flow/top/route_post.tcl tools/top_routed_repair.tcl
+$(TOP_ROUTED): $(TOP_GRT) $(STAMPS)/top_route.sha
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF and GDS with the partitions' layout merged in, and the figures on
 # extracted parasitics
 top-finish: $(TOP_FINAL_GDS)
 
-$(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS) flow/top/final_pre.tcl
+$(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS) $(STAMPS)/top_finish.sha
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
@@ -125,7 +134,7 @@ $(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS) flow/top/final_pre.tcl
 # Regfile power view for sign-off: the specification's macro power replaces the kit's own figures.
 top-regfile-power: $(TOP_REGFILE_POWER_LIB)
 
-$(TOP_REGFILE_POWER_LIB): $(REGFILE_LIB) flow/common/sram_power_view.py
+$(TOP_REGFILE_POWER_LIB): $(STAMPS)/regfile_power.sha
 	mkdir -p $(dir $@)
 	python3 flow/common/sram_power_view.py $(REGFILE_LIB) $@
 
