@@ -83,33 +83,138 @@ The IR budget is 3% of the supply at 1.25 times the block's power-virus load, sp
 Hand-off views
 --------------
 
-The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``, and ``make partition`` writes the partition's to ``build/partition/views``.
+The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``. ``make partition`` writes the partition's functional views to ``build/partition/views``, and ``make partition-shift-views`` adds the partition's shift models beside them. ``make top-handoff`` builds those first when they are missing or older than their inputs.
+
+The views below come from run handoff-4a919e8, which ran ``make top-handoff RUN_NAME=handoff-4a919e8`` on the layouts of run clean-463c227, with the hand-off folder and the partition's shift models removed beforehand. It ran from commit 4a919e8 with the hand-off changes applied but not yet committed. Its functional timing models, netlists and SPEF files are the same, byte for byte, as those written earlier from the same layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
-   * - ``vdb_top.gds``, ``vdb_top.def``
+     - run
+   * - ``vdb_top.gds``
      - the merged layout of the top and its four partitions
+     - handoff-4a919e8
+   * - ``vdb_top.def``
+     - the routed top with the partitions as placed macros, with the L as its die area
+     - handoff-4a919e8
    * - ``vdb_top.lef``
-     - the block's abstract, with its pins and the whole outline blocked on every layer
+     - the block's abstract, with its pins, the L on the layer OVERLAP and every obstruction cut to the L
+     - handoff-4a919e8
+   * - ``vdb_overlap.lef``
+     - the technology LEF addition that defines OVERLAP
+     - handoff-4a919e8
    * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
-     - timing models of the block, each written with only its own corner loaded
+     - functional timing models of the block
+     - handoff-4a919e8
+   * - ``vdb_top_shift_slow.lib``, ``vdb_top_shift_typical.lib``, ``vdb_top_shift_fast.lib``
+     - scan shift timing models of the block
+     - handoff-4a919e8
    * - ``vdb_top.v``, ``vdb_partition.v``
      - the top's netlist without physical-only cells, and the partition's
+     - handoff-4a919e8
    * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
      - the top's own extracted wires (the partitions' are in their views)
+     - handoff-4a919e8
    * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
      - the constraints of each mode
+     - handoff-4a919e8
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
+     - handoff-4a919e8
    * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
      - the scan chains of each level, flop by flop
-   * - IR report
+     - handoff-4a919e8
+   * - ``manifest.txt``
+     - every file of the folder with its size and SHA-256, and the commit and run that wrote them
+     - handoff-4a919e8
+   * - IR report (``ir/``)
      - static drop maps of both supplies under the virus load, from ``make ir-map-top`` and ``make ir-map-partition``
+     - not part of handoff-4a919e8
 
-The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from the layouts of run clean-463c227, written by ``make top-handoff-scan``, since the description was added after that run. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
+Manifest
+~~~~~~~~
+
+``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run handoff-4a919e8 names commit 4a919e83d9e83c9bffdc61f6cd07e2cabae6d4a2 as dirty and lists 20 files.
+
+Block outline
+~~~~~~~~~~~~~
+
+A LEF macro's SIZE is always a rectangle, so ``vdb_top.lef`` keeps SIZE 616.736 BY 276.59 and draws the L as a six-point polygon on the layer OVERLAP::
+
+   LAYER OVERLAP ;
+    POLYGON  0 0 400.878 0 400.878 110.636 616.736 110.636 616.736 276.59 0 276.59 ;
+
+Every other obstruction (M1 to M9, Pad and the threshold implants) is cut to the L as two rectangles, the west arm at full height and the part north of the notch, so no layer is blocked over the notch. No pin lies on the notch's edges. The OVERLAP shape comes last in the OBS statement because a reader that does not know the layer drops the rest of the statement from that point.
+
+The kit's technology LEF has no overlap layer, so ``vdb_overlap.lef`` defines one. A tool must read the kit's technology LEF, then ``vdb_overlap.lef``, then ``vdb_top.lef``. Two tools take these files as follows, as seen on the views of run handoff-4a919e8:
+
+- KLayout takes the L as the macro's outline. Without the addition it draws the SIZE rectangle as the outline and keeps the L as an ordinary obstruction on OVERLAP.
+- OpenROAD keeps the layers of a LEF read after the technology LEF in a technology of its own. Read as three files, it warns ``ODB-0176`` (undefined layer OVERLAP) and drops the overlap shape, but keeps the 32 obstructions cut to the L. With the addition appended to a copy of the technology LEF, it reads the L as two OVERLAP boxes.
+
+A tool that takes the block as its SIZE rectangle will report a PHY in the notch as overlapping the block by the whole notch, 215.858 x 110.636 um (23,882 um\ :sup:`2`), although no shape of the block lies there. That overlap can be waived. Its routing checks find nothing of the block over the notch, since the obstructions stop at the L.
+
+``vdb_top.def`` gives its DIEAREA as the six corners of the L in DEF units of 1000 per um, ``( 0 0 ) ( 400878 0 ) ( 400878 110636 ) ( 616736 110636 ) ( 616736 276590 ) ( 0 276590 )``. The placement blockage that kept the top's cells out of the notch lies outside this die, so it is left out. The rest is the routed DEF unchanged.
+
+``make top-handoff`` checks the abstract and the DEF as text and reads them back three times: with OpenROAD as three files and again with the spliced technology LEF, and with KLayout. It stops if the OVERLAP shape is missing or differs from the L, if an obstruction or a pin reaches into the notch, or if the die area is not the L. The KLayout view without the addition was looked at once and is not checked. ``make top-handoff-selftest`` gives these checks bad copies (no OVERLAP shape, a rectangular one, the abstract as the router wrote it, the rectangular routed DEF) and the manifest a folder with one view missing and one empty, and passes only when every one of them fails.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast model would take the slow delays and hide hold misses at the top. Each mode's SDC is read without its ``set_driving_cell`` lines, which the model would otherwise count into every arc. The block's shift models are written with the partition's shift models of the same corner loaded for the four copies. The models carry the paths between ``clk`` and ``axil_clk`` inside the block.
+
+Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run handoff-4a919e8, except the partition's functional ones, which come from the views of run clean-463c227.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - SS setup
+     - SS hold
+     - TC setup
+     - TC hold
+     - FF setup
+     - FF hold
+   * - ``vdb_top`` functional
+     - 19.3
+     - -6.3
+     - 151.4
+     - -2.6
+     - 217.0
+     - 0.1
+   * - ``vdb_top`` shift
+     - 5,470.5
+     - -6.3
+     - 5,616.2
+     - -2.6
+     - 5,691.6
+     - 0.1
+   * - ``vdb_partition`` functional
+     - 99.6
+     - 23.2
+     - 190.2
+     - 16.3
+     - 235.8
+     - 5.8
+   * - ``vdb_partition`` shift
+     - 3,730.6
+     - 23.2
+     - 3,813.8
+     - 16.3
+     - 3,859.4
+     - 5.8
+
+The block's hold figures are the same in both modes. The misses at SS and TC are both on the input port ``s_axil_wdata[8]`` into ``u_axil_slave.write_data[8]``, timed from a minimum input delay of zero at the mean clock arrival and without the SDC's driving cell, so they are not sign-off figures. The models carry such paths as hold arcs of the ports, which the chip's timing checks against the real arrival.
+
+The partition's shift constraints set no case on ``scan_en``, so its shift models keep the paths through both inputs of every scan flop. The block's shift constraints tie ``scan_en`` high, but a tie cannot prune paths inside a model, so the block's shift models are pessimistic on paths through the four copies.
+
+With four threads, ``make top-handoff`` took 69 s in run handoff-4a919e8. The partition's three shift sessions took 10 s of that, the block's six timing sessions 33 s and the outline checks 10 s.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from run handoff-4a919e8, on the layouts of run clean-463c227. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +231,6 @@ The scan description gives every chain at the ports of its own level, so that te
      - 98 (29 on ``clk`` and 1 on ``axil_clk`` in the top, 68 in the partitions)
      - 447
      - 42,653
-
-The LEF gives the block as its bounding rectangle, 616.736 by 276.59 um, because the kit's technology LEF has no overlap layer to draw the L. The notch is blocked on every layer in the LEF, so a PHY placed there overlaps the block in any check that reads LEF alone. The notch's corner (x from 400.878 um, y up to 110.636 um) is given by the DEF's placement blockage and by the pin order file, which names no pin on the notch's edges. The Liberty models carry the paths between ``clk`` and ``axil_clk`` inside the block, and only the functional mode has a model.
 
 Status
 ------

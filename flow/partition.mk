@@ -38,7 +38,7 @@ endef
 
 .PHONY: partition partition-synth partition-floorplan partition-place partition-report partition-early \
   ci-partition-place partition-cts partition-grt partition-route partition-finish partition-views \
-  partition-sram-power
+  partition-shift-views partition-sram-power
 
 partition: partition-views partition-sram-power
 
@@ -120,6 +120,22 @@ $(PARTITION_VIEW_FILES) &: $(PARTITION_FINAL_GDS)
 	$(foreach corner,$(PARTITION_VIEW_CORNERS),\
 	  $(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/partition/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
 	  CORNERS=$(corner) PARTITION_VIEWS=$(PARTITION_VIEWS) &&) true
+
+# Shift mode models, one corner a session and from the functional views' SPEF, for the top's own
+# shift model. Their script lies outside flow/partition, whose Tcl files are inputs of the layout
+# stamp, so a change to it reruns only these models.
+PARTITION_SHIFT_SDC = constraints/vdb_partition_shift.sdc
+PARTITION_SHIFT_VIEW_FILES = $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_VIEWS)/vdb_partition_shift_$(corner).lib)
+
+partition-shift-views: $(PARTITION_SHIFT_VIEW_FILES)
+
+$(PARTITION_SHIFT_VIEW_FILES) &: $(PARTITION_VIEW_FILES) $(PARTITION_SHIFT_SDC) flow/views/shift_model.tcl
+	sed '/set_driving_cell/d' $(PARTITION_SHIFT_SDC) > $(PARTITION_VIEWS)/vdb_partition_shift_views.sdc
+	$(foreach corner,$(PARTITION_VIEW_CORNERS),\
+	  $(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/views/shift_model.tcl RUN_LOG_NAME_STEM=abstract_shift_$(corner) \
+	  CORNERS=$(corner) SHIFT_SDC=$(PARTITION_VIEWS)/vdb_partition_shift_views.sdc \
+	  SHIFT_SPEF=$(PARTITION_VIEWS)/vdb_partition_$(corner).spef \
+	  SHIFT_MODEL=$(PARTITION_VIEWS)/vdb_partition_shift_$(corner).lib &&) true
 
 # SRAM power view for sign-off: the specification's macro power replaces the kit's own figures
 partition-sram-power: $(PARTITION_SRAM_POWER_LIB)

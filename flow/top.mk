@@ -161,7 +161,19 @@ TOP_HANDOFF_LIST_slow = SLOW_LIB_FILES
 TOP_HANDOFF_LIST_typical = TYPICAL_LIB_FILES
 TOP_HANDOFF_LIST_fast = FAST_LIB_FILES
 
-.PHONY: top-handoff top-handoff-scan
+# $(call top_handoff_libs,CORNER,PARTITION_LIB): Liberty list of one corner with the given
+# partition model
+define top_handoff_libs
+$(TOP_HANDOFF_LIST_$(1))='$$($(TOP_HANDOFF_KIT_$(1))_NLDM_LIB_FILES) $(REGFILE_LIB) $(abspath $(PARTITION_VIEWS))/$(2)'
+endef
+
+# Every view that the integration notes list. The manifest names the commit and RUN_NAME.
+TOP_HANDOFF_VIEWS = vdb_top.gds vdb_top.def vdb_top.lef vdb_overlap.lef vdb_top.v vdb_partition.v \
+  vdb_top_func.sdc vdb_top_shift.sdc vdb_top_pins.csv vdb_partition_scan.csv vdb_top_scan.csv \
+  $(foreach corner,$(TOP_HANDOFF_CORNERS),vdb_top_$(corner).lib vdb_top_shift_$(corner).lib vdb_top_$(corner).spef)
+RUN_NAME ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: top-handoff top-handoff-scan top-handoff-outline top-handoff-selftest
 
 # Scan description of each level. The commit can be given for layouts made from another checkout,
 # for example HANDOFF_COMMIT=463c227.
@@ -186,29 +198,154 @@ $(call handoff_scan,$(TOP_HANDOFF)/vdb_top_scan.csv,$(HANDOFF_SCAN_WORK)/vdb_top
 endef
 
 top-handoff: TOOL_THREADS = $(TOP_THREADS)
-top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) flow/top/handoff.tcl flow/top/pin_order.py \
-  scripts/scan_chains.py scripts/scan_handoff.py
+top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) $(PARTITION_SHIFT_VIEW_FILES) flow/top/handoff.tcl \
+  flow/views/shift_model.tcl flow/top/pin_order.py flow/top/handoff_outline.py flow/top/vdb_overlap.lef \
+  scripts/scan_chains.py scripts/scan_handoff.py scripts/check_handoff_outline.py scripts/read_handoff_outline.tcl \
+  scripts/read_handoff_outline.py scripts/handoff_manifest.py
 	@for source in $(TOP_HANDOFF_SOURCES); do \
 	  test -s $$source || { echo "top-handoff: $$source is missing; route the top and the partition first"; exit 1; }; \
 	done
 	mkdir -p $(TOP_HANDOFF)/work
+	rm -f $(TOP_HANDOFF)/manifest.txt
 	sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP_HANDOFF)/work/vdb_top_views.sdc
 	$(foreach corner,$(TOP_HANDOFF_CORNERS),\
 	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/top/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(corner) \
 	  LOG_DIR=$(abspath $(TOP_HANDOFF))/work CORNERS=$(corner) TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) \
 	  TOP_HANDOFF_SDC=$(abspath $(TOP_HANDOFF))/work/vdb_top_views.sdc \
-	  $(TOP_HANDOFF_LIST_$(corner))='$$($(TOP_HANDOFF_KIT_$(corner))_NLDM_LIB_FILES) $(REGFILE_LIB) \
-	  $(abspath $(PARTITION_VIEWS))/vdb_partition_$(corner).lib' > /dev/null &&) true
+	  $(call top_handoff_libs,$(corner),vdb_partition_$(corner).lib) > /dev/null &&) true
+
+	sed '/set_driving_cell/d' constraints/vdb_top_shift.sdc > $(TOP_HANDOFF)/work/vdb_top_shift_views.sdc
+	$(foreach corner,$(TOP_HANDOFF_CORNERS),\
+	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/views/shift_model.tcl RUN_LOG_NAME_STEM=handoff_shift_$(corner) \
+	  LOG_DIR=$(abspath $(TOP_HANDOFF))/work CORNERS=$(corner) \
+	  SHIFT_SDC=$(abspath $(TOP_HANDOFF))/work/vdb_top_shift_views.sdc \
+	  SHIFT_SPEF=$(abspath $(TOP_HANDOFF))/vdb_top_$(corner).spef \
+	  SHIFT_MODEL=$(abspath $(TOP_HANDOFF))/vdb_top_shift_$(corner).lib \
+	  $(call top_handoff_libs,$(corner),vdb_partition_shift_$(corner).lib) > /dev/null &&) true
+
 	cp $(PARTITION_VIEWS)/vdb_partition.v $(TOP_HANDOFF)/vdb_partition.v
 	cp constraints/vdb_top_func.sdc constraints/vdb_top_shift.sdc $(TOP_HANDOFF)
 	cp $(TOP_FINAL_GDS) $(TOP_HANDOFF)/vdb_top.gds
-	cp $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top.def
+	python3 flow/top/handoff_outline.py def $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top.def --notch $(TOP_HANDOFF_NOTCH)
+	python3 flow/top/handoff_outline.py lef $(TOP_HANDOFF)/work/vdb_top_abstract.lef $(TOP_HANDOFF)/vdb_top.lef \
+	  --notch $(TOP_HANDOFF_NOTCH)
+	cp flow/top/vdb_overlap.lef $(TOP_HANDOFF)
 	python3 flow/top/pin_order.py $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top_pins.csv
 	$(top_handoff_scan)
+	$(top_handoff_outline)
+	python3 scripts/handoff_manifest.py $(TOP_HANDOFF) --run '$(RUN_NAME)' --require $(TOP_HANDOFF_VIEWS)
 
 # The scan description alone, from layouts that are already routed.
 top-handoff-scan:
 	$(top_handoff_scan)
+
+# The L of the hand-off abstract and DEF, checked as text and read back by OpenROAD and KLayout.
+# OpenROAD reads the files once as they are handed off, where it drops the OVERLAP shape, and once
+# with the addition appended to a copy of the technology LEF, where it must see the L.
+TOP_HANDOFF_NOTCH = $(shell python3 flow/top/outline.py notch $(PARTITION_LEF))
+TOP_HANDOFF_DIE = $(shell python3 flow/top/outline.py die $(PARTITION_LEF))
+OUTLINE_LEF = $(TOP_HANDOFF)/vdb_top.lef
+OUTLINE_DEF = $(TOP_HANDOFF)/vdb_top.def
+OUTLINE_ADDITION = $(TOP_HANDOFF)/vdb_overlap.lef
+OUTLINE_RAW_LEF = $(TOP_HANDOFF)/work/vdb_top_abstract.lef
+OUTLINE_KIT_LEF = $(firstword $(ASAP7_LEFS))
+OUTLINE_WORK = $(TOP_HANDOFF)/work/outline
+OUTLINE_TECH_LEF = $(OUTLINE_WORK)/asap7_tech_overlap.lef
+OUTLINE_ALL_LEFS = $(OUTLINE_CELL_LEFS) $(OUTLINE_LEF)
+OUTLINE_CELL_LEFS = $(wordlist 2,$(words $(ASAP7_LEFS)),$(ASAP7_LEFS)) $(REGFILE_LEF) $(abspath $(PARTITION_LEF))
+OUTLINE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# $(call outline_check,LEF,DEF)
+define outline_check
+python3 scripts/check_handoff_outline.py --die $(TOP_HANDOFF_DIE) --notch $(TOP_HANDOFF_NOTCH) \
+  --routed-def $(TOP_FINAL_DEF) --overlap $(OUTLINE_ADDITION) --lef $(1) --def $(2)
+endef
+
+# $(call outline_openroad,TECHNOLOGY_LEF,ADDITION,LEFS,DEF)
+define outline_openroad
+OUTLINE_TECH_LEF=$(1) OUTLINE_ADDITION=$(2) OUTLINE_LEFS="$(3)" OUTLINE_DEF=$(4) \
+  OUTLINE_DIE="$(TOP_HANDOFF_DIE)" OUTLINE_NOTCH="$(TOP_HANDOFF_NOTCH)" OUTLINE_MACRO=vdb_top \
+  openroad -exit -no_init -no_splash -threads 1 scripts/read_handoff_outline.tcl
+endef
+
+# $(call outline_klayout,LEF,DEF)
+define outline_klayout
+$(OUTLINE_PYTHON) scripts/read_handoff_outline.py --tech $(OUTLINE_KIT_LEF) \
+  --overlap $(OUTLINE_ADDITION) --cell-lefs $(OUTLINE_CELL_LEFS) \
+  --die $(TOP_HANDOFF_DIE) --notch $(TOP_HANDOFF_NOTCH) --lef $(1) --def $(2)
+endef
+
+# $(call outline_run,COMMAND,LOG): one check, which passes only when it closes with no failure
+define outline_run
+$(1) > $(2) 2>&1; status=$$?; grep -E '^(pass|FAIL) |passed, [0-9]+ failed$$' $(2); \
+  test $$status -eq 0 && grep -Eq '[1-9][0-9]* passed, 0 failed$$' $(2)
+endef
+
+define top_handoff_outline
+mkdir -p $(OUTLINE_WORK)
+sed '/^END LIBRARY/d' $(OUTLINE_KIT_LEF) > $(OUTLINE_TECH_LEF)
+sed -n '/^LAYER OVERLAP/,/^END OVERLAP/p' $(OUTLINE_ADDITION) >> $(OUTLINE_TECH_LEF)
+echo 'END LIBRARY' >> $(OUTLINE_TECH_LEF)
+$(call outline_run,$(call outline_check,$(OUTLINE_LEF),$(OUTLINE_DEF)),$(OUTLINE_WORK)/check.log)
+$(call outline_run,$(call outline_openroad,$(OUTLINE_TECH_LEF),,$(OUTLINE_ALL_LEFS),$(OUTLINE_DEF)),$(OUTLINE_WORK)/openroad.log)
+$(call outline_run,$(call outline_openroad,$(OUTLINE_KIT_LEF),$(OUTLINE_ADDITION),$(OUTLINE_LEF),),$(OUTLINE_WORK)/openroad_separate.log)
+$(call outline_run,$(call outline_klayout,$(OUTLINE_LEF),$(OUTLINE_DEF)),$(OUTLINE_WORK)/klayout.log)
+endef
+
+# The outline checks alone, on a hand-off that is already written.
+top-handoff-outline:
+	$(top_handoff_outline)
+
+# Bad copies of the hand-off must fail: the abstract without its OVERLAP shape, one whose OVERLAP is
+# the rectangle, the abstract as the router wrote it (every layer over the notch), the routed DEF
+# (a rectangular die), and a folder with one view missing and one empty.
+OUTLINE_SELFTEST = $(OUTLINE_WORK)/selftest
+OUTLINE_RECTANGLE = 0 0 $(word 3,$(TOP_HANDOFF_DIE)) 0 $(wordlist 3,4,$(TOP_HANDOFF_DIE)) 0 $(word 4,$(TOP_HANDOFF_DIE))
+MANIFEST_SELFTEST = $(TOP_HANDOFF)/work/manifest_selftest
+top-handoff-selftest: top-handoff-outline
+	mkdir -p $(OUTLINE_SELFTEST)
+	sed '/LAYER OVERLAP/,/POLYGON/d' $(OUTLINE_LEF) > $(OUTLINE_SELFTEST)/no_overlap.lef
+	sed 's/^\( *POLYGON \).*;$$/\1 $(OUTLINE_RECTANGLE) ;/' $(OUTLINE_LEF) > $(OUTLINE_SELFTEST)/rectangle.lef
+	! cmp -s $(OUTLINE_LEF) $(OUTLINE_SELFTEST)/rectangle.lef
+	$(call outline_check,$(OUTLINE_SELFTEST)/no_overlap.lef,$(TOP_FINAL_DEF)) > $(OUTLINE_SELFTEST)/no_overlap.log; \
+	  if [ $$? -eq 0 ]; then echo "handoff selftest: the copy without OVERLAP passed"; exit 1; fi
+	grep -F 'FAIL lef_overlap: 0 shapes on OVERLAP, not the L' $(OUTLINE_SELFTEST)/no_overlap.log
+	grep -F 'FAIL def_diearea: DIEAREA of 2 points, not the L' $(OUTLINE_SELFTEST)/no_overlap.log
+	grep -F 'FAIL def_blockages: 1 blockage, 1 in the notch' $(OUTLINE_SELFTEST)/no_overlap.log
+	tail -n 1 $(OUTLINE_SELFTEST)/no_overlap.log | grep -Fx '6 passed, 3 failed'
+	$(call outline_check,$(OUTLINE_SELFTEST)/rectangle.lef,$(OUTLINE_DEF)) > $(OUTLINE_SELFTEST)/rectangle.log; \
+	  if [ $$? -eq 0 ]; then echo "handoff selftest: the rectangular OVERLAP passed"; exit 1; fi
+	grep -F 'FAIL lef_overlap: 1 shape on OVERLAP, not the L' $(OUTLINE_SELFTEST)/rectangle.log
+	tail -n 1 $(OUTLINE_SELFTEST)/rectangle.log | grep -Fx '8 passed, 1 failed'
+	$(call outline_check,$(OUTLINE_RAW_LEF),$(OUTLINE_DEF)) > $(OUTLINE_SELFTEST)/abstract.log; \
+	  if [ $$? -eq 0 ]; then echo "handoff selftest: the router's abstract passed"; exit 1; fi
+	grep -E '^FAIL lef_obstructions: [0-9]+ shapes on [0-9]+ layers, [0-9]+ of them in the notch' $(OUTLINE_SELFTEST)/abstract.log
+	$(call outline_openroad,$(OUTLINE_TECH_LEF),,$(OUTLINE_CELL_LEFS) $(OUTLINE_RAW_LEF),$(TOP_FINAL_DEF)) \
+	  > $(OUTLINE_SELFTEST)/openroad.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff selftest: OpenROAD passed the router's abstract"; exit 1; fi
+	grep -F 'FAIL overlap: 0 OVERLAP boxes' $(OUTLINE_SELFTEST)/openroad.log
+	grep -E '^FAIL obstructions: .* [1-9][0-9]* in the notch' $(OUTLINE_SELFTEST)/openroad.log
+	grep -F 'FAIL die: die area of 4 corners' $(OUTLINE_SELFTEST)/openroad.log
+	$(call outline_openroad,$(OUTLINE_KIT_LEF),$(OUTLINE_ADDITION),$(OUTLINE_RAW_LEF),) \
+	  > $(OUTLINE_SELFTEST)/openroad_separate.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff selftest: OpenROAD passed the router's abstract as separate files"; exit 1; fi
+	grep -E '^FAIL obstructions: .* [1-9][0-9]* in the notch' $(OUTLINE_SELFTEST)/openroad_separate.log
+	$(call outline_klayout,$(OUTLINE_RAW_LEF),$(TOP_FINAL_DEF)) > $(OUTLINE_SELFTEST)/klayout.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "handoff selftest: KLayout passed the router's abstract"; exit 1; fi
+	grep -F 'FAIL outline: macro outline of 4 points, not the L' $(OUTLINE_SELFTEST)/klayout.log
+	grep -E '^FAIL notch: .* [1-9][0-9]* layers in the notch' $(OUTLINE_SELFTEST)/klayout.log
+	grep -F 'FAIL die: die area of 4 points, not the L' $(OUTLINE_SELFTEST)/klayout.log
+
+	rm -rf $(MANIFEST_SELFTEST)
+	mkdir -p $(MANIFEST_SELFTEST)/work
+	cp $(OUTLINE_LEF) $(MANIFEST_SELFTEST)
+	touch $(MANIFEST_SELFTEST)/vdb_top.v
+	python3 scripts/handoff_manifest.py $(MANIFEST_SELFTEST) --run selftest --require vdb_top.lef vdb_top.v vdb_top.def \
+	  > $(MANIFEST_SELFTEST).log; if [ $$? -eq 0 ]; then echo "handoff selftest: the broken folder passed"; exit 1; fi
+	grep -Fx 'manifest: vdb_top.def is missing' $(MANIFEST_SELFTEST).log
+	grep -Fx 'manifest: vdb_top.v is empty' $(MANIFEST_SELFTEST).log
+	test ! -e $(MANIFEST_SELFTEST)/manifest.txt
+	@echo "handoff selftest: every bad copy failed as expected"
 
 # Placement by RTL unit and clock tree pictures of both levels (generated, committed)
 UNIT_PICTURES = runs/images

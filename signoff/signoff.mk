@@ -25,7 +25,7 @@ ci-signoff-early: partition-report partition $(TOP_EARLY_NETLIST) top-regfile-po
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_RUN_ARGS ?=
 
-signoff: signoff-partition signoff-top signoff-sustained signoff-scripts top-handoff
+signoff: signoff-partition signoff-top signoff-sustained signoff-scripts top-handoff top-handoff-selftest
 
 .PHONY: signoff-scripts
 signoff-scripts: signoff-top signoff-sustained

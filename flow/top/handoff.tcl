@@ -29,9 +29,9 @@ report_worst_slack -min -digits 1
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name vdb_top_$view_corner -cell_name vdb_top $handoff/vdb_top_$view_corner.lib
 
-# The abstract keeps the die rectangle with the notch blocked on every layer, as the routed
-# database has it, since the kit's technology LEF has no overlap layer to draw the L.
+# This abstract blocks the whole die rectangle on every layer. The hand-off cuts it to the L and
+# adds the overlap shape afterwards.
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/vdb_top.lef
+  write_abstract_lef -bloat_occupied_layers $handoff/work/vdb_top_abstract.lef
   write_verilog -remove_cells [find_physical_only_masters] $handoff/vdb_top.v
 }
