@@ -170,7 +170,9 @@ endef
 # Every view that the integration notes list. The manifest names the commit and RUN_NAME.
 TOP_HANDOFF_VIEWS = vdb_top.gds vdb_top.def vdb_top.lef vdb_overlap.lef vdb_top.v vdb_partition.v \
   vdb_top_func.sdc vdb_top_shift.sdc vdb_top_pins.csv vdb_partition_scan.csv vdb_top_scan.csv \
-  $(foreach corner,$(TOP_HANDOFF_CORNERS),vdb_top_$(corner).lib vdb_top_shift_$(corner).lib vdb_top_$(corner).spef)
+  $(foreach corner,$(TOP_HANDOFF_CORNERS),vdb_top_$(corner).lib vdb_top_shift_$(corner).lib vdb_top_$(corner).spef) \
+  vdb_top_ir.rst vdb_top_ir_levels.csv vdb_top_ir_copies.csv vdb_top_ir_bumps.csv vdb_top_ir_spots.csv \
+  vdb_top_ir_VDD.png vdb_top_ir_VSS.png
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: top-handoff top-handoff-scan top-handoff-outline top-handoff-selftest
@@ -198,7 +200,7 @@ $(call handoff_scan,$(TOP_HANDOFF)/vdb_top_scan.csv,$(HANDOFF_SCAN_WORK)/vdb_top
 endef
 
 top-handoff: TOOL_THREADS = $(TOP_THREADS)
-top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) $(PARTITION_SHIFT_VIEW_FILES) flow/top/handoff.tcl \
+top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) $(PARTITION_SHIFT_VIEW_FILES) ir-report flow/top/handoff.tcl \
   flow/views/shift_model.tcl flow/top/pin_order.py flow/top/handoff_outline.py flow/top/vdb_overlap.lef \
   scripts/scan_chains.py scripts/scan_handoff.py scripts/check_handoff_outline.py scripts/read_handoff_outline.tcl \
   scripts/read_handoff_outline.py scripts/handoff_manifest.py
