@@ -67,3 +67,52 @@ size-table:
 	  --partition $(PARTITION_NETLIST) $(PARTITION_FINAL_DEF) $(SIGNOFF_OUT)/vdb_partition/report.json \
 	  --top $(TOP_NETLIST) $(TOP_FINAL_DEF) $(SIGNOFF_OUT)/vdb_top/report.json \
 	  --output runs/size-by-unit.rst
+
+# Power, toggle rate and clock enable by RTL unit, from sign-off power runs on the final layouts.
+# Each run is LABEL=FOLDER, and the tables list the runs in the order given, for example
+#   make unit-power UNIT_POWER_PARTITION_RUNS="virus=build/signoff/vdb_partition sustained=..."
+UNIT_POWER_DIR = $(BUILD)/unitpower
+UNIT_POWER_PARTITION_RUNS ?=
+UNIT_POWER_TOP_RUNS ?=
+UNIT_POWER_LEFS = $(CHECK_CELL_LEFS) $(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LEF_DIR)/fakeregfile_128x64.lef
+UNIT_POWER_PARTITION = --netlist $(PARTITION_NETLIST) --def $(PARTITION_FINAL_DEF)
+UNIT_POWER_TOP = --netlist $(TOP_NETLIST) --def $(TOP_FINAL_DEF) --block $(PARTITION_NETLIST)
+
+# $(call unit_power,LEVEL,RUNS,OUTPUT,LAYOUT)
+define unit_power
+python3 scripts/unit_power.py --level $(1) --lef $(UNIT_POWER_LEFS) --limits signoff/$(1).limits.toml \
+  --period-ns $(BENCH_PERIOD_NS) --runs $(2) --output $(3) $(4)
+endef
+
+.PHONY: unit-power unit-power-selftest
+unit-power:
+	@test -n '$(UNIT_POWER_PARTITION_RUNS)$(UNIT_POWER_TOP_RUNS)' \
+	  || { echo "unit-power: name runs in UNIT_POWER_PARTITION_RUNS or UNIT_POWER_TOP_RUNS"; exit 1; }
+	$(if $(UNIT_POWER_PARTITION_RUNS),$(call unit_power,vdb_partition,$(UNIT_POWER_PARTITION_RUNS),$(UNIT_POWER_DIR)/vdb_partition,$(UNIT_POWER_PARTITION)))
+	$(if $(UNIT_POWER_TOP_RUNS),$(call unit_power,vdb_top,$(UNIT_POWER_TOP_RUNS),$(UNIT_POWER_DIR)/vdb_top,$(UNIT_POWER_TOP)))
+
+# Two copies of a partition run, one without its instance powers and one with a line of activity
+# that cannot be read, must each fail on that fault.
+UNIT_POWER_SELFTEST_RUN ?= $(word 2,$(subst =, ,$(firstword $(UNIT_POWER_PARTITION_RUNS))))
+UNIT_POWER_SELFTEST = $(UNIT_POWER_DIR)/selftest
+unit-power-selftest:
+	@test -d '$(UNIT_POWER_SELFTEST_RUN)' \
+	  || { echo "unit-power selftest: name a partition run in UNIT_POWER_PARTITION_RUNS"; exit 1; }
+	rm -rf $(UNIT_POWER_SELFTEST)
+	mkdir -p $(UNIT_POWER_SELFTEST)/missing/activity $(UNIT_POWER_SELFTEST)/unparsed/activity \
+	  $(UNIT_POWER_SELFTEST)/unparsed/power
+	cp $(UNIT_POWER_SELFTEST_RUN)/report.json $(UNIT_POWER_SELFTEST)/missing/
+	cp $(UNIT_POWER_SELFTEST_RUN)/activity/activity.tcl $(UNIT_POWER_SELFTEST)/missing/activity/
+	cp $(UNIT_POWER_SELFTEST_RUN)/report.json $(UNIT_POWER_SELFTEST)/unparsed/
+	cp $(UNIT_POWER_SELFTEST_RUN)/power/instances.tsv $(UNIT_POWER_SELFTEST)/unparsed/power/
+	sed '100s/.*/set "::so::activity(u_insert.state" {0.5/' $(UNIT_POWER_SELFTEST_RUN)/activity/activity.tcl \
+	  > $(UNIT_POWER_SELFTEST)/unparsed/activity/activity.tcl
+	@for fault in missing unparsed; do \
+	  if $(call unit_power,vdb_partition,bad=$(UNIT_POWER_SELFTEST)/$${fault},$(UNIT_POWER_SELFTEST)/$${fault}/table,$(UNIT_POWER_PARTITION)) \
+	     > $(UNIT_POWER_SELFTEST)/$${fault}.log 2>&1; then \
+	    echo "unit-power selftest: the $${fault} run passed"; exit 1; \
+	  fi; \
+	done
+	grep -F 'power/instances.tsv is missing' $(UNIT_POWER_SELFTEST)/missing.log
+	grep -F 'activity.tcl line 100: cannot read' $(UNIT_POWER_SELFTEST)/unparsed.log
+	@echo "unit-power selftest: both bad runs failed as expected"

@@ -253,6 +253,7 @@ module vdb_tb;
   bit vertex_stalled = 1'b0;
   logic [63:0] dense_held = '0;
   logic [95:0] vertex_held = '0;
+  bit expect_all_new = 1'b0;
 
   always @(posedge clk) begin
     bit handshake;
@@ -304,6 +305,7 @@ module vdb_tb;
       if (handshake) begin
         logic [31:0] source_id;
         logic [31:0] destination_id;
+        if (expect_all_new) check_new_edge(s_edge_tdata);
         source_id = id_of(s_edge_tdata[63:0]);
         destination_id = id_of(s_edge_tdata[127:64]);
         expect_dense.push_back({destination_id, source_id});
@@ -942,54 +944,380 @@ module vdb_tb;
     check_counters();
   endtask
 
+  // Power virus. The fill leaves 102 rows of each partition empty and lays out one ladder of
+  // rows for each chain, so that every new key of the window kicks through its own ladder and
+  // its last victim lands in the ladder's empty row. Chain j of a partition starts at way j % 4,
+  // because the chain pointer steps once a chain and the fill makes no chain. A key in way 3
+  // never has an empty row in another way, so a chain whose last victim would sit in way 3 gets
+  // one kick more.
+  localparam int VIRUS_KICKS = 7;
+  localparam int VIRUS_CHAINS = 102;
+  localparam int VIRUS_SPARE_KEYS = 80;
+  localparam int VIRUS_OPEN_CYCLES = 200;
+  localparam int VIRUS_WINDOW_CYCLES = 1500;
+  localparam int VIRUS_SETTLE_CYCLES = 512;
+  localparam logic [63:0] VIRUS_PATTERN [2] = '{64'h5555_5555_5555_5555, 64'hAAAA_AAAA_AAAA_AAAA};
+
+  bit virus_free [4][4][256];
+  logic [63:0] virus_row [4][4][256];
+  logic [63:0] virus_keys [4][$];
+  bit virus_made [logic [63:0]];
+  int unsigned virus_carried_bits = 0;
+  int unsigned virus_carried_steps = 0;
+
+  bit virus_window = 1'b0;
+  int unsigned virus_ingress_idle = 0;
+  int unsigned virus_egress_held = 0;
+  int unsigned virus_register_idle = 0;
+  int unsigned virus_writes = 0;
+  int unsigned virus_reads = 0;
+
+  function automatic int virus_chain_kicks(input int chain);
+    return (chain + VIRUS_KICKS) % 4 == 0 ? VIRUS_KICKS + 1 : VIRUS_KICKS;
+  endfunction
+
+  // Edge i sends its source to partition i % 4 with pattern i % 2 and its destination to
+  // partition (i + 2) % 4 with the other pattern, so key j of a partition is on edge
+  // part % 2 + 2 j.
+  function automatic bit virus_pattern(input int part, input int index);
+    int edge_number = part % 2 + 2 * index;
+    return edge_number % 4 == part ? 1'(edge_number % 2) : 1'((edge_number + 1) % 2);
+  endfunction
+
+  function automatic logic [7:0] virus_full_row(input int part, input int way);
+    logic [7:0] bucket;
+    do begin
+      bucket = 8'(random_below(256));
+    end while (virus_free[part][way][bucket]);
+    return bucket;
+  endfunction
+
+  // A new key of the partition with the buckets marked fixed, and the others on rows that stay
+  // full. With spread set, those are chosen way by way so that key and buckets differ from the
+  // previous key in as many bits as they can. Returns {buckets, key}.
+  function automatic logic [95:0] virus_key(input int part, input logic [3:0] fixed, input logic [3:0][7:0] given,
+                                            input bit pattern, input logic [95:0] previous, input bit spread);
+    logic [3:0][7:0] bucket;
+    logic [63:0] key;
+    int attempts = 0;
+    do begin
+      /* verilator unroll_disable */
+      for (int w = 0; w < 4; w++) bucket[w] = fixed[w] ? given[w] : virus_full_row(part, w);
+      key = key_with_hash({bucket, 2'(part)}, VIRUS_PATTERN[pattern]);
+      if (spread && attempts == 0) begin
+        /* verilator unroll_disable */
+        for (int w = 0; w < 4; w++) begin
+          int best = -1;
+          logic [7:0] best_bucket = bucket[w];
+          if (fixed[w]) continue;
+          /* verilator unroll_disable */
+          for (int value = 0; value < 256; value++) begin
+            logic [3:0][7:0] trial = bucket;
+            int distance;
+            if (virus_free[part][w][value]) continue;
+            trial[w] = 8'(value);
+            distance = $countones({trial, key ^ bucket_flip[w][bucket[w] ^ 8'(value)]} ^ previous);
+            if (distance > best) begin
+              best = distance;
+              best_bucket = 8'(value);
+            end
+          end
+          key ^= bucket_flip[w][bucket[w] ^ best_bucket];
+          bucket[w] = best_bucket;
+        end
+      end
+      attempts++;
+    end while (virus_made.exists(key));
+    virus_made[key] = 1'b1;
+    return {bucket, key};
+  endfunction
+
+  // Rows and keys of every partition: the ladders first, then their keys in the order the
+  // engine carries them, then spare keys that are offered but never placed, then the rows
+  // that are neither ladder nor empty.
+  function automatic int virus_plan();
+    int other_rows = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      logic [7:0] pool [4][$];
+      logic [7:0] ladder [VIRUS_CHAINS][VIRUS_KICKS + 1];
+      int free_way [VIRUS_CHAINS];
+      logic [7:0] free_bucket [VIRUS_CHAINS];
+      logic [95:0] previous;
+
+      // rows of each way in random order
+      /* verilator unroll_disable */
+      for (int w = 0; w < 4; w++) begin
+        logic [7:0] order [256];
+        /* verilator unroll_disable */
+        for (int b = 0; b < 256; b++) begin
+          virus_free[p][w][b] = 1'b0;
+          virus_row[p][w][b] = '0;
+          order[b] = 8'(b);
+        end
+        /* verilator unroll_disable */
+        for (int b = 255; b > 0; b--) begin
+          int k = random_below(b + 1);
+          logic [7:0] swap = order[b];
+          order[b] = order[k];
+          order[k] = swap;
+        end
+        /* verilator unroll_disable */
+        for (int b = 0; b < 256; b++) pool[w].push_back(order[b]);
+      end
+
+      // ladder rows, and the empty row above the last victim's way with the most rows left
+      /* verilator unroll_disable */
+      for (int j = 0; j < VIRUS_CHAINS; j++) begin
+        int kicks = virus_chain_kicks(j);
+        int last_way = (j + kicks - 1) % 4;
+        /* verilator unroll_disable */
+        for (int i = 0; i < kicks; i++) ladder[j][i] = pool[(j + i) % 4].pop_front();
+        free_way[j] = 3;
+        /* verilator unroll_disable */
+        for (int w = last_way + 1; w < 3; w++) begin
+          if (pool[w].size() > pool[free_way[j]].size()) free_way[j] = w;
+        end
+        free_bucket[j] = pool[free_way[j]].pop_front();
+        virus_free[p][free_way[j]][free_bucket[j]] = 1'b1;
+      end
+
+      // starting key on the ladder's first row, then each victim pointing to the next row
+      previous = {32'd0, VIRUS_PATTERN[0]};
+      /* verilator unroll_disable */
+      for (int j = 0; j < VIRUS_CHAINS; j++) begin
+        int kicks = virus_chain_kicks(j);
+        bit pattern = virus_pattern(p, j);
+        logic [3:0] fixed = '0;
+        logic [3:0][7:0] given = '0;
+        logic [95:0] made;
+        virus_carried_steps += kicks + 1;
+        fixed[j % 4] = 1'b1;
+        given[j % 4] = ladder[j][0];
+        made = virus_key(p, fixed, given, pattern, previous, 1'b1);
+        virus_carried_bits += $countones(made[63:0] ^ previous[63:0]);
+        previous = made;
+        virus_keys[p].push_back(made[63:0]);
+        /* verilator unroll_disable */
+        for (int i = 0; i < kicks; i++) begin
+          int way = (j + i) % 4;
+          pattern = !pattern;
+          fixed = '0;
+          fixed[way] = 1'b1;
+          given[way] = ladder[j][i];
+          if (i < kicks - 1) begin
+            fixed[(way + 1) % 4] = 1'b1;
+            given[(way + 1) % 4] = ladder[j][i + 1];
+          end else begin
+            fixed[free_way[j]] = 1'b1;
+            given[free_way[j]] = free_bucket[j];
+          end
+          made = virus_key(p, fixed, given, pattern, previous, 1'b1);
+          virus_carried_bits += $countones(made[63:0] ^ previous[63:0]);
+          previous = made;
+          virus_row[p][way][ladder[j][i]] = made[63:0];
+        end
+      end
+
+      /* verilator unroll_disable */
+      for (int j = VIRUS_CHAINS; j < VIRUS_CHAINS + VIRUS_SPARE_KEYS; j++) begin
+        logic [95:0] made = virus_key(p, 4'b0000, '0, virus_pattern(p, j), '0, 1'b0);
+        virus_keys[p].push_back(made[63:0]);
+      end
+
+      /* verilator unroll_disable */
+      for (int w = 0; w < 4; w++) begin
+        other_rows += pool[w].size();
+        /* verilator unroll_disable */
+        while (pool[w].size() > 0) begin
+          logic [3:0] fixed = '0;
+          logic [3:0][7:0] given = '0;
+          logic [95:0] made;
+          fixed[w] = 1'b1;
+          given[w] = pool[w].pop_front();
+          made = virus_key(p, fixed, given, 1'(w % 2), '0, 1'b0);
+          virus_row[p][w][given[w]] = made[63:0];
+        end
+      end
+    end
+    return other_rows / 4;
+  endfunction
+
+  // Every endpoint of the virus must send a lookup that misses. An endpoint already in the
+  // dictionary would hit, and a destination equal to its source is answered by the hash stage.
+  task automatic check_new_edge(input logic [127:0] beat);
+    if (dictionary.exists(beat[63:0]) || dictionary.exists(beat[127:64]) || beat[63:0] == beat[127:64]) begin
+      fail($sformatf("virus edge %h %h repeats a known key", beat[63:0], beat[127:64]));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (virus_window) begin
+      if (!s_edge_tvalid) virus_ingress_idle++;
+      if (!m_dense_tready || !m_vertex_tready) virus_egress_held++;
+    end
+  end
+
+  always @(posedge axil_clk) begin
+    if (virus_window) begin
+      if (!(s_axil_awvalid && s_axil_wvalid && s_axil_bready && s_axil_arvalid && s_axil_rready)) virus_register_idle++;
+      if (s_axil_bvalid && s_axil_bready) virus_writes++;
+      if (s_axil_rvalid && s_axil_rready) virus_reads++;
+    end
+  end
+
+  // Register traffic of the virus. A write and a read are offered at all times and every
+  // response is taken at once. The writes alternate BASE_ID between the two patterns, which
+  // takes effect only at the next core reset, and the reads go round the counters.
+  bit register_stream = 1'b0;
+  int unsigned kick_reads [4];
+  int unsigned kick_idle [4];
+  logic [31:0] kick_first [4];
+  logic [31:0] kick_last [4];
+
+  function automatic logic [7:0] stream_address(input int unsigned count);
+    case (count % 8)
+      0, 2, 4, 6: return REG_KICKS + 8'(2 * (count % 8));
+      1: return REG_EDGES_IN;
+      3: return REG_EDGES_OUT;
+      5: return REG_NEW_VERTICES;
+      default: return REG_NEXT_ID;
+    endcase
+  endfunction
+
+  // KICKS of each partition is read every 48 cycles, and each read in the window must show a kick
+  task automatic stream_read_done(input logic [7:0] address, input logic [31:0] value);
+    int part;
+    if (!virus_window || address < REG_KICKS || address >= REG_KICKS + 8'd16) return;
+    part = (int'(address) - int'(REG_KICKS)) / 4;
+    if (kick_reads[part] > 0 && value == kick_last[part]) kick_idle[part]++;
+    if (kick_reads[part] == 0) kick_first[part] = value;
+    kick_last[part] = value;
+    kick_reads[part]++;
+  endtask
+
+  task automatic stream_reads();
+    int unsigned count = 0;
+    logic [7:0] asked = '0;
+    bit open = 1'b1;
+    bit owed = 1'b0;
+    #(drive_skew);
+    s_axil_araddr = stream_address(count++);
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    while (open || owed) begin
+      @(posedge axil_clk);
+      if (s_axil_rvalid && s_axil_rready) begin
+        if (s_axil_rresp !== RESP_OKAY) fail($sformatf("virus: read of %h answered %0d", asked, s_axil_rresp));
+        stream_read_done(asked, s_axil_rdata);
+        owed = 1'b0;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        asked = s_axil_araddr;
+        open = 1'b0;
+        owed = 1'b1;
+      end
+      #(drive_skew);
+      if (!open) begin
+        open = register_stream;
+        s_axil_arvalid = register_stream;
+        if (open) s_axil_araddr = stream_address(count++);
+      end
+    end
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic stream_writes();
+    logic [31:0] data = 32'hAAAA_AAAA;
+    logic [31:0] taken = '0;
+    bit address_open = 1'b1;
+    bit data_open = 1'b1;
+    bit presenting = 1'b1;
+    int unsigned accepted = 0;
+    int unsigned answered = 0;
+    #(drive_skew);
+    s_axil_awaddr = REG_BASE_ID;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    while (presenting || answered < accepted) begin
+      @(posedge axil_clk);
+      if (s_axil_bvalid && s_axil_bready) begin
+        if (s_axil_bresp !== RESP_OKAY) fail($sformatf("virus: BASE_ID write answered %0d", s_axil_bresp));
+        base_id_reg = taken;
+        answered++;
+      end
+      if (s_axil_awvalid && s_axil_awready) address_open = 1'b0;
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_open = 1'b0;
+        taken = s_axil_wdata;
+      end
+      #(drive_skew);
+      if (!address_open) s_axil_awvalid = 1'b0;
+      if (!data_open) s_axil_wvalid = 1'b0;
+      if (presenting && !address_open && !data_open) begin
+        accepted++;
+        presenting = register_stream;
+        if (presenting) begin
+          data = ~data;
+          s_axil_wdata = data;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+          address_open = 1'b1;
+          data_open = 1'b1;
+        end
+      end
+    end
+    s_axil_bready = 1'b0;
+  endtask
+
+  // Sign-off takes the power of the window between the two FIGURE lines.
   task automatic test_virus();
-    int unsigned full_rows [4][$];
-    int unsigned window_count [4];
-    logic [63:0] row_key [4];
+    logic [63:0] fill [4][$];
     logic [31:0] value;
     int unsigned kicks_before [4];
-    int unsigned kicks [4];
-    int unsigned total;
-    int unsigned previous_total;
+    int unsigned fill_rows;
+    int unsigned other_rows;
+    int unsigned edges_before;
+    int unsigned window_edges;
+    int unsigned retired;
     bit clean = 1'b1;
     real start_ns;
     real end_ns;
-    longint start_cycle;
-    int window_edges = 96;
+    offer_gap_pct = 0;
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
 
-    reg_write(REG_KICK_LIMIT, 32'd255);
+    // one above the longest chain, so that a chain longer than planned ends in the stash
+    reg_write(REG_KICK_LIMIT, 32'(VIRUS_KICKS + 2));
+    other_rows = virus_plan();
 
-    // way 3 keeps 64 free rows in every partition
-    for (int p = 0; p < 4; p++) begin
-      int unsigned order [256];
-      for (int j = 0; j < 256; j++) order[j] = j;
-      for (int j = 255; j > 0; j--) begin
-        int k = random_below(j + 1);
-        int unsigned swap = order[j];
-        order[j] = order[k];
-        order[k] = swap;
-      end
-      for (int j = 0; j < 192; j++) full_rows[p].push_back(order[j]);
-    end
-
-    // Fill way by way. Every key of a way has its own row there, and the ways below are
-    // already full, so no fill key starts a chain.
+    // Fill way by way. The ways below a key's own are full by then, so no fill key chains.
+    /* verilator unroll_disable */
     for (int w = 0; w < 4; w++) begin
-      int count = w < 3 ? 256 : 192;
-      for (int i = 0; i < count; i++) begin
-        for (int p = 0; p < 4; p++) begin
-          logic [HASH_BITS-1:0] target;
-          logic [63:0] draw = random64();
-          target = draw[HASH_BITS-1:0];
-          target[1:0] = p[1:0];
-          target[2 + 8 * w +: 8] = w < 3 ? i[7:0] : full_rows[p][i][7:0];
-          row_key[p] = key_with_hash(target, random64());
+      /* verilator unroll_disable */
+      for (int p = 0; p < 4; p++) begin
+        fill[p].delete();
+        /* verilator unroll_disable */
+        for (int b = 0; b < 256; b++) begin
+          if (!virus_free[p][w][b]) fill[p].push_back(virus_row[p][w][b]);
         end
-        offer(row_key[0], row_key[1]);
-        offer(row_key[2], row_key[3]);
+      end
+      if (fill[0].size() != fill[1].size() || fill[0].size() != fill[2].size() || fill[0].size() != fill[3].size()) begin
+        fatal($sformatf("virus: way %0d fills %0d %0d %0d %0d rows", w, fill[0].size(), fill[1].size(),
+                        fill[2].size(), fill[3].size()));
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < fill[0].size(); i++) begin
+        offer(fill[0][i], fill[1][i]);
+        offer(fill[2][i], fill[3][i]);
       end
     end
     wait_drain(40000);
+    fill_rows = bench_vertices / 4;
+    /* verilator unroll_disable */
     for (int p = 0; p < 4; p++) begin
       reg_read(REG_KICKS + 8'(4 * p), value);
       kicks_before[p] = value;
@@ -997,57 +1325,100 @@ module vdb_tb;
       reg_read(REG_STASH_LEVEL + 8'(4 * p), value);
       if (value != 0) clean = 1'b0;
     end
-    $display("virus: %0d vertices in the tables, kicks during the fill %0d %0d %0d %0d", bench_vertices,
-             kicks_before[0], kicks_before[1], kicks_before[2], kicks_before[3]);
+    $display("virus: %0d of 1024 rows a partition filled (%0.1f%%), %0d outside the ladders, kicks during the fill %0d %0d %0d %0d",
+             fill_rows, 100.0 * real'(fill_rows) / 1024.0, other_rows, kicks_before[0], kicks_before[1],
+             kicks_before[2], kicks_before[3]);
+    $display("virus: consecutive carried keys differ in %0.1f of 64 bits", real'(virus_carried_bits) / real'(virus_carried_steps));
+    if (!clean) fail("virus: the fill chained or used the stash");
 
-    // Window: every endpoint is new and lands on four full rows, so each insert chains
-    // until it reaches one of the free rows of way 3. Keys alternate between the two
-    // checkerboard patterns.
-    for (int p = 0; p < 4; p++) window_count[p] = 0;
-    for (int i = 0; i < window_edges; i++) begin
-      logic [63:0] endpoint [2];
-      for (int e = 0; e < 2; e++) begin
-        logic [HASH_BITS-1:0] target;
-        int p = (2 * i + e) % 4;
-        logic [63:0] pattern = ((i + e) % 2) != 0 ? 64'hAAAA_AAAA_AAAA_AAAA : 64'h5555_5555_5555_5555;
-        logic [63:0] draw = random64();
-        target = draw[HASH_BITS-1:0];
-        target[1:0] = p[1:0];
-        target[26 +: 8] = full_rows[p][random_below(192)][7:0];
-        endpoint[e] = key_with_hash(target, pattern);
-        window_count[p]++;
-      end
-      offer(endpoint[0], endpoint[1]);
+    // every edge offered at once, so the ingress never waits for the bench
+    expect_all_new = 1'b1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2 * (VIRUS_CHAINS + VIRUS_SPARE_KEYS); i++) begin
+      offer(virus_keys[i % 4][i / 2], virus_keys[(i + 2) % 4][i / 2]);
     end
-    start_ns = $realtime;
-    start_cycle = cycle;
-    $display("FIGURE virus_start_ns %0.3f", start_ns);
-    wait_drain(100000);
-
-    // the window ends when the last chain does
-    previous_total = 0;
-    forever begin
-      total = 0;
-      for (int p = 0; p < 4; p++) begin
-        reg_read(REG_KICKS + 8'(4 * p), value);
-        kicks[p] = value;
-        total += value;
-      end
-      if (total == previous_total) break;
-      previous_total = total;
-      end_ns = $realtime;
-      wait_clk(64);
-    end
-    $display("FIGURE virus_end_ns %0.3f", end_ns);
-    $display("virus: window of %0d cycles, %0d edges, kicks %0d %0d %0d %0d", longint'((end_ns - start_ns) / period_ns),
-             window_edges, kicks[0] - kicks_before[0], kicks[1] - kicks_before[1], kicks[2] - kicks_before[2],
-             kicks[3] - kicks_before[3]);
-    if ((end_ns - start_ns) / period_ns >= 50000.0) fail("virus window is 50,000 cycles or longer");
+    /* verilator unroll_disable */
     for (int p = 0; p < 4; p++) begin
-      if (clean && kicks[p] == kicks_before[p]) fail($sformatf("partition %0d made no eviction in the window", p));
+      kick_reads[p] = 0;
+      kick_idle[p] = 0;
+    end
+    register_stream = 1'b1;
+    fork
+      stream_writes();
+      stream_reads();
+      begin
+        wait_clk(VIRUS_OPEN_CYCLES);
+        start_ns = $realtime;
+        edges_before = edges_total;
+        virus_window = 1'b1;
+        $display("FIGURE virus_start_ns %0.3f", start_ns);
+        wait_clk(VIRUS_WINDOW_CYCLES);
+        end_ns = $realtime;
+        window_edges = edges_total - edges_before;
+        virus_window = 1'b0;
+        $display("FIGURE virus_end_ns %0.3f", end_ns);
+        register_stream = 1'b0;
+      end
+    join
+
+    $display("virus: window of %0d cycles, %0d edges (%0.3f a cycle), kicks %0d %0d %0d %0d",
+             longint'((end_ns - start_ns) / period_ns), window_edges, real'(window_edges) / real'(VIRUS_WINDOW_CYCLES),
+             kick_last[0] - kick_first[0], kick_last[1] - kick_first[1], kick_last[2] - kick_first[2],
+             kick_last[3] - kick_first[3]);
+    $display("virus: %0d register writes and %0d reads in the window, cycles without ingress %0d, without egress ready %0d, register port cycles not busy %0d",
+             virus_writes, virus_reads, virus_ingress_idle, virus_egress_held, virus_register_idle);
+    if ((end_ns - start_ns) / period_ns >= 50000.0) fail("virus window is 50,000 cycles or longer");
+    if (virus_ingress_idle != 0) fail($sformatf("virus: ingress not offered in %0d cycles of the window", virus_ingress_idle));
+    if (virus_egress_held != 0) fail($sformatf("virus: egress not ready in %0d cycles of the window", virus_egress_held));
+    if (virus_register_idle != 0) begin
+      fail($sformatf("virus: register port not busy in %0d axil_clk cycles of the window", virus_register_idle));
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      if (kick_reads[p] < VIRUS_WINDOW_CYCLES / 64) begin
+        fail($sformatf("virus: KICKS[%0d] read only %0d times in the window", p, kick_reads[p]));
+      end
+      if (kick_last[p] == kick_first[p]) fail($sformatf("partition %0d made no eviction in the window", p));
+      if (kick_idle[p] != 0) begin
+        fail($sformatf("virus: partition %0d made no kick between %0d of %0d pairs of KICKS[%0d] reads", p, kick_idle[p],
+                       kick_reads[p] - 1, p));
+      end
+    end
+
+    // Egress held stops retirement. Once the engines have placed what was written back, each
+    // partition's kicks must be the sum of its chains so far.
+    dense_ready_pct = 0;
+    vertex_ready_pct = 0;
+    wait_clk(VIRUS_SETTLE_CYCLES);
+    reg_read(REG_NEXT_ID, value);
+    retired = (value - epoch_base - 4 * fill_rows) / 2;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      int placed = (retired + 1 - p % 2) / 2;
+      int unsigned expected = kicks_before[p];
+      /* verilator unroll_disable */
+      for (int j = 0; j < placed; j++) expected += virus_chain_kicks(j);
+      reg_read(REG_KICKS + 8'(4 * p), value);
+      $display("virus: partition %0d placed %0d keys of the window with %0d kicks, expected %0d", p, placed,
+               value - kicks_before[p], expected - kicks_before[p]);
+      if (placed > VIRUS_CHAINS) fail($sformatf("virus: partition %0d placed %0d keys, more than its %0d ladders", p,
+                                                placed, VIRUS_CHAINS));
+      if (value != expected) fail($sformatf("virus: KICKS[%0d] reads %0d, expected %0d", p, value, expected));
+      reg_read(REG_STASH_LEVEL + 8'(4 * p), value);
+      if (value != 0) fail($sformatf("virus: STASH_LEVEL[%0d] reads %0d", p, value));
       reg_read(REG_OVERFLOWS + 8'(4 * p), value);
       if (value != 0) fail($sformatf("partition %0d overflowed in the virus", p));
     end
+
+    // A core reset drops the edges still in flight, whose keys have no ladder. It also loads
+    // the last BASE_ID written, which check_counters reads back as NEXT_ID.
+    expect_all_new = 1'b0;
+    offer_queue.delete();
+    core_reset(CORE_RESET_CYCLES);
+    dense_ready_pct = 100;
+    vertex_ready_pct = 100;
+    wait_ready(40);
+    wait_drain(4000);
     check_counters();
   endtask
 

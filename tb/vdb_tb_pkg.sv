@@ -13,6 +13,9 @@ package vdb_tb_pkg;
   logic [63:0] null_basis [NULL_DIMENSION];
   int hash_rank = 0;
 
+  // key bits that a change of one bucket flips, the other hash bits kept
+  logic [63:0] bucket_flip [4][256];
+
   longint unsigned random_state = 64'h9e3779b97f4a7c15;
 
   function automatic logic [HASH_BITS-1:0] h3(logic [63:0] key);
@@ -88,6 +91,15 @@ package vdb_tb_pkg;
       end
       null_basis[free_count] = vector;
       free_count++;
+    end
+
+    // the hash is linear, so a bucket change flips the same key bits whatever the key
+    /* verilator unroll_disable */
+    for (int w = 0; w < 4; w++) begin
+      /* verilator unroll_disable */
+      for (int value = 0; value < 256; value++) begin
+        bucket_flip[w][value] = key_with_hash(HASH_BITS'(value) << (2 + 8 * w), '0);
+      end
     end
   endfunction
 
