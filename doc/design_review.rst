@@ -50,8 +50,8 @@ Before design work the plan was checked against the requirements by working conc
    * - R8
      - In the virus run chains limit the ingest to between 15% and 67% of one edge a cycle, so the hub's power, and the top's share of IR drop, is understated.
      - medium
-     - The virus keeps its definition and is sized to fit the tables. The sustained run's power is reported too, and IR is also run on it wherever it is higher.
-     - virus and sustained power at both levels in the run records
+     - The virus keeps its definition and is sized to fit the tables. It offers a new key pair every cycle into tables 90% full, with chains of 7 and 8 kicks, which still admits only about 0.10 edges a cycle. Every ``make signoff`` takes the sustained run's power and IR beside the virus at both levels, and the IR report takes each level at the higher one.
+     - virus and sustained power at both levels in every whole sign-off, compared by unit in the run record Power virus by unit
    * - R9
      - A synchronous reset does not reach a flop behind a closed clock gate. Pending entries held by their gate keep their state through a reset in mid-traffic, and the block stops at its first edge.
      - medium

@@ -5,8 +5,8 @@ vdb_partition,bench_fill_edge_rate_pct,54.905
 vdb_partition,bench_random_edge_rate_pct,100
 vdb_partition,bench_sustained_end_ns,10913.2
 vdb_partition,bench_sustained_start_ns,1466.55
-vdb_partition,bench_virus_end_ns,5605.12
-vdb_partition,bench_virus_start_ns,3725
+vdb_partition,bench_virus_end_ns,5177.85
+vdb_partition,bench_virus_start_ns,3766.35
 vdb_partition,cell_area_um2,4448.98
 vdb_partition,core_area_um2,19287.6
 vdb_partition,die_area_um2,20379.6
@@ -14,7 +14,7 @@ vdb_partition,excepted_endpoints,0
 vdb_partition,exceptions,0
 vdb_partition,hold_slack_ns,0.011223
 vdb_partition,period_ns,0.941
-vdb_partition,power_mw,13.2192
+vdb_partition,power_mw,13.6288
 vdb_partition,setup_slack_ns,0.100214
 vdb_partition,synth_cells,19793
 vdb_partition,timed_endpoints,45826
