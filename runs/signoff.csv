@@ -25,8 +25,8 @@ vdb_top,bench_fill_edge_rate_pct,54.905
 vdb_top,bench_random_edge_rate_pct,100
 vdb_top,bench_sustained_end_ns,10913.2
 vdb_top,bench_sustained_start_ns,1466.55
-vdb_top,bench_virus_end_ns,5605.12
-vdb_top,bench_virus_start_ns,3725
+vdb_top,bench_virus_end_ns,5177.85
+vdb_top,bench_virus_start_ns,3766.35
 vdb_top,cell_area_um2,8365.6
 vdb_top,core_area_um2,166914
 vdb_top,die_area_um2,170583
@@ -34,7 +34,7 @@ vdb_top,excepted_endpoints,0
 vdb_top,exceptions,2
 vdb_top,hold_slack_ns,0.008749
 vdb_top,period_ns,0.941
-vdb_top,power_mw,64.1109
+vdb_top,power_mw,67.0423
 vdb_top,setup_slack_ns,0.018181
 vdb_top,synth_cells,36652
 vdb_top,timed_endpoints,55136
