@@ -78,9 +78,9 @@ Power
 
 The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's.
 
-The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 64.1 mW on the virus run and 73.0 mW on the sustained run (runs clean-463c227 and top-power-sustained-463c227).
+The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 67.0 mW on the virus run and 74.6 mW on the sustained run (run record-41e777c).
 
-``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. On the runs of commit 463c227, at 1.25 times the sustained load, the block's worst node is 1.68% on VDD, at a register file clock buffer in the hub, and 1.56% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.3 to 7.4 mA, and the bumps together carry the block's current to within 0.001%. These figures are estimates, because the SRAM power is a fixed figure a macro.
+``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run record-41e777c, with the partition at its virus load and the top at its sustained load, both at 1.25 times, the block's worst node is 1.68% on VDD, at a register file clock buffer in the hub, and 1.60% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.5 to 7.5 mA on the sustained run, and the bumps together carry the block's current to within 0.002%. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------

@@ -1,5 +1,5 @@
-Whole-block IR map of commit 463c227
-====================================
+Whole-block IR map
+==================
 
 Until now each level's IR map was checked against that level's own share of the budget. This record adds the two levels together into one map of the block, in which every partition copy carries the top's drop at its own supply pins. It also covers the IR report that chip integration takes from the hand-off folder. No tool was run. The scripts read the sign-off runs of commit 463c227 (clean-463c227, partition-power-sustained-463c227, top-power-sustained-463c227), whose folders were given to make as follows:
 
@@ -12,6 +12,49 @@ Until now each level's IR map was checked against that level's own share of the 
      IR_TOP_SUSTAINED_RUN=build/signoff/top-power-sustained-463c227
 
 Each level is taken at the larger of its two loads, and both were the sustained runs: 13.50 mW against 13.22 mW in the partition and 73.00 mW against 64.11 mW at the top. All figures are at 1.25 times that load, in % of 0.70 V, and all are estimates because the SRAMs count at 1.8 mW and 0.9 mW a macro.
+
+The maps at the end of this record, and the figures in the next section, come from run record-41e777c (commit 41e777c, the new virus, the same layouts), which ``make signoff`` now makes with the same targets. The sections after it give the first analysis on the runs of commit 463c227.
+
+On the runs of record-41e777c
+-----------------------------
+
+The partition is taken at its virus run (13.63 mW, 0.504% on VDD), which is now higher than its sustained run (13.50 mW), and the top at its sustained run (74.64 mW, against 67.04 mW on the virus). Both top runs charge each copy 13.63 mW. Figures are at 1.25 times, in % of 0.70 V, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VDD
+     - of it, top at the pins
+     - VSS
+     - of it, top at the pins
+   * - ``u_partition0``
+     - 1.567%
+     - 0.937%
+     - 1.604%
+     - 1.013%
+   * - ``u_partition1``, beside the notch
+     - 1.024%
+     - 0.394%
+     - 0.957%
+     - 0.366%
+   * - ``u_partition2``
+     - 1.142%
+     - 0.512%
+     - 1.047%
+     - 0.456%
+   * - ``u_partition3``, beside the notch
+     - 1.142%
+     - 0.512%
+     - 1.182%
+     - 0.591%
+   * - top's own cells
+     - 1.679%
+     -
+     - 1.456%
+     -
+
+The partition's own part is 0.630% on VDD and 0.591% on VSS in every copy. The block's worst node is 1.679% on VDD, at the register file clock buffer at (171.9, 247.1) in the hub, and 1.604% on VSS, at a lookup register of ``u_partition0``. No spot is above 2.5% on either rail, for the reasons given below. The bump currents closed on P/V within 0.002% (106.63 mA on each rail of the sustained run). The copies beside the notch are again not the worst: ``u_partition0`` beside the hub is, with 2.6 to 2.7 mA of current passing through its pins.
 
 Drop at a copy's pins
 ---------------------
@@ -108,9 +151,9 @@ No spot is above 2.5% on either rail, so no cause was traced. The worst node is 
 .. image:: images/ir_block_VSS.png
    :width: 700
 
-``make ir-block-pictures`` writes both pictures, which are generated files. ``make ir-report`` writes the same maps into the hand-off folder, together with vdb_top_ir.rst and its tables of levels, copies, bumps and worst spots. ``make ir-block-selftest`` passed. A partition copy with one 5 um square of VDD at 0.675 V failed at 5.40% and showed the square in all four copies, mirrored in the FS copies. A top run without ``u_partition3``'s node and with one unreadable current, one with ten times the current under one VDD stripe (3.6% over P/V) and an empty run folder each failed the map and the report, and the report left no file behind.
+``make ir-block-pictures`` writes both pictures, which are generated files. The pictures here are those of run record-41e777c. ``make ir-report`` writes the same maps into the hand-off folder, together with vdb_top_ir.rst and its tables of levels, copies, bumps and worst spots. ``make ir-block-selftest`` passed. A partition copy with one 5 um square of VDD at 0.675 V failed at 5.40% and showed the square in all four copies, mirrored in the FS copies. A top run without ``u_partition3``'s node and with one unreadable current, one with ten times the current under one VDD stripe (3.6% over P/V) and an empty run folder each failed the map and the report, and the report left no file behind.
 
 Not analysed
 ------------
 
-The maps are static and take every bump as an ideal source, at the typical corner only. Dynamic drop, the package, electromigration and a copy that works harder than ``u_partition1`` are not covered. The top run replaces the grid between a copy's pins by one node, so its drop at the hub, where current from ``u_partition0`` joins it, may be low by an amount that these runs cannot show. The new virus workload has not been run, and its folders can be given in the same variables once it is.
+The maps are static and take every bump as an ideal source, at the typical corner only. Dynamic drop, the package, electromigration and a copy that works harder than ``u_partition1`` are not covered. The top run replaces the grid between a copy's pins by one node, so its drop at the hub, where current from ``u_partition0`` joins it, may be low by an amount that these runs cannot show.

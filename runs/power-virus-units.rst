@@ -76,22 +76,17 @@ The run fails when its stimulus is not what it claims. In the window the ingress
 Sign-off runs
 -------------
 
-Both levels were run on the unchanged final layouts, one after the other:
+The unit tables were first made from power and IR runs of the new virus on the unchanged final layouts (partition-virus-new and top-virus-new, ``signoff run ... --only power,ir``). That top run found no whole partition run under its build folder and counted the partitions with no power (12.53 mW, 1.095% on VDD), so its own logic is valid but not its total. Run record-41e777c, a whole ``make signoff --record`` at commit 41e777c with the same bench and layouts, then gave every figure of the table below, with each copy counted at the partition's own 13.63 mW and the sustained runs taken beside the virus at both levels. Its partition figures and the top's own logic equal those of the first runs.
 
-::
-
-   signoff run signoff/vdb_partition.toml --only power,ir -j 6 --out build/signoff/partition-virus-new
-   signoff run signoff/vdb_top.toml --only power,ir -j 6 --out build/signoff/top-virus-new
-
-The tables come from ``make unit-power`` with the two new runs, the sustained runs partition-power-sustained-463c227 and top-power-sustained-463c227, and the old virus runs of clean-463c227. Cells are given their RTL unit as in the run record Size by unit. Toggle/cycle is the mean number of transitions a cycle over the output pins of a unit's cells, and the clock enable is the fraction of cycles in which the unit's flops see a clock edge (0.50 for the flops on ``axil_clk``).
+The unit tables come from ``make unit-power`` with partition-virus-new and top-virus-new, the sustained runs partition-power-sustained-463c227 and top-power-sustained-463c227, and the old virus runs of clean-463c227. Cells are given their RTL unit as in the run record Size by unit. Toggle/cycle is the mean number of transitions a cycle over the output pins of a unit's cells, and the clock enable is the fraction of cycles in which the unit's flops see a clock edge (0.50 for the flops on ``axil_clk``).
 
 .. list-table::
    :header-rows: 1
 
    * - estimate
-     - new virus
-     - old virus
-     - sustained
+     - new virus (record-41e777c)
+     - old virus (clean-463c227)
+     - sustained (record-41e777c)
    * - partition, total
      - 13.63 mW
      - 13.22 mW
@@ -104,18 +99,14 @@ The tables come from ``make unit-power`` with the two new runs, the sustained ru
      - 8.93 mW
      - 7.63 mW
      - 16.53 mW
-   * - top, total in sign-off's report
-     - 12.53 mW, partitions not counted
-     - 64.11 mW
-     - 73.00 mW
-   * - top, total with the partitions at their virus power
-     - 67.04 mW (4 x 13.63 added)
-     - 64.11 mW
-     - 74.64 mW (4 x 13.63 added)
+   * - top, total, each copy at the partition's virus power
+     - 67.04 mW (13.63 mW a copy)
+     - 64.11 mW (13.22 mW a copy)
+     - 74.64 mW (13.63 mW a copy)
    * - top, IR drop on VDD
-     - 1.095%, without the partitions' current
+     - 1.161%
      - 1.118%
-     - 1.341%
+     - 1.343%
 
 The partition's worst node is the same lookup register in all three runs:
 
@@ -123,7 +114,6 @@ The partition's worst node is the same lookup register in all three runs:
 
    drop/VDD  0.504 % (at most 0.8), 3.53 mV at u_lookup.stage3_way_id[4]$_DFF_P_ (118.557, 36.45)
 
-The top's run counted the partitions with no power. Its report says "the power of vdb_partition, fakeregfile_128x64 is only what Liberty and power.macro_mw state", where the earlier top runs say "each vdb_partition counts with the 13.22 mW of its own run", and its IR script gives each ``u_partition`` 0 W. Sign-off counts each copy with the power of the partition's own run, which it looks for under the build folder, and this build holds only the partial run partition-virus-new, which it did not take. The top's own figures are valid, but its total and its drop are not the virus load of the block. The 67.04 mW adds the partitions by hand, and the top's drop with them was not measured.
 
 Partition
 ---------
@@ -472,13 +462,12 @@ Every other unit handles edges or lookups and is lower in the virus, which takes
 - **Clock tree** (-0.44 mW). Fewer gates open on the edge path.
 - **Reset tree**. The same in all runs.
 
-Against the old virus the top's own logic gained 1.29 mW, most of it in the dispatch queues (+0.38 mW), the reorder unit (+0.20 mW), the ingress and hash (+0.19 mW) and the register port (+0.13 mW), because the edge rate doubled and the keys now alternate. The top stays 7.6 mW below the sustained run's own logic. The sustained run therefore keeps setting the top's IR drop (1.341%, 1.68% at 1.25 times), and the block's drop at 1.25 times becomes 1.68% + 0.63% = 2.31%, against 3%.
+Against the old virus the top's own logic gained 1.29 mW, most of it in the dispatch queues (+0.38 mW), the reorder unit (+0.20 mW), the ingress and hash (+0.19 mW) and the register port (+0.13 mW), because the edge rate doubled and the keys now alternate. The top stays 7.6 mW below the sustained run's own logic. The sustained run therefore keeps setting the top's IR drop (1.343%, 1.68% at 1.25 times), and the worst nodes of the two levels add to 1.68% + 0.63% = 2.31% at 1.25 times, against 3%. The whole-block map of run record-41e777c (run record Whole-block IR map) puts the block's worst node at 1.68% on VDD.
 
 Not measured
 ------------
 
-- The top's power and drop with the partitions at their virus power. Sign-off's top run counted them with no power, as described above, and the top's sustained run still counts them at the 13.22 mW of the old virus.
-- Sign-off's bench, gate-level and mutant checks were not run with the new virus. Only ``make bench`` on the RTL ran it.
+- The top's sustained run counts each copy at the partition's virus power (13.63 mW), since sign-off takes a copy's power from the partition's own run, not at its sustained 13.50 mW.
 - Only ``u_partition1`` is measured at the partition level. The other three run the same chains, so their load should be the same within the small differences of their spine latency.
 - Activity comes from a simulation without cell delays, so glitch power is missing in all runs.
 - Cells without an RTL name go to a unit by the cone vote of the run record Size by unit, so logic on a unit border can land on either side.
