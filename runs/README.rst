@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
-The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +294,58 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - not run
      - 170,583
      - power-sustained-virus
+   * - handoff-4a919e8
+     - 4a919e8 with the hand-off changes
+     - both
+     - make top-handoff on the layouts of clean-463c227: the L as OVERLAP polygon and DEF die area, read back by OpenROAD and KLayout, shift models at three corners, manifest
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,380 / 170,583
+     - the integration notes
+   * - partition-virus-new
+     - 4a919e8 with the new virus
+     - partition
+     - power and IR on the new virus: 13.63 mW, 0.504%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,380
+     - power-virus-units
+   * - top-virus-new
+     - 4a919e8 with the new virus
+     - top
+     - power and IR on the new virus, the partitions counted with no power (no whole partition run in its build folder): own logic 12.53 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 170,583
+     - power-virus-units
+   * - ir-block-map
+     - 463c227 (runs), scripts on 4a919e8
+     - both
+     - whole-block IR map and report at 1.25 times the larger load of each level: 1.676% on VDD, 1.564% on VSS, no spot above 2.5%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 170,583
+     - ir-block-map
+   * - record-41e777c
+     - 41e777c
+     - both
+     - whole make signoff with --record on the new virus: SIGNOFF PASS at both levels (28 and 29 checks), sustained runs beside the virus, own checks, IR map and report, hand-off with its self-test passing; 74 minutes
+     - +100.2 / +18.2
+     - 0
+     - +11.2 / +8.7
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - power-virus-units, ir-block-map
