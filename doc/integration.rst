@@ -87,7 +87,7 @@ Hand-off views
 
 The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``. ``make partition`` writes the partition's functional views to ``build/partition/views``, and ``make partition-shift-views`` adds the partition's shift models beside them. ``make top-handoff`` builds those first when they are missing or older than their inputs.
 
-The views below come from run handoff-4a919e8, which ran ``make top-handoff RUN_NAME=handoff-4a919e8`` on the layouts of run clean-463c227, with the hand-off folder and the partition's shift models removed beforehand. It ran from commit 4a919e8 with the hand-off changes applied but not yet committed. Its functional timing models, netlists and SPEF files are the same, byte for byte, as those written earlier from the same layouts.
+The views below come from run release-27b670c, the ``make signoff`` of release 1.0 (commit 27b670c) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``27b670c``. The hand-off files were first written in run handoff-4a919e8 on the layouts of run clean-463c227, and the release run gave the same layouts, byte for byte in their final DEFs, and the same timing figures.
 
 .. list-table::
    :header-rows: 1
@@ -97,48 +97,48 @@ The views below come from run handoff-4a919e8, which ran ``make top-handoff RUN_
      - run
    * - ``vdb_top.gds``
      - the merged layout of the top and its four partitions
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top.def``
      - the routed top with the partitions as placed macros, with the L as its die area
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top.lef``
      - the block's abstract, with its pins, the L on the layer OVERLAP and every obstruction cut to the L
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_overlap.lef``
      - the technology LEF addition that defines OVERLAP
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
      - functional timing models of the block
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top_shift_slow.lib``, ``vdb_top_shift_typical.lib``, ``vdb_top_shift_fast.lib``
      - scan shift timing models of the block
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top.v``, ``vdb_partition.v``
      - the top's netlist without physical-only cells, and the partition's
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
      - the top's own extracted wires (the partitions' are in their views)
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
      - the constraints of each mode
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
      - the scan chains of each level, flop by flop
-     - handoff-4a919e8
+     - release-27b670c
    * - ``manifest.txt``
      - every file of the folder with its size and SHA-256, and the commit and run that wrote them
-     - handoff-4a919e8
+     - release-27b670c
    * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``
      - the IR report with its tables and the whole block's drop maps, from ``make ir-report``
-     - not part of handoff-4a919e8
+     - release-27b670c
 
 Manifest
 ~~~~~~~~
 
-``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run handoff-4a919e8 names commit 4a919e83d9e83c9bffdc61f6cd07e2cabae6d4a2 as dirty and lists 20 files.
+``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-27b670c names commit 27b670ccbbc8c302c5ce60e4c5d937917f00569a, not dirty, and lists 27 files.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -150,7 +150,7 @@ A LEF macro's SIZE is always a rectangle, so ``vdb_top.lef`` keeps SIZE 616.736 
 
 Every other obstruction (M1 to M9, Pad and the threshold implants) is cut to the L as two rectangles, the west arm at full height and the part north of the notch, so no layer is blocked over the notch. No pin lies on the notch's edges. The OVERLAP shape comes last in the OBS statement because a reader that does not know the layer drops the rest of the statement from that point.
 
-The kit's technology LEF has no overlap layer, so ``vdb_overlap.lef`` defines one. A tool must read the kit's technology LEF, then ``vdb_overlap.lef``, then ``vdb_top.lef``. Two tools take these files as follows, as seen on the views of run handoff-4a919e8:
+The kit's technology LEF has no overlap layer, so ``vdb_overlap.lef`` defines one. A tool must read the kit's technology LEF, then ``vdb_overlap.lef``, then ``vdb_top.lef``. Two tools take these files as follows, as seen on the views of runs handoff-4a919e8 and release-27b670c:
 
 - KLayout takes the L as the macro's outline. Without the addition it draws the SIZE rectangle as the outline and keeps the L as an ordinary obstruction on OVERLAP.
 - OpenROAD keeps the layers of a LEF read after the technology LEF in a technology of its own. Read as three files, it warns ``ODB-0176`` (undefined layer OVERLAP) and drops the overlap shape, but keeps the 32 obstructions cut to the L. With the addition appended to a copy of the technology LEF, it reads the L as two OVERLAP boxes.
@@ -166,7 +166,7 @@ Timing models
 
 Each model is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast model would take the slow delays and hide hold misses at the top. Each mode's SDC is read without its ``set_driving_cell`` lines, which the model would otherwise count into every arc. The block's shift models are written with the partition's shift models of the same corner loaded for the four copies. The models carry the paths between ``clk`` and ``axil_clk`` inside the block.
 
-Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run handoff-4a919e8, except the partition's functional ones, which come from the views of run clean-463c227.
+Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-27b670c, and equal those of run handoff-4a919e8.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ With four threads, ``make top-handoff`` took 69 s in run handoff-4a919e8. The pa
 Scan description
 ~~~~~~~~~~~~~~~~
 
-The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from run handoff-4a919e8, on the layouts of run clean-463c227. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
+The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from run release-27b670c. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -237,4 +237,4 @@ The scan description gives every chain at the ports of its own level, so that te
 Status
 ------
 
-Both levels were signed off in one ``make signoff`` from a clean checkout of commit 463c227, with SIGNOFF PASS at the partition and at the top and the project's own checks passing on the same layouts (run clean-463c227). The README lists what is still open.
+Release 1.0 is commit 27b670c. Both levels were signed off in one ``make signoff`` from a clean checkout of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, and ``signoff run --release`` passing at each level (run release-27b670c). The README lists what is still open.

@@ -349,3 +349,14 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - power-virus-units, ir-block-map
+   * - release-27b670c
+     - 27b670c
+     - both
+     - release 1.0: one make signoff from a fresh clone with an empty build folder, lock and record compared: SIGNOFF PASS at both levels (29 and 30 checks), sustained runs, own checks, IR map and report, hand-off with its self-test; then signoff run --release passing at each level
+     - +100.2 / +18.2
+     - 0
+     - +11.2 / +8.7
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - release-1.0
