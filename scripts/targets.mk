@@ -91,8 +91,8 @@ targets-skew: $(TARGETS_TOP_NETLIST)
 TARGETS_SLEW_SDC := $(shell grep -l -e '^[^\#]*set_max_transition.*-clock_path' constraints/*.sdc)
 ifeq ($(TARGETS_SLEW_SDC),)
 targets-clock-slew:
-	@echo "pass clock_slew: no SDC in constraints/ sets set_max_transition -clock_path, so no clock-path slew limit is set"
-	@echo "clock slew: 1 passed, 0 failed"
+	@echo "n/a clock_slew: not applicable, no SDC in constraints/ sets set_max_transition -clock_path, so nothing is measured"
+	@echo "clock slew: 0 passed, 0 failed, 1 not applicable"
 else
 targets-clock-slew: $(TARGETS_TOP_NETLIST)
 	@echo "clock-path slew limits in $(TARGETS_SLEW_SDC)"
