@@ -29,6 +29,7 @@ include tools/equiv.mk
 include scripts/targets.mk
 include scripts/ir.mk
 include tools/dft.mk
+include tests/units.mk
 
 # reference model and document checks
 pytest:
@@ -38,7 +39,7 @@ docs:
 	python3 scripts/check_docs.py doc/*.rst
 
 # the checks run on every landing
-ci: docs pytest bench ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
+ci: docs pytest bench unit-tests ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
 
 clean:
 	rm -rf $(BUILD)/*

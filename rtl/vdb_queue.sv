@@ -52,6 +52,15 @@ module vdb_queue #(
     end
   end
 
+  // With an even depth, two pushes land on neighbouring entries, one even and one odd, so each
+  // half of the queue chooses its write data once by the pointer's parity and no entry needs a
+  // multiplexer. An odd depth wraps from an even entry to an even one and keeps the choice per entry.
+  logic [WIDTH-1:0] even_data;
+  logic [WIDTH-1:0] odd_data;
+
+  assign even_data = write_pointer[0] ? second_data : first_data;
+  assign odd_data = write_pointer[0] ? first_data : second_data;
+
   // entry banks
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic take_first;
@@ -68,10 +77,17 @@ module vdb_queue #(
       .gated_clk(gated_clk)
     );
 
+    logic [WIDTH-1:0] write_data;
     logic [WIDTH-1:0] value;
 
+    if (DEPTH % 2 == 0) begin : g_paired
+      assign write_data = e % 2 == 0 ? even_data : odd_data;
+    end else begin : g_single
+      assign write_data = take_second ? second_data : first_data;
+    end
+
     always_ff @(posedge gated_clk) begin
-      value <= take_second ? second_data : first_data;
+      value <= write_data;
     end
 
     assign entry[e] = value;
