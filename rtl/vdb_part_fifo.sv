@@ -27,13 +27,14 @@ module vdb_part_fifo #(
   logic [POINTER_BITS-1:0] following_pointer;
   logic [WIDTH-1:0] following_data;
   logic head_load;
+  logic head_clk;
   logic [WIDTH-1:0] entries [DEPTH];
 
   // entry banks
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_load;
     logic entry_clk;
-    logic [WIDTH-1:0] entry;
+    logic [WIDTH-1:0] entry_n;
 
     assign entry_load = (push && write_pointer == POINTER_BITS'(i)) || reset;
 
@@ -44,11 +45,13 @@ module vdb_part_fifo #(
       .gated_clk(entry_clk)
     );
 
+    // An entry holds the complement of its data, so the sender's register drives it from
+    // the flop's inverted output with no inverter between.
     always_ff @(posedge entry_clk) begin
-      entry <= push_data;
+      entry_n <= ~push_data;
     end
 
-    assign entries[i] = entry;
+    assign entries[i] = ~entry_n;
   end
 
   // pointers
@@ -75,10 +78,17 @@ module vdb_part_fifo #(
   assign following_data = count > COUNT_BITS'(1) ? entries[following_pointer] : push_data;
   assign head_load = pop || count == '0;
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= following_data;
-    end
+  // The head has no reset value, so unlike the entry gates this one leaves the reset out of
+  // its enable, and the head still holds in the first cycle of a reset.
+  vdb_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= following_data;
   end
 
   // Every entry is owed as a credit when the reset ends, so the sender starts from zero.

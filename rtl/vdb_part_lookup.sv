@@ -41,8 +41,8 @@ module vdb_part_lookup
   logic [4:0] response_credits;
   logic stage2_valid;
   logic [KEY_BITS-1:0] stage2_key;
-  logic [WAYS-1:0][BUCKET_BITS-1:0] stage2_bucket;
-  logic [TAG_BITS-1:0] stage2_tag;
+  logic [WAYS-1:0][BUCKET_BITS-1:0] stage2_bucket_n;
+  logic [TAG_BITS-1:0] stage2_tag_n;
   logic [PENDING_INDEX_BITS-1:0] stage2_reserved;
   logic [WAYS-1:0] stage2_row_valid;
   logic [WAYS-1:0] way_hit;
@@ -78,10 +78,12 @@ module vdb_part_lookup
     end
   end
 
+  // The buckets and the tag are held as complements, so each copy along the way (intake
+  // head, stage 2, stage 3) is wired from the inverted output of the flop before it.
   always_ff @(posedge clk) begin
     stage2_key <= head_key;
-    stage2_bucket <= head_bucket;
-    stage2_tag <= head_tag;
+    stage2_bucket_n <= ~head_bucket;
+    stage2_tag_n <= ~head_tag;
     stage2_reserved <= pending_reserve_index;
     stage2_row_valid <= row_valid;
   end
@@ -101,7 +103,7 @@ module vdb_part_lookup
   assign resolve = stage2_valid;
   assign resolve_index = stage2_reserved;
   assign resolve_key = stage2_key;
-  assign resolve_bucket = stage2_bucket;
+  assign resolve_bucket = ~stage2_bucket_n;
   assign resolve_miss = !(|way_hit || stash_hit || pending_hit_known || pending_hit_waiting);
 
   // answers that do not wait for the way compare
@@ -131,7 +133,7 @@ module vdb_part_lookup
   end
 
   always_ff @(posedge clk) begin
-    stage3_tag <= stage2_tag;
+    stage3_tag <= ~stage2_tag_n;
     stage3_way_hit <= way_hit;
     stage3_way_id <= way_id;
     stage3_kind <= other_kind;

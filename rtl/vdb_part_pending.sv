@@ -97,10 +97,14 @@ module vdb_part_pending
     logic key_clk;
     logic id_load;
     logic id_clk;
-    logic [KEY_BITS-1:0] key;
-    logic [WAYS-1:0][BUCKET_BITS-1:0] bucket;
+    logic [KEY_BITS-1:0] key_n;
+    logic [WAYS-1:0][BUCKET_BITS-1:0] bucket_n;
     logic [1:0] way;
-    logic [ID_BITS-1:0] id;
+    logic [ID_BITS-1:0] id_n;
+
+    // Kept, so the compare is one XOR a bit on the flops' outputs and an OR tree. Left to
+    // itself, synthesis folds the XOR into complex gates that need an inverter on every bit.
+    (* keep *) logic [KEY_BITS-1:0] key_differ;
 
     assign is_reserved = reserve && reserve_index == PENDING_INDEX_BITS'(i);
     assign is_resolved = resolve && resolve_index == PENDING_INDEX_BITS'(i);
@@ -139,14 +143,15 @@ module vdb_part_pending
     );
 
     // A lookup resolves and a write-back lands only while no chain is placing its carried
-    // entry, so the chain state alone selects the overflow data.
+    // entry, so the chain state alone selects the overflow data. Key, buckets and ID are held
+    // as complements, which needs fewer inverters around the write and read multiplexers.
     always_ff @(posedge key_clk) begin
       if (!chain_placing) begin
-        key <= resolve_key;
-        bucket <= resolve_bucket;
+        key_n <= ~resolve_key;
+        bucket_n <= ~resolve_bucket;
       end else begin
-        key <= overflow_key;
-        bucket <= overflow_bucket;
+        key_n <= ~overflow_key;
+        bucket_n <= ~overflow_bucket;
       end
     end
 
@@ -155,8 +160,8 @@ module vdb_part_pending
       way <= overflow_way;
     end
 
-    assign entry_key[i] = key;
-    assign entry_bucket[i] = bucket;
+    assign entry_key[i] = ~key_n;
+    assign entry_bucket[i] = ~bucket_n;
     assign entry_way[i] = way;
 
     // dense ID
@@ -171,15 +176,16 @@ module vdb_part_pending
 
     always_ff @(posedge id_clk) begin
       if (!chain_placing) begin
-        id <= writeback_id;
+        id_n <= ~writeback_id;
       end else begin
-        id <= overflow_id;
+        id_n <= ~overflow_id;
       end
     end
 
-    assign entry_id[i] = id;
+    assign entry_id[i] = ~id_n;
 
-    assign key_equal[i] = is_resolved ? resolve_key_equal : key == compare_key;
+    assign key_differ = entry_key[i] ^ compare_key;
+    assign key_equal[i] = is_resolved ? resolve_key_equal : !(|key_differ);
   end
 
   // hit one cycle after the compare

@@ -48,6 +48,9 @@ module vdb_part_stash
     logic [KEY_BITS-1:0] key;
     logic [ID_BITS-1:0] id;
 
+    // kept, so the compare is one XOR a bit on the flops' outputs and an OR tree
+    (* keep *) logic [KEY_BITS-1:0] key_differ;
+
     assign entry_load = (insert && insert_index == INDEX_BITS'(i)) || reset;
 
     vdb_clock_gate u_gate (
@@ -73,7 +76,8 @@ module vdb_part_stash
       end
     end
 
-    assign key_equal[i] = entry_key[i] == compare_key;
+    assign key_differ = key ^ compare_key;
+    assign key_equal[i] = !(|key_differ);
   end
 
   always_ff @(posedge clk) begin

@@ -350,30 +350,48 @@ module vdb_partition
   );
 
   // output registers
+  // Each holds the complement of its port, so the flop's inverted output drives the port
+  // with no inverter behind it.
+  logic rsp_valid_n;
+  logic [TAG_BITS-1:0] rsp_tag_n;
+  logic [1:0] rsp_kind_n;
+  logic [ID_BITS-1:0] rsp_data_n;
+  logic stat_kick_n;
+  logic stat_overflow_n;
+  logic [4:0] stat_stash_level_n;
+
   always_ff @(posedge clk) begin
     if (reset_handshake) begin
-      rsp_valid <= 1'b0;
+      rsp_valid_n <= 1'b1;
     end else begin
-      rsp_valid <= response_valid;
+      rsp_valid_n <= !response_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    rsp_tag <= response_tag;
-    rsp_kind <= response_kind;
-    rsp_data <= response_data;
+    rsp_tag_n <= ~response_tag;
+    rsp_kind_n <= ~response_kind;
+    rsp_data_n <= ~response_data;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stat_kick <= 1'b0;
-      stat_overflow <= 1'b0;
-      stat_stash_level <= '0;
+      stat_kick_n <= 1'b1;
+      stat_overflow_n <= 1'b1;
+      stat_stash_level_n <= '1;
     end else begin
-      stat_kick <= engine_kick;
-      stat_overflow <= engine_overflow;
-      stat_stash_level <= stash_level;
+      stat_kick_n <= !engine_kick;
+      stat_overflow_n <= !engine_overflow;
+      stat_stash_level_n <= ~stash_level;
     end
   end
+
+  assign rsp_valid = !rsp_valid_n;
+  assign rsp_tag = ~rsp_tag_n;
+  assign rsp_kind = ~rsp_kind_n;
+  assign rsp_data = ~rsp_data_n;
+  assign stat_kick = !stat_kick_n;
+  assign stat_overflow = !stat_overflow_n;
+  assign stat_stash_level = ~stat_stash_level_n;
 
 endmodule
