@@ -111,34 +111,55 @@ module vdb_reorder
       end
     end
 
+    // The word is kept inverted, and the flops' inverted outputs drive the register file pins
+    // directly.
+    logic [RESPONSE_WORD_BITS-1:0] word_inverted;
+
     always_ff @(posedge clk) begin
       write_slot[e] <= chosen_slot;
-      write_word[e] <= chosen_word;
+      word_inverted <= ~chosen_word;
     end
+
+    assign write_word[e] = ~word_inverted;
   end
 
   // per-slot flags
   logic [3:0] slot_ref [SLOTS];
-  logic [1:0] resolved [SLOTS];
+  logic [1:0] answered [SLOTS];
 
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      slot_ref[tail_slot] <= {dispatch_destination_ref, dispatch_source_ref};
+  // Each slot's references load through a clock gate of their own rather than a hold multiplexer.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic ref_clk;
+    logic [3:0] references;
+
+    vdb_clock_gate u_ref_gate (
+      .clk(clk),
+      .enable(dispatch && tail_slot == SLOT_BITS'(s)),
+      .test_enable(scan_en),
+      .gated_clk(ref_clk)
+    );
+
+    always_ff @(posedge ref_clk) begin
+      references <= {dispatch_destination_ref, dispatch_source_ref};
     end
+
+    assign slot_ref[s] = references;
   end
 
+  // The answered flags record the IDs written since dispatch. An endpoint with a reference needs
+  // none, and the read side takes that from the slot's references.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < SLOTS; s++) begin
-        resolved[s] <= 2'b00;
+        answered[s] <= 2'b00;
       end
     end else begin
       if (dispatch) begin
-        resolved[tail_slot] <= {dispatch_destination_ref != REF_NONE, dispatch_source_ref != REF_NONE};
+        answered[tail_slot] <= 2'b00;
       end
       for (int e = 0; e < 2; e++) begin
         if (write_valid[e]) begin
-          resolved[write_slot[e]][e] <= 1'b1;
+          answered[write_slot[e]][e] <= 1'b1;
         end
       end
     end
@@ -199,9 +220,14 @@ module vdb_reorder
   logic spare_valid;
   logic stage_free;
   logic [1:0] held;
+  logic [3:0] read_ref;
+  logic [1:0] read_answered;
 
+  assign read_ref = slot_ref[read_slot];
+  assign read_answered = answered[read_slot];
   assign held = 2'(retire_valid) + 2'(spare_valid) + 2'(arriving) - 2'(retire);
-  assign read_issue = unread != '0 && (&resolved[read_slot]) && held <= 2'd1;
+  assign read_issue = unread != '0 && (read_answered[0] || read_ref[1:0] != REF_NONE)
+                      && (read_answered[1] || read_ref[3:2] != REF_NONE) && held <= 2'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,7 +238,7 @@ module vdb_reorder
   end
 
   always_ff @(posedge clk) begin
-    arriving_ref <= slot_ref[read_slot];
+    arriving_ref <= read_ref;
   end
 
   // retirement stage and its spare entry

@@ -89,7 +89,10 @@ module vdb_retire
   assign retire = retire_valid && dense_room && vertex_room && (&writeback_room);
 
   // dense IDs
-  logic [ID_BITS-1:0] mirror [MIRROR_ENTRIES];
+  logic [ID_BITS-1:0] mirror_base [MIRROR_ENTRIES];
+  logic [MIRROR_ENTRIES-1:0] mirror_offset;
+  logic [ID_BITS-1:0] source_mirror;
+  logic [ID_BITS-1:0] destination_mirror;
   logic [ID_BITS-1:0] last_source_id;
   logic [ID_BITS-1:0] last_destination_id;
   logic [ID_BITS-1:0] source_id;
@@ -97,6 +100,8 @@ module vdb_retire
   logic [ID_BITS-1:0] destination_new_id;
 
   assign destination_new_id = next_id + ID_BITS'(source_new);
+  assign source_mirror = mirror_base[source_entry] + ID_BITS'(mirror_offset[source_entry]);
+  assign destination_mirror = mirror_base[destination_entry] + ID_BITS'(mirror_offset[destination_entry]);
 
   always_comb begin
     case (retire_source_ref)
@@ -105,7 +110,7 @@ module vdb_retire
       default: begin
         case (source_kind)
           KIND_MISS: source_id = next_id;
-          KIND_REPEAT: source_id = mirror[source_entry];
+          KIND_REPEAT: source_id = source_mirror;
           default: source_id = retire_source_word[ID_BITS-1:0];
         endcase
       end
@@ -126,7 +131,7 @@ module vdb_retire
             if (source_new && destination_entry == source_entry) begin
               destination_id = next_id;
             end else begin
-              destination_id = mirror[destination_entry];
+              destination_id = destination_mirror;
             end
           end
           default: destination_id = retire_destination_word[ID_BITS-1:0];
@@ -146,22 +151,37 @@ module vdb_retire
     load_base <= reset;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || load_base) begin
-      next_id <= base_id;
-    end else if (retire) begin
-      next_id <= counter_sum[ID_BITS-1:0];
-    end
+  // The counter and the last two IDs load through clock gates rather than hold multiplexers.
+  logic counter_clk;
+  logic last_clk;
+
+  vdb_clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(reset || load_base || retire),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  vdb_clock_gate u_last_gate (
+    .clk(clk),
+    .enable(retire),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    next_id <= (reset || load_base) ? base_id : counter_sum[ID_BITS-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      last_source_id <= source_id;
-      last_destination_id <= destination_id;
-    end
+  always_ff @(posedge last_clk) begin
+    last_source_id <= source_id;
+    last_destination_id <= destination_id;
   end
 
   // pending-ID mirror
+  // Only a MISS writes an entry, and its ID comes from the counter rather than the read ports.
+  // An entry takes next_id with an offset of one for a destination written beside a new source.
+  // The offset is added after the read ports, which takes the multiplexer off all 2,048 data pins.
   for (genvar m = 0; m < MIRROR_ENTRIES; m++) begin : g_mirror
     logic take_source;
     logic take_destination;
@@ -178,12 +198,15 @@ module vdb_retire
     );
 
     logic [ID_BITS-1:0] value;
+    logic offset;
 
     always_ff @(posedge gated_clk) begin
-      value <= take_destination ? destination_id : source_id;
+      value <= next_id;
+      offset <= take_destination && source_new;
     end
 
-    assign mirror[m] = value;
+    assign mirror_base[m] = value;
+    assign mirror_offset[m] = offset;
   end
 
   // egress records
@@ -195,24 +218,26 @@ module vdb_retire
   assign vertex_second = {destination_id, retire_destination_key};
 
   // write-back queues
-  logic [WRITEBACK_BITS-1:0] source_writeback;
-  logic [WRITEBACK_BITS-1:0] destination_writeback;
+  // An entry holds {offset, next_id, index} and the offset is added at the head, as in the mirror.
+  logic [WRITEBACK_BITS:0] source_writeback;
+  logic [WRITEBACK_BITS:0] destination_writeback;
 
-  assign source_writeback = {source_id, retire_source_word[PENDING_INDEX_BITS-1:0]};
-  assign destination_writeback = {destination_id, retire_destination_word[PENDING_INDEX_BITS-1:0]};
+  assign source_writeback = {1'b0, next_id, retire_source_word[PENDING_INDEX_BITS-1:0]};
+  assign destination_writeback = {source_new, next_id, retire_destination_word[PENDING_INDEX_BITS-1:0]};
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_writeback
     logic take_source;
     logic take_destination;
     logic pop;
     logic [CREDIT_BITS-1:0] credits;
+    logic [WRITEBACK_BITS:0] head;
 
     assign take_source = retire && source_new && source_partition == 2'(p);
     assign take_destination = retire && destination_new && destination_partition == 2'(p);
     assign pop = writeback_count[p] != '0 && credits != '0;
 
     vdb_queue #(
-      .WIDTH(WRITEBACK_BITS),
+      .WIDTH(WRITEBACK_BITS + 1),
       .DEPTH(WRITEBACK_QUEUE_DEPTH)
     ) u_queue (
       .clk(clk),
@@ -223,7 +248,7 @@ module vdb_retire
       .push_second(take_source && take_destination),
       .second_data(destination_writeback),
       .pop(pop),
-      .head_data(writeback_data[p]),
+      .head_data(head),
       .count(writeback_count[p])
     );
 
@@ -236,6 +261,8 @@ module vdb_retire
     end
 
     assign writeback_valid[p] = pop;
+    assign writeback_data[p] = {head[WRITEBACK_BITS-1:PENDING_INDEX_BITS] + ID_BITS'(head[WRITEBACK_BITS]),
+                                head[PENDING_INDEX_BITS-1:0]};
   end
 
 endmodule
