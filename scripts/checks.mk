@@ -58,15 +58,133 @@ ci-floorplan: check-floorplan-selftest check-floorplan-partition
 
 # Cells of both levels by RTL unit, from the results of one whole sign-off run. Name the run and
 # its commit, for example: make size-table SIZE_RUN=clean-8c0446b SIZE_COMMIT=8c0446b
+# SIZE_BUILD can name the build folder of another run. SIZE_BEFORE names the CSV of an earlier run
+# and SIZE_BEFORE_RUN that run, and the tables then show both, for example
+#   make size-table SIZE_RUN=... SIZE_COMMIT=... SIZE_BEFORE=runs/size-by-unit-1.0.csv SIZE_BEFORE_RUN=release-27b670c
 SIZE_RUN ?=
 SIZE_COMMIT ?=
-.PHONY: size-table
+SIZE_BUILD ?= $(BUILD)
+SIZE_OUTPUT ?= runs/size-by-unit.rst
+SIZE_CSV ?= $(BUILD)/size-by-unit.csv
+SIZE_BEFORE ?=
+SIZE_BEFORE_RUN ?=
+SIZE_LEFS = $(CHECK_CELL_LEFS) $(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LEF_DIR)/fakeregfile_128x64.lef
+SIZE_INPUTS = --lef $(SIZE_LEFS) \
+  --partition $(SIZE_BUILD)/partition/synth/vdb_partition.v $(SIZE_BUILD)/partition/vdb_partition_final.def \
+    $(SIZE_BUILD)/signoff/vdb_partition/report.json \
+  --top $(SIZE_BUILD)/top/synth/vdb_top.v $(SIZE_BUILD)/top/vdb_top_final.def $(SIZE_BUILD)/signoff/vdb_top/report.json
+SIZE_TABLE = python3 scripts/size_by_unit.py --run '$(SIZE_RUN)' --commit '$(SIZE_COMMIT)'
+
+.PHONY: size-table size-table-csv size-table-selftest
 size-table:
-	python3 scripts/size_by_unit.py --run '$(SIZE_RUN)' --commit '$(SIZE_COMMIT)' \
-	  --lef $(CHECK_CELL_LEFS) $(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LEF_DIR)/fakeregfile_128x64.lef \
-	  --partition $(PARTITION_NETLIST) $(PARTITION_FINAL_DEF) $(SIGNOFF_OUT)/vdb_partition/report.json \
-	  --top $(TOP_NETLIST) $(TOP_FINAL_DEF) $(SIGNOFF_OUT)/vdb_top/report.json \
-	  --output runs/size-by-unit.rst
+	$(SIZE_TABLE) $(SIZE_INPUTS) --output $(SIZE_OUTPUT) \
+	  $(if $(SIZE_BEFORE),--before $(SIZE_BEFORE) --before-run '$(SIZE_BEFORE_RUN)')
+
+# figures of every row, for the next release to compare with
+size-table-csv:
+	mkdir -p $(dir $(SIZE_CSV))
+	$(SIZE_TABLE) $(SIZE_INPUTS) --csv $(SIZE_CSV)
+
+# Broken copies of a size CSV, each of which must be refused before any netlist is read:
+#   column    the column repair_cells removed
+#   level     a row of the level vdb_core
+#   line      a line cut short
+#   run       a run name other than the one asked for
+#   sum       one unit's placed count changed, so the level no longer adds up
+SIZE_SELFTEST = $(BUILD)/sizes/selftest
+SIZE_SELFTEST_CSV ?= runs/size-by-unit-1.0.csv
+SIZE_SELFTEST_RUN ?= release-27b670c
+size-table-selftest:
+	rm -rf $(SIZE_SELFTEST)
+	mkdir -p $(SIZE_SELFTEST)
+	awk -F, '/^#/ { print; next } { line = $$1; for (i = 2; i <= NF; i++) if (i != 10) line = line "," $$i; print line }' \
+	  $(SIZE_SELFTEST_CSV) > $(SIZE_SELFTEST)/column.csv
+	awk -F, -v OFS=, '$$1 == "vdb_top" && !done { $$1 = "vdb_core"; done = 1 } { print }' \
+	  $(SIZE_SELFTEST_CSV) > $(SIZE_SELFTEST)/level.csv
+	sed '8s/,[^,]*,[^,]*$$//' $(SIZE_SELFTEST_CSV) > $(SIZE_SELFTEST)/line.csv
+	sed 's/^# run: .*/# run: clean-463c227/' $(SIZE_SELFTEST_CSV) > $(SIZE_SELFTEST)/run.csv
+	awk -F, -v OFS=, '$$2 == "stash" { $$7 = $$7 + 1 } { print }' \
+	  $(SIZE_SELFTEST_CSV) > $(SIZE_SELFTEST)/sum.csv
+	@for fault in column level line run sum; do \
+	  if python3 scripts/size_by_unit.py --run selftest --commit selftest $(SIZE_INPUTS) \
+	       --output $(SIZE_SELFTEST)/$${fault}.rst \
+	       --before $(SIZE_SELFTEST)/$${fault}.csv --before-run $(SIZE_SELFTEST_RUN) \
+	       > $(SIZE_SELFTEST)/$${fault}.log 2>&1; then \
+	    echo "size-table selftest: the $${fault} copy passed"; exit 1; \
+	  fi; \
+	done
+	grep -F 'column.csv has no column repair_cells' $(SIZE_SELFTEST)/column.log
+	grep -F "unknown level 'vdb_core'" $(SIZE_SELFTEST)/level.log
+	grep -F 'line.csv line 8: cannot read the line' $(SIZE_SELFTEST)/line.log
+	grep -F 'run.csv holds run clean-463c227, not run $(SIZE_SELFTEST_RUN)' $(SIZE_SELFTEST)/run.log
+	grep -F 'the placed of the vdb_partition units add up to' $(SIZE_SELFTEST)/sum.log
+	@echo "size-table selftest: every broken copy was refused"
+
+# Sign-off figures of both levels beside release 1.0's, from the sign-off and sustained runs. Name
+# the run and its commit, for example: make release-compare COMPARE_RUN=clean-8c0446b COMPARE_COMMIT=8c0446b
+# release-figures writes the same figures as a CSV for a later release to compare with.
+COMPARE_RUN ?=
+COMPARE_COMMIT ?=
+COMPARE_SIGNOFF ?= $(SIGNOFF_OUT)
+COMPARE_BEFORE ?= runs/release-1.0-figures.csv
+COMPARE_OUTPUT ?= $(BUILD)/release-compare.rst
+COMPARE_FIGURES ?= $(BUILD)/release-figures.csv
+COMPARE_DIR = $(BUILD)/compare
+RELEASE_COMPARE = python3 scripts/release_compare.py
+
+# $(call compare_runs,PARTITION_VIRUS,TOP_VIRUS,PARTITION_SUSTAINED,TOP_SUSTAINED)
+define compare_runs
+--partition-virus $(1) --top-virus $(2) --partition-sustained $(3) --top-sustained $(4)
+endef
+COMPARE_RUNS = $(call compare_runs,$(COMPARE_SIGNOFF)/vdb_partition,$(COMPARE_SIGNOFF)/vdb_top,\
+  $(COMPARE_SIGNOFF)/partition-sustained,$(COMPARE_SIGNOFF)/top-sustained)
+
+.PHONY: release-compare release-figures release-compare-selftest
+release-compare:
+	mkdir -p $(dir $(COMPARE_OUTPUT))
+	$(RELEASE_COMPARE) compare --run '$(COMPARE_RUN)' --commit '$(COMPARE_COMMIT)' --before $(COMPARE_BEFORE) \
+	  $(COMPARE_RUNS) --output $(COMPARE_OUTPUT)
+
+release-figures:
+	mkdir -p $(dir $(COMPARE_FIGURES))
+	$(RELEASE_COMPARE) record --run '$(COMPARE_RUN)' --commit '$(COMPARE_COMMIT)' $(COMPARE_RUNS) \
+	  --csv $(COMPARE_FIGURES)
+
+# Bad inputs, each of which must fail:
+#   missing   the top's sustained run without its report
+#   figure    the top's sustained report without leakage_power_mw
+#   verdict   the partition's sign-off report with the verdict FAIL
+#   line      the release CSV with its seventh line cut short
+COMPARE_SELFTEST = $(COMPARE_DIR)/selftest
+COMPARE_GOOD = $(COMPARE_SIGNOFF)/vdb_partition $(COMPARE_SIGNOFF)/vdb_top \
+  $(COMPARE_SIGNOFF)/partition-sustained $(COMPARE_SIGNOFF)/top-sustained
+release-compare-selftest:
+	rm -rf $(COMPARE_SELFTEST)
+	mkdir -p $(addprefix $(COMPARE_SELFTEST)/,missing figure verdict)
+	awk '/^  "leakage_power_mw": / { removed = 1; next } { print } END { if (!removed) exit 1 }' \
+	  $(COMPARE_SIGNOFF)/top-sustained/report.json > $(COMPARE_SELFTEST)/figure/report.json
+	sed 's/"verdict": *"PASS"/"verdict": "FAIL"/' $(COMPARE_SIGNOFF)/vdb_partition/report.json \
+	  > $(COMPARE_SELFTEST)/verdict/report.json
+	sed '7s/,[^,]*$$//' $(COMPARE_BEFORE) > $(COMPARE_SELFTEST)/line.csv
+	@for fault in missing figure verdict line; do \
+	  runs="$(COMPARE_GOOD)"; before=$(COMPARE_BEFORE); \
+	  case $$fault in \
+	    missing|figure) runs="$(wordlist 1,3,$(COMPARE_GOOD)) $(COMPARE_SELFTEST)/$$fault" ;; \
+	    verdict) runs="$(COMPARE_SELFTEST)/verdict $(wordlist 2,4,$(COMPARE_GOOD))" ;; \
+	    line) before=$(COMPARE_SELFTEST)/line.csv ;; \
+	  esac; \
+	  set -- $$runs; \
+	  if $(RELEASE_COMPARE) compare --run selftest --commit selftest --before $$before \
+	       $(call compare_runs,$$1,$$2,$$3,$$4) --output $(COMPARE_SELFTEST)/$$fault.rst \
+	       > $(COMPARE_SELFTEST)/$$fault.log 2>&1; then \
+	    echo "release-compare selftest: the $$fault case passed"; exit 1; \
+	  fi; \
+	done
+	grep -F 'missing/report.json is missing' $(COMPARE_SELFTEST)/missing.log
+	grep -F 'figure/report.json has no figure leakage_power_mw' $(COMPARE_SELFTEST)/figure.log
+	grep -F 'verdict/report.json: verdict FAIL, not PASS' $(COMPARE_SELFTEST)/verdict.log
+	grep -F 'line.csv line 7: cannot read the line' $(COMPARE_SELFTEST)/line.log
+	@echo "release-compare selftest: every bad input failed as expected"
 
 # Power, toggle rate and clock enable by RTL unit, from sign-off power runs on the final layouts.
 # Each run is LABEL=FOLDER, and the tables list the runs in the order given, for example

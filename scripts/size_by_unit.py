@@ -2,6 +2,7 @@
 """Synthesized and placed cells of both levels by RTL unit, checked against sign-off's counts."""
 
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -482,7 +483,7 @@ class Level:
         self.name = name
         self.module = module
         self.rules = [(re.compile(pattern), unit) for pattern, unit in rules]
-        self.units = list(dict.fromkeys([unit for _, unit in rules] + [PORT, "no load"]))
+        self.units = list(dict.fromkeys([unit for _, unit in rules] + [PORT, "no load", "not counted"]))
         self.flops = Counter()
         self.inverters = Counter()
         self.other = Counter()
@@ -698,8 +699,31 @@ def read_report(path, design, files):
 
 # report
 
+COLUMNS = ["flops", "inverters", "other_cells", "synthesized", "placed", "hold_buffers", "scan_hold_buffers",
+           "repair_cells", "macros"]
+CSV_HEADER = ["level", "unit"] + COLUMNS
+LEVELS = ("vdb_partition", "vdb_top")
+TOTAL = "all units"
+PLACED = "placed instances"
+ADDED = " (added)"
+
+
+def row_kind(unit):
+    if unit == TOTAL:
+        return 1
+    if unit.endswith(ADDED):
+        return 2
+    if unit == PLACED:
+        return 3
+    return 0
+
+
 def number(value):
-    return f"{value:,}"
+    return "" if value is None else f"{value:,}"
+
+
+def change(value):
+    return "0" if value == 0 else f"{value:+,}"
 
 
 def table(rows, header):
@@ -711,35 +735,63 @@ def table(rows, header):
     return lines
 
 
-def level_section(level, figures, report_path):
-    header = ["unit", "flops", "inverters", "other cells", "synthesized", "placed", "hold buffers",
-              "of them on scan paths", "repair cells", "macros"]
+def level_rows(level):
+    """Rows of one level, with None where a figure does not apply."""
     rows = []
     for unit in level.units:
         added = level.added_by_unit.get(unit, Counter())
         synthesized = level.flops[unit] + level.inverters[unit] + level.other[unit]
         if not (synthesized or level.macros[unit] or added):
             continue
-        rows.append([unit, number(level.flops[unit]), number(level.inverters[unit]), number(level.other[unit]),
-                     number(synthesized), number(level.kept[unit]), number(added["hold buffers"]),
-                     number(level.scan_hold[unit]),
-                     number(added["repair buffers"] + added["restructured logic"]), number(level.macros[unit])])
+        rows.append({"unit": unit, "flops": level.flops[unit], "inverters": level.inverters[unit],
+                     "other_cells": level.other[unit], "synthesized": synthesized, "placed": level.kept[unit],
+                     "hold_buffers": added["hold buffers"], "scan_hold_buffers": level.scan_hold[unit],
+                     "repair_cells": added["repair buffers"] + added["restructured logic"],
+                     "macros": level.macros[unit]})
     flops = sum(level.flops.values())
     inverters = sum(level.inverters.values())
-    synthesized = flops + inverters + sum(level.other.values())
+    other = sum(level.other.values())
     kept = sum(level.kept.values())
-    hold = level.added["hold buffers"]
-    scan_hold = sum(level.scan_hold.values())
-    rows.append(["all units", number(flops), number(inverters), number(sum(level.other.values())),
-                 number(synthesized), number(kept), number(hold), number(scan_hold),
-                 number(level.added["repair buffers"] + level.added["restructured logic"]),
-                 number(sum(level.macros.values()))])
+    rows.append({"unit": TOTAL, "flops": flops, "inverters": inverters, "other_cells": other,
+                 "synthesized": flops + inverters + other, "placed": kept,
+                 "hold_buffers": level.added["hold buffers"], "scan_hold_buffers": sum(level.scan_hold.values()),
+                 "repair_cells": level.added["repair buffers"] + level.added["restructured logic"],
+                 "macros": sum(level.macros.values())})
+    empty = dict.fromkeys(COLUMNS)
     for kind in ADDED_ORDER:
-        rows.append([f"{kind} (added)", "", "", "", "", number(level.added[kind]), "", "", "", ""])
-    placed = kept + sum(level.added.values())
-    rows.append(["placed instances", "", "", "", "", f"**{number(placed)}**", "", "", "", ""])
-    lines = table(rows, header)
+        rows.append({**empty, "unit": f"{kind}{ADDED}", "placed": level.added[kind]})
+    rows.append({**empty, "unit": PLACED, "placed": kept + sum(level.added.values())})
+    return rows
 
+
+def check_sums(source, design, rows):
+    by_unit = {row["unit"]: row for row in rows}
+    if TOTAL not in by_unit or PLACED not in by_unit:
+        raise InputError(f"{source} lacks the rows '{TOTAL}' or '{PLACED}' of {design}")
+    units = [row for row in rows if row_kind(row["unit"]) == 0]
+    for column in COLUMNS:
+        found = sum(row[column] for row in units)
+        if found != by_unit[TOTAL][column]:
+            raise InputError(f"{source}: the {column} of the {design} units add up to {found}, "
+                             f"the row '{TOTAL}' gives {by_unit[TOTAL][column]}")
+    placed = by_unit[TOTAL]["placed"] + sum(row["placed"] for row in rows if row_kind(row["unit"]) == 2)
+    if placed != by_unit[PLACED]["placed"]:
+        raise InputError(f"{source}: the {design} cells add up to {placed} placed instances, "
+                         f"the row '{PLACED}' gives {by_unit[PLACED]['placed']}")
+
+
+def level_section(level, rows, figures, report_path):
+    header = ["unit", "flops", "inverters", "other cells", "synthesized", "placed", "hold buffers",
+              "of them on scan paths", "repair cells", "macros"]
+    cells = []
+    for row in rows:
+        cells.append([row["unit"]] + [number(row[column]) for column in COLUMNS])
+    cells[-1][5] = f"**{cells[-1][5]}**"
+    lines = table(cells, header)
+
+    totals = rows[[row["unit"] for row in rows].index(TOTAL)]
+    synthesized, kept, placed = totals["synthesized"], totals["placed"], rows[-1]["placed"]
+    hold, scan_hold = totals["hold_buffers"], totals["scan_hold_buffers"]
     lines.append(f"Synthesis wrote {number(synthesized)} standard cells, which is sign-off's ``synth_cells`` "
                  f"({number(figures['synth_cells'])}). Layout removed {number(level.removed)} of them and added "
                  f"{number(placed - kept)}, which gives {number(placed)} placed instances, the ``placed_cells`` "
@@ -758,6 +810,106 @@ def level_section(level, figures, report_path):
     return lines, synthesized, placed
 
 
+def compare_section(rows, before_rows, before_run):
+    header = ["unit", "flops before", "flops now", "synthesized before", "synthesized now", "placed before",
+              "placed now", "change of placed"]
+    now = {row["unit"]: row for row in rows}
+    before = {row["unit"]: row for row in before_rows}
+    units = sorted(dict.fromkeys(list(now) + list(before)), key=row_kind)
+
+    def value(side, unit, column):
+        if unit in side:
+            return side[unit][column]
+        return 0 if column == "placed" or row_kind(unit) < 2 else None
+
+    cells = []
+    for unit in units:
+        placed_before, placed_now = value(before, unit, "placed"), value(now, unit, "placed")
+        cells.append([unit, number(value(before, unit, "flops")), number(value(now, unit, "flops")),
+                      number(value(before, unit, "synthesized")), number(value(now, unit, "synthesized")),
+                      number(placed_before), number(placed_now), change(placed_now - placed_before)])
+    heading = f"Against run {before_run}"
+    return [heading, "~" * len(heading), ""] + table(cells, header)
+
+
+# CSV of the figures
+
+def write_size_csv(path, run, commit, rows_by_level):
+    with open(path, "w", newline="") as handle:
+        handle.write(f"# Written by scripts/size_by_unit.py from the results of run {run} (commit {commit}).\n")
+        handle.write(f"# run: {run}\n# commit: {commit}\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(CSV_HEADER)
+        for design, rows in rows_by_level.items():
+            for row in rows:
+                writer.writerow([design, row["unit"]] + ["" if row[column] is None else row[column]
+                                                         for column in COLUMNS])
+
+
+def read_size_csv(path, run):
+    need_file(path)
+    named = {}
+    header = None
+    levels = {design: [] for design in LEVELS}
+    with open(path, newline="") as handle:
+        for line_number, line in enumerate(handle, 1):
+            line = line.rstrip("\r\n")
+            if not line.strip():
+                continue
+            if header is None and line.startswith("#"):
+                match = re.match(r"#\s*(run|commit):\s*(\S+)\s*$", line)
+                if match:
+                    named[match.group(1)] = match.group(2)
+                continue
+            fields = next(csv.reader([line]))
+            if header is None:
+                missing = [column for column in CSV_HEADER if column not in fields]
+                if missing:
+                    raise InputError(f"{path} has no column {', '.join(missing)}")
+                unknown = [field for field in fields if field not in CSV_HEADER]
+                if unknown or len(set(fields)) != len(fields):
+                    raise InputError(f"{path} line {line_number}: cannot read the header")
+                header = fields
+                continue
+            if len(fields) != len(header):
+                raise InputError(f"{path} line {line_number}: cannot read the line, it has {len(fields)} "
+                                 f"fields and the header {len(header)}")
+            record = dict(zip(header, fields))
+            design, unit = record["level"], record["unit"]
+            if design not in levels:
+                raise InputError(f"{path} line {line_number}: unknown level '{design}'")
+            if not unit or any(row["unit"] == unit for row in levels[design]):
+                raise InputError(f"{path} line {line_number}: the unit '{unit}' is empty or repeated")
+            row = {"unit": unit}
+            for column in COLUMNS:
+                text = record[column].strip()
+                if column == "placed" or row_kind(unit) < 2:
+                    if not re.fullmatch(r"\d+", text):
+                        raise InputError(f"{path} line {line_number}: cannot read the {column} '{text}'")
+                    row[column] = int(text)
+                elif text:
+                    raise InputError(f"{path} line {line_number}: the row '{unit}' has {column}, "
+                                     f"which only units carry")
+                else:
+                    row[column] = None
+            levels[design].append(row)
+    if header is None:
+        raise InputError(f"{path} has no header line")
+    for key in ("run", "commit"):
+        if key not in named:
+            raise InputError(f"{path} names no {key} in a '# {key}:' line")
+    if named["run"] != run:
+        raise InputError(f"{path} holds run {named['run']}, not run {run}")
+    for design, rows in levels.items():
+        check_sums(path, design, rows)
+    return named["commit"], levels
+
+
+def report_name(path):
+    relative = os.path.relpath(path)
+    return os.path.abspath(path) if relative.startswith(os.pardir) else relative
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="name of the run that wrote the results")
@@ -765,12 +917,21 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of every cell and macro used")
     parser.add_argument("--partition", nargs=3, required=True, metavar=("NETLIST", "DEF", "REPORT"))
     parser.add_argument("--top", nargs=3, required=True, metavar=("NETLIST", "DEF", "REPORT"))
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", help="rst tables")
+    parser.add_argument("--csv", help="figures of every row, for a later run to compare with")
+    parser.add_argument("--before", help="CSV of an earlier run, which the tables set beside this one")
+    parser.add_argument("--before-run", help="name of the run that the --before CSV must hold")
     args = parser.parse_args()
 
     try:
         if not args.run.strip() or not args.commit.strip():
             raise InputError("give the run and the commit that the results come from")
+        if not args.output and not args.csv:
+            raise InputError("give --output, --csv or both")
+        if bool(args.before) != bool(args.before_run):
+            raise InputError("--before and --before-run go together")
+        if args.before:
+            before_commit, before_levels = read_size_csv(args.before, args.before_run)
         masters = read_lefs(args.lef)
         partition_modules = read_verilog(args.partition[0])
         top_modules = read_verilog(args.top[0])
@@ -783,6 +944,7 @@ def main():
 
         sections = []
         results = {}
+        rows_by_level = {}
         for design, files, modules, rules, title in (
                 ("vdb_partition", args.partition, partition_modules, PARTITION_UNITS, "Partition"),
                 ("vdb_top", args.top, top_modules, TOP_UNITS, "Top")):
@@ -794,15 +956,20 @@ def main():
             layout_units(level, cell_unit, read_def(layout_file), masters, level_blocks)
             if level.unswapped:
                 raise InputError(f"{design}: {level.unswapped} flops of the layout are not scan flops")
-            lines, synthesized, placed = level_section(level, figures, os.path.relpath(report_path))
+            rows = level_rows(level)
+            check_sums(design, design, rows)
+            lines, synthesized, placed = level_section(level, rows, figures, report_name(report_path))
             if synthesized != figures["synth_cells"]:
                 raise InputError(f"{design}: {synthesized} synthesized cells, sign-off's synth_cells is "
                                  f"{figures['synth_cells']}")
             if placed != figures["placed_cells"]:
                 raise InputError(f"{design}: {placed} placed instances, sign-off's placed_cells is "
                                  f"{figures['placed_cells']}")
+            if args.before:
+                lines += compare_section(rows, before_levels[design], args.before_run)
             sections.append((f"{title} ({design})", lines))
             results[design] = figures, placed
+            rows_by_level[design] = rows
     except InputError as error:
         print(f"size_by_unit: {error}", file=sys.stderr)
         return 1
@@ -816,9 +983,17 @@ def main():
               f"{copies} x {partition_figures['logic_cells']} + {top_figures['logic_cells']}", file=sys.stderr)
         return 1
 
+    if args.csv:
+        write_size_csv(args.csv, args.run, args.commit, rows_by_level)
+        print(f"size_by_unit: wrote {args.csv}")
+    if not args.output:
+        return 0
+
     title = f"Size by unit, run {args.run}"
-    out = [f".. Written by scripts/size_by_unit.py from the results of run {args.run} (commit {args.commit}).",
-           "", title, "=" * len(title), "",
+    first = f".. Written by scripts/size_by_unit.py from the results of run {args.run} (commit {args.commit})"
+    if args.before:
+        first += f", beside run {args.before_run} (commit {before_commit}) as read from {args.before}"
+    out = [first + ".", "", title, "=" * len(title), "",
            f"These tables count the cells of run {args.run} (commit {args.commit}) by the RTL unit they belong "
            "to. The synthesized netlists and final DEFs read are the files whose sha256 sign-off recorded in "
            "its reports. Flops, clock gates and macros keep their RTL instance names, so their unit is read "
@@ -831,6 +1006,10 @@ def main():
            "Cells that layout added are counted by kind in the rows marked (added). The hold and repair "
            "cells are also listed with the unit of the nearest cell they drive, and repair cells include the "
            "logic that timing repair restructured.", ""]
+    if args.before:
+        out += [f"The second table of each level sets the flops, synthesized cells and placed instances of run "
+                f"{args.before_run} (commit {before_commit}) beside this run's, counted the same way. A unit or "
+                "kind found in one run only counts 0 in the other.", ""]
     for heading, lines in sections:
         out += [heading, "-" * len(heading), ""] + lines
     out += ["Both levels", "-----------", "",
