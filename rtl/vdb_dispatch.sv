@@ -68,16 +68,18 @@ module vdb_dispatch
     assign take_destination = hash_take && destination_lookup && destination_partition == 2'(p);
     assign pop = queue_count[p] != '0 && credits != '0;
 
+    // The destination's request may come alone, so neither word needs a choice before the queue.
     vdb_queue #(
       .WIDTH(REQUEST_BITS),
-      .DEPTH(DISPATCH_DEPTH)
+      .DEPTH(DISPATCH_DEPTH),
+      .SECOND_ALONE(1'b1)
     ) u_queue (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
-      .push_first(take_source || take_destination),
-      .first_data(take_source ? source_request : destination_request),
-      .push_second(take_source && take_destination),
+      .push_first(take_source),
+      .first_data(source_request),
+      .push_second(take_destination),
       .second_data(destination_request),
       .pop(pop),
       .head_data(request_data[p]),

@@ -60,10 +60,18 @@ module vdb_egress_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      tdata <= candidate;
-    end
+  // The data sits on a gated clock, which spares every bit its hold path.
+  logic head_clk;
+
+  vdb_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_free),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    tdata <= candidate;
   end
 
   // occupancy for the room check

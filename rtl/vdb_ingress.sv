@@ -146,14 +146,22 @@ module vdb_ingress
     .gated_clk(hash_clk)
   );
 
+  // The hash bits go only to the dispatch queues, whose entries need their true value. They are
+  // stored as the complement, which the XOR trees give at no cost, so the flops' QN has it.
+  logic [H3_ROWS-1:0] hash_source_complement;
+  logic [H3_ROWS-1:0] hash_destination_complement;
+
   always_ff @(posedge hash_clk) begin
     hash_source_key <= source_key;
     hash_destination_key <= destination_key;
-    hash_source <= source_hash;
-    hash_destination <= destination_hash;
+    hash_source_complement <= ~source_hash;
+    hash_destination_complement <= ~destination_hash;
     hash_source_ref <= source_ref;
     hash_destination_ref <= destination_ref;
   end
+
+  assign hash_source = ~hash_source_complement;
+  assign hash_destination = ~hash_destination_complement;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -1,7 +1,11 @@
-// Circular queue taking up to two entries a cycle and giving one, with gated entry banks
+// Circular queue taking up to two entries a cycle and giving one, with gated entry banks.
+// push_second comes with push_first and writes the entry after it. With SECOND_ALONE set it may
+// also come alone and then writes the entry at the write pointer. Reset then fills the entries
+// with second_data, so they hold the same idle values as when the caller picks the word itself.
 module vdb_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8,
+  parameter bit SECOND_ALONE = 1'b0,
   localparam int POINTER_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
@@ -40,9 +44,9 @@ module vdb_queue #(
       read_select <= DEPTH'(1);
       count <= '0;
     end else begin
-      if (push_second) begin
+      if (push_second && (push_first || !SECOND_ALONE)) begin
         write_pointer <= write_pointer_after;
-      end else if (push_first) begin
+      end else if (push_first || push_second) begin
         write_pointer <= write_pointer_next;
       end
       if (pop) begin
@@ -52,14 +56,29 @@ module vdb_queue #(
     end
   end
 
-  // With an even depth, two pushes land on neighbouring entries, one even and one odd, so each
-  // half of the queue chooses its write data once by the pointer's parity and no entry needs a
-  // multiplexer. An odd depth wraps from an even entry to an even one and keeps the choice per entry.
+  // where the second word goes
+  logic [POINTER_BITS-1:0] second_pointer;
+  logic second_even;
+  logic reset_second;
+
+  assign second_pointer = SECOND_ALONE && !push_first ? write_pointer : write_pointer_next;
+  assign second_even = SECOND_ALONE && !push_first ? !write_pointer[0] : write_pointer[0];
+  assign reset_second = SECOND_ALONE && reset;
+
+  // Two pushes in one cycle land in neighbouring entries. With an even depth those have opposite
+  // parity, so every even entry can take one word and every odd entry the other, and no entry
+  // needs a choice of its own. Reset loads the same word into all entries, as a choice per entry
+  // would while nothing pushes.
   logic [WIDTH-1:0] even_data;
   logic [WIDTH-1:0] odd_data;
 
-  assign even_data = write_pointer[0] ? second_data : first_data;
-  assign odd_data = write_pointer[0] ? first_data : second_data;
+  if (DEPTH % 2 == 0) begin : g_parity
+    assign even_data = reset_second || (second_even && !reset) ? second_data : first_data;
+    assign odd_data = reset_second || (!second_even && !reset) ? second_data : first_data;
+  end else begin : g_single
+    assign even_data = first_data;
+    assign odd_data = first_data;
+  end
 
   // entry banks
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -68,7 +87,7 @@ module vdb_queue #(
     logic gated_clk;
 
     assign take_first = push_first && write_pointer == POINTER_BITS'(e);
-    assign take_second = push_second && write_pointer_next == POINTER_BITS'(e);
+    assign take_second = push_second && second_pointer == POINTER_BITS'(e);
 
     vdb_clock_gate u_gate (
       .clk(clk),
@@ -77,17 +96,16 @@ module vdb_queue #(
       .gated_clk(gated_clk)
     );
 
-    logic [WIDTH-1:0] write_data;
     logic [WIDTH-1:0] value;
 
-    if (DEPTH % 2 == 0) begin : g_paired
-      assign write_data = e % 2 == 0 ? even_data : odd_data;
-    end else begin : g_single
-      assign write_data = take_second ? second_data : first_data;
-    end
-
     always_ff @(posedge gated_clk) begin
-      value <= write_data;
+      if (DEPTH % 2 == 1) begin
+        value <= take_second || reset_second ? second_data : first_data;
+      end else if (e % 2 == 0) begin
+        value <= even_data;
+      end else begin
+        value <= odd_data;
+      end
     end
 
     assign entry[e] = value;

@@ -1,8 +1,11 @@
-// Response buffer of one partition, split by endpoint so that each regfile write port sees its oldest response
+// Response buffer of one partition, split by endpoint so that each regfile write port sees its oldest response.
+// With COMPLEMENT_ENTRIES set the queues hold the complement of each response, which lets an
+// entry load the QN of an inbound stage that holds the true value.
 module vdb_response_buffer
   import vdb_pkg::*;
 #(
   parameter int DEPTH = 8,
+  parameter bit COMPLEMENT_ENTRIES = 1'b0,
   localparam int ENTRY_BITS = SLOT_BITS + 2 + ID_BITS
 ) (
   input  logic clk,
@@ -23,10 +26,13 @@ module vdb_response_buffer
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  localparam logic [ENTRY_BITS-1:0] POLARITY = {ENTRY_BITS{COMPLEMENT_ENTRIES}};
+
   logic [ENTRY_BITS-1:0] entry;
+  logic [ENTRY_BITS-1:0] stored_head [2];
   logic [COUNT_BITS-1:0] count [2];
 
-  assign entry = {response_tag[TAG_BITS-1:1], response_kind, response_data};
+  assign entry = {response_tag[TAG_BITS-1:1], response_kind, response_data} ^ POLARITY;
 
   // one queue per endpoint
   for (genvar e = 0; e < 2; e++) begin : g_endpoint
@@ -42,10 +48,11 @@ module vdb_response_buffer
       .push_second(1'b0),
       .second_data(entry),
       .pop(pop[e]),
-      .head_data(head[e]),
+      .head_data(stored_head[e]),
       .count(count[e])
     );
 
+    assign head[e] = stored_head[e] ^ POLARITY;
     assign ready[e] = count[e] != '0;
   end
 

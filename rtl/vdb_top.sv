@@ -176,11 +176,17 @@ module vdb_top
       part_reset_n[p] <= !core_reset;
     end
 
+    // The last outbound stage stores the complement, so its QN drives the partition's pins.
+    // The inbound stages take the pins as they are, and the response buffer's entries store
+    // the complement wherever the last inbound stage holds the true value.
+    localparam bit INBOUND_LAST_COMPLEMENT = SPINE_STAGES[p] % 2 == 0;
+
     // toward the partition
     vdb_spine_stage #(
       .STAGES(SPINE_STAGES[p]),
       .VALID_BITS(3),
-      .DATA_BITS(OUTBOUND_BITS)
+      .DATA_BITS(OUTBOUND_BITS),
+      .LAST_COMPLEMENT(1'b1)
     ) u_outbound (
       .clk(clk),
       .reset(core_reset),
@@ -197,7 +203,8 @@ module vdb_top
     vdb_spine_stage #(
       .STAGES(SPINE_STAGES[p]),
       .VALID_BITS(5),
-      .DATA_BITS(INBOUND_BITS)
+      .DATA_BITS(INBOUND_BITS),
+      .LAST_COMPLEMENT(INBOUND_LAST_COMPLEMENT)
     ) u_inbound (
       .clk(clk),
       .reset(core_reset),
@@ -212,7 +219,8 @@ module vdb_top
     assign stat_stash_level[p] = inbound_data[INBOUND_BITS-1 -: 5];
 
     vdb_response_buffer #(
-      .DEPTH(RESPONSE_DEPTH[p])
+      .DEPTH(RESPONSE_DEPTH[p]),
+      .COMPLEMENT_ENTRIES(!INBOUND_LAST_COMPLEMENT)
     ) u_response_buffer (
       .clk(clk),
       .reset(core_reset),

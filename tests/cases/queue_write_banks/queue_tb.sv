@@ -61,7 +61,7 @@ module queue_pair #(
     .pop(pop), .head_data(head_now), .count(count_now)
   );
 
-  vdb_queue_reference #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_reference (
+  vdb_queue_r10 #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_reference (
     .clk(clk), .reset(reset), .scan_en(1'b0),
     .push_first(push_first), .first_data(first_data),
     .push_second(push_second), .second_data(second_data),

@@ -1,7 +1,7 @@
 # Equivalence of vdb_queue with its release 1.0 form in simulation, and a self-test on a broken copy
 QUEUE_TEST_DIR = $(BUILD)/tests/queue_write_banks
 QUEUE_TEST_CASE = tests/cases/queue_write_banks
-QUEUE_TEST_FILES = sim/ICGx1_ASAP7_75t_R.sv rtl/vdb_clock_gate.sv $(QUEUE_TEST_CASE)/reference_queue.sv \
+QUEUE_TEST_FILES = sim/ICGx1_ASAP7_75t_R.sv rtl/vdb_clock_gate.sv tests/cases/top_datapath_lockstep/vdb_queue_r10.sv \
   $(QUEUE_TEST_CASE)/queue_tb.sv
 
 .PHONY: test-queue test-queue-selftest
@@ -21,7 +21,7 @@ test-queue:
 # The odd entries given the even entries' data must fail.
 test-queue-selftest:
 	mkdir -p $(QUEUE_TEST_DIR)/broken
-	sed 's/assign odd_data = write_pointer\[0\] ? first_data : second_data;/assign odd_data = write_pointer[0] ? second_data : first_data;/' \
+	sed 's/assign odd_data = reset_second || (!second_even \&\& !reset)/assign odd_data = reset_second || (second_even \&\& !reset)/' \
 	  rtl/vdb_queue.sv > $(QUEUE_TEST_DIR)/broken/vdb_queue.sv
 	! cmp -s rtl/vdb_queue.sv $(QUEUE_TEST_DIR)/broken/vdb_queue.sv
 	$(call queue_test,$(QUEUE_TEST_DIR)/broken/vdb_queue.sv,$(QUEUE_TEST_DIR)/broken)
