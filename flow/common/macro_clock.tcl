@@ -104,11 +104,29 @@ proc hang_macro_clock {block root inst_name pin_names height reach name} {
   set share [expr {min(1.0, $reach * $micron / max(1.0, $tap_distance))}]
   set buffer_y [expr {round($pin_y + $share * ($tap_y - $pin_y))}]
 
+  # Beside the macro the buffer stands in the channel to the next macro, whose rails are fed only
+  # from the channel's ends: at the top, two regfile buffers there dropped 1.58% on VDD against 0.5%
+  # just past the macros. So a buffer beside the macro moves past its nearer end, two rows clear of
+  # the halo, where that end lies within reach and the core goes on beyond it.
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macro_box [$macro getBBox]
+  set clearance [expr {2 * $row_height + round(2.0 * $micron)}]
+  if {$buffer_y > [$macro_box yMin] - $row_height && $buffer_y < [$macro_box yMax]} {
+    if {[$macro_box yMax] - $pin_y <= $pin_y - [$macro_box yMin]} {
+      set past_end [expr {[$macro_box yMax] + $clearance}]
+    } else {
+      set past_end [expr {[$macro_box yMin] - $clearance - $row_height}]
+    }
+    if {abs($past_end - $pin_y) <= $reach * $micron
+        && $past_end >= [$core yMin] + 2 * $row_height && $past_end <= [$core yMax] - 3 * $row_height} {
+      set buffer_y $past_end
+    }
+  }
+
   # The core's first and last rows take their rail current from one end beside an SRAM's corner,
   # where a buffer of this size dropped 0.56% on VDD against 0.09% one row in, so the buffer keeps
   # two rows inside them.
-  set core [$block getCoreArea]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set buffer_y [expr {max([$core yMin] + 2 * $row_height, min([$core yMax] - 3 * $row_height, $buffer_y))}]
   $buffer setLocation [expr {round($pin_x + $share * ($tap_x - $pin_x))}] $buffer_y
   $buffer setPlacementStatus PLACED
