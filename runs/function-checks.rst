@@ -115,3 +115,64 @@ The second form of the retry (commit de913c6) moved the draw, since the draw fol
      - SRAM enable probe in ``make bench``
 
 The probes bind into the partition's RTL hierarchy. The sign-off command's mutant and gate-level runs build the bench on a flattened netlist, where those names do not exist, so its bench leaves the probes out and these mutants stay survivors of its draw. runs/retry-rules.rst shows each probe failing on a copy of the RTL with the fault.
+
+Release 1.1
+-----------
+
+The area recovery rewrote the RTL text of most units, and the draws follow the text, so both levels drew new mutants. The whole run of commit 8ecd2bd caught 27 of 30 in each level's draw and 18 of 20 in each control draw, above the bars of 85% and 70%. The survivors are the same faults as before where the text is the same, and three are new. Of the old ones, those with a probe lie in ``vdb_reset_tree`` and ``vdb_part_insert``, whose text did not change, so they were not applied again, and the probes that caught them on release 1.0's RTL (runs/retry-rules.rst) are unchanged. The other old ones, in the pending table's key load and the response buffer's credit count, have no test, for the reasons given before. Each new one was applied by hand to a copy of the RTL and run through the comparison tests of ``make unit-tests``, which run the changed units beside their release 1.0 copies on random traffic:
+
+::
+
+   partition 28 applied to vdb_part_pending.sv, test-partition-area, seeds 1 and 2: FAIL (hit_id differs)
+   top 10 applied to vdb_part_pending.sv, test-partition-area, seeds 1 to 4: FAIL
+   top 22 applied to vdb_spine_stage.sv, test-top-datapath, seed 1: FAIL (502,662 of 6,799,184 comparisons)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (draw)
+     - change
+     - clause
+     - test
+   * - partition 2 (all)
+     - bit 1 of the kick limit's path into the chain's limit register inverted, as partition 2 before
+     - Eviction, stash and overflow, step 1: the limit is sampled when the chain starts
+     - none; an equivalent mutant, as before
+   * - partition 10 (all)
+     - the partition's port handshake asserts three cycles late when ``rst_n`` falls, as partition 9 before
+     - interface, Partition ports: outputs low from edge 2 after ``rst_n`` is sampled low
+     - reset timing probe in ``make bench``
+   * - partition 28 (all)
+     - bit 18 of entry 5's share of the pending table's ``hit_id`` selected when entry 5 does not match
+     - specification, Pending table: a lookup that matches a ``KNOWN`` entry answers ``HIT`` with that entry's ID
+     - partition comparison test in ``make unit-tests``; the bench's IDs never set bit 18 in such a lookup
+   * - partition 91 (control)
+     - the reset term of one pending entry's key load dropped, as partition 91 before (the line moved with the pending table's changes)
+     - none; the key is always loaded again before it is read
+     - none
+   * - partition 98 (control)
+     - all four ways read in a chain's read cycle, as partition 99 before
+     - specification, Partition pipeline: outside a lookup's P1 at most one way is enabled
+     - SRAM enable probe in ``make bench``
+   * - top 10 (all)
+     - a reserved pending entry of ``u_partition1`` left free
+     - specification, Pending table: the partition reserves the lowest free entry at admission
+     - partition comparison test in ``make unit-tests``; the bench reaches no credit burst with one entry free in ``u_partition1``
+   * - top 16 (all)
+     - one credit count bit of one response lane inverted, as top 15 before
+     - none; the bit matters only with more than 8 responses of one endpoint waiting, which the write ports never allow
+     - none
+   * - top 22 (all)
+     - bit 12 of the response data on ``u_partition0``'s inbound spine stage stuck at 0
+     - specification, Spine stages: each stage passes the partition's outputs unchanged
+     - lockstep test of the top's datapath in ``make unit-tests``; the bench's IDs from ``u_partition0`` rarely set bit 12 in a ``HIT``
+   * - top 101 (control)
+     - the partition's handshake releases one cycle early, as before
+     - interface, Partition ports: credits rise at edge 5 after the release
+     - reset timing probe in ``make bench``
+   * - top 102 (control)
+     - every way of ``u_partition3`` enabled in every cycle, as before
+     - specification, Partition pipeline: an idle partition enables no SRAM
+     - SRAM enable probe in ``make bench``
+
+The comparison tests and the probes run outside sign-off's mutant runs, so these stay survivors of its draws.

@@ -1,0 +1,194 @@
+Area recovery
+=============
+
+Release 1.0 places 4 x 22,467 + 45,335 = 135,203 instances, of which 15,790 are inverters, 12,248 of them at a flop's output. Release 1.1 aims at 121,700 at most, with the top's own logic at 40,000 at most, without changing what any port shows. The specification's section Area recovery in release 1.1 describes each change. This record gives the scratch runs that chose them, the trials that were dropped and the first layouts. The sign-off figures are in the record of the release 1.1 run and in the run record Size by unit.
+
+Polarity
+--------
+
+Synthesis under our register policy stores no register inverted, and sign-off's register checks would not follow one that it did (run record Inverted register). Every polarity change is therefore written in the RTL. An inverter at a flop's output goes where the reader can take the flop's inverted output: the register holds the complement (spine stages, FIFO entries, output registers, write words), or its next state maps to one inverting gate (the valid store's OAI22), or the hold path that needed the register's own value is replaced by a clock gate (FIFO and egress heads, slot references, the ID counter).
+
+Scratch synthesis
+-----------------
+
+Each change was measured by a synthesis of its level with the flow's script (4 threads, the layout estimate of the 941 ps clock from the same run). The runs are named by their output folders. The top's runs read the partition's timing view of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - cells
+     - registers
+     - inverters at flop outputs
+     - clock estimate
+   * - base-partition
+     - release 1.0
+     - 19,797
+     - 7,396
+     - 2,305
+     - met with 1 ps
+   * - part-final
+     - the partition's changes
+     - 17,724
+     - 7,396
+     - 610
+     - met with 1 ps
+   * - base-top
+     - release 1.0
+     - 36,660
+     - 13,069
+     - 3,028
+     - missed by 6 ps
+   * - q2-top
+     - the queue's write side alone
+     - 34,157
+     - 13,069
+     -
+     - missed by 7 ps
+   * - top2-12
+     - the reorder and retire changes alone
+     - 32,932
+     - 13,149
+     - 2,761
+     - missed by 6 ps
+   * - top1-final
+     - the datapath changes alone, with the queue
+     - 32,663
+     - 13,069
+     - 2,046
+     - missed by 8 ps
+
+The top's estimate misses on the same path in every run, a wire from a partition's ``scan_out[1]`` to the top's ``scan_out`` port with no cell of the top on it. Its slack moved between -4.8 and -9.0 ps over these runs as the estimated clock at the partition's pin moved, while the worst path through the top's own logic went from -6.0 ps to +16.0 ps (top2-12) and -3.7 ps (top1-final).
+
+The changes were tried one at a time, and a change stayed only where taking it out of the final RTL brought cells back. Synthesis maps the whole level at once, so any change moves unrelated logic by 50 to 150 cells, and the unit figures move by that much between runs. These were tried and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells against the RTL it was tried on
+   * - insert engine's carried key, ID and buckets as complements
+     - +63 to +450
+   * - stash key or ID as complements
+     - +18 to +155
+   * - partition FIFO head as a complement
+     - +115
+   * - way compares as one XOR a bit
+     - +64 to +68
+   * - valid store read ports as one-hot AND-OR
+     - +302
+   * - valid store row held as empty, or its next state as an AOI221
+     - about +1,000
+   * - counters as complements, counting down
+     - +47
+   * - queue read pointers on a clock gate
+     - +72
+   * - egress head and queue as complements
+     - +266
+   * - hash register keys as complements
+     - +365
+   * - ID counter as a complement
+     - +244
+   * - retirement stage as a complement
+     - +765
+
+The partition FIFO head gate with the reset in its enable saved 52 more cells and 7 ps, but it loads the head in the first cycle of a reset, which a reset in mid-traffic shows at ``head_data``. It was left out. Clock gates for the AXI4-Lite slave's hold paths saved about 150 cells in a trial but need ``scan_en`` at the slave's ports, which is a change of a unit's ports, so they were not made.
+
+Depths
+------
+
+The dispatch queues and the response buffers could be made smaller only if one edge a cycle still held. The bench was run with smaller depths (each from commit 2ac87e9 with one constant changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - sustained, adjacency order
+     - sustained, random order (bench seed)
+     - random order, 13 seeds
+   * - dispatch 8 (release 1.0)
+     - 100.000%
+     - 100.000%
+     - 100.000% on every seed
+   * - dispatch 7
+     - 100.000%
+     - 100.000%
+     - 99.990% on one seed
+   * - dispatch 6
+     - 100.000%
+     - 100.000%
+     - 99.970% to 100.000%, below 100% on 7 of 12 seeds
+   * - dispatch 5
+     - 100.000%
+     - 99.980%
+     -
+   * - dispatch 4
+     - 100.000%
+     - 99.751% (run fails its 99.9% goal)
+     -
+   * - response 6, 8 for ``u_partition1``
+     - 100.000%
+     - 99.950%
+     -
+   * - response 5, 6 for ``u_partition1``
+     - 100.000%
+     - 95.229% (run fails its 99.9% goal)
+     -
+
+Every smaller depth loses cycles of the random-order stream that release 1.0 does not lose, so both depths stay. The queue's write side (see the specification) took 2,500 cells out of the dispatch queues without a change of depth.
+
+First layouts
+-------------
+
+Each level was taken through the flow to routing with the final RTL before the whole sign-off run. The top's figures vary by several hundred instances between RTL that differs little, because the clock tree and hold repair come out differently, so three forms of the spine were laid out side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - synthesized
+     - placed
+     - hold buffers
+     - setup at SS (flow)
+   * - partition, release 1.0
+     - 19,793
+     - 22,467
+     - 576
+     - +100.2 ps (sign-off)
+   * - partition, release 1.1, first layout
+     - 17,724
+     - 20,526
+     -
+     - +49.8 ps
+   * - top, release 1.0
+     - 36,652
+     - 45,335
+     - 2,322
+     - +11.3 ps
+   * - top, queue, reorder and retire changes
+     - 30,453
+     - 37,082
+     -
+     - +19.5 ps
+   * - top, all changes (release 1.1)
+     - 29,167
+     - 37,927
+     - 3,102
+     - +8.4 ps
+   * - top, all changes, spine and response buffers in release 1.0's polarity
+     - 30,056
+     - 38,263
+     - 2,874
+     - +25.9 ps
+   * - top, all changes, outbound stages in release 1.0's polarity
+     - 29,638
+     - 36,656
+     - 2,005
+     - +3.0 ps
+
+Removing an inverter also removes its delay, so paths from one register to the next without logic need more hold buffers. The top's hold buffers grew from 2,322 to between 2,005 and 3,102. The largest growth is behind the reorder unit's slot references (62 in release 1.0, 356 and 627 in these layouts), whose gated flops take the dispatch references directly. In the first layout the partition's placed count falls by 1,941, and its utilization falls from 52.7% to 52.3%, inside the project's band of 2 points around 54%, so its outline stays.
+
+The partition's first layout put one SRAM's clock buffer in the core's second row from the top beside the SRAM's corner, where the rail is fed from one end, and its drop at virus power rose to 0.563% on VDD and 0.627% on VSS. The buffer now keeps two rows inside the core's first and last rows, which gave 0.425% and 0.465% (sign-off's power and IR checks alone on commit c77e983, run part-ir-2, against its whole run on the layout before).
+
+Not checked here: the figures in this record come from the flow's own reports and the scratch runs, not from sign-off. The formal comparison of the top's release 1.0 RTL with a netlist of the new RTL ended undecided at its 1,500 s budget, so the top's units rest on the comparison tests that run each changed unit beside its release 1.0 copy (``make unit-tests``). The partition's release 1.0 RTL was proved equal to its new netlist from a reset, with ``scan_en`` held low.
