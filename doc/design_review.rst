@@ -199,4 +199,86 @@ The retry of overflow entries changed the architecture after the second review, 
      - The specification gives the reason: the retry changes where keys sit, not the order of requests, responses, write-backs or retirements, and it stalls the SRAMs like a chain.
      - none; the models are unchanged
 
+Review of the area recovery
+---------------------------
+
+Release 1.1 takes cells out of the RTL, and three of its changes alter a unit's ports or what a unit stores: the queue's second push alone, the mirror and write-back entries that hold the ID counter and an offset bit, and the write-back data while its valid is low. The changed specification was therefore reviewed from the requirements alone by working concrete cases through the section Area recovery in release 1.1 and the amended reset rule, without the RTL. Of 26 cases, 17 were found sound on paper (among them every queue wrap and parity case, the mirror's offset at ``next_id`` = ``0xFFFFFFFF``, a ``REPEAT`` beside a ``MISS`` in one retirement and in the write-back queues, the spine polarity in both directions, the valid store's next state, the slot references and answered flags, resets alone, together and back to back, scan and sign-off's register pairing). Each row below is a case that found a fault or a doubt, with what the specification and the RTL now do and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - case
+     - severity
+     - fix
+     - test or run
+   * - A1
+     - The amended reset rule read as "gates of flops without a reset leave it out", which would also take the reset out of the queue, mirror and pending entries' gates, whose entries the queue and mirror sections say are clocked during a reset.
+     - medium
+     - Resets now names the four kinds of gate that leave the reset out (partition FIFO heads, egress heads, slot references, last two IDs) and says that every other gate keeps it. The RTL was built so.
+     - comparison tests in ``make unit-tests`` (each changed unit beside its release 1.0 copy, resets in mid-traffic); four-state reset simulation of both levels in ``make signoff``
+   * - A2
+     - The text chose each half's word by the pointer's parity and also said that every entry loads the first word in a reset, which parity alone does not give when the pointer is odd at the reset.
+     - low
+     - Queue write side now says that both halves take the reset word whatever the pointer is while the retimed reset is asserted. The RTL does so.
+     - lockstep test of the top's datapath, every port including data while valid is low, resets at random pointers; queue test in five shapes
+   * - A3
+     - The dispatch queue's word during a reset depends on the dispatch's choice between source and destination in that cycle, which the text did not give.
+     - low
+     - The lockstep test drives the dispatch unit with random hash data through resets and compares its ports, including the queues' heads while empty, with release 1.0's.
+     - lockstep test of the top's datapath
+   * - A5
+     - "Each change keeps every unit's ports cycle by cycle" was false by the text's own exceptions, and the mirror and write-back entries change what the retire unit stores (37 bits a write-back entry, 80 flops more).
+     - medium
+     - The section's opening now says that the block's and the partition's ports are unchanged and names the three unit-level exceptions as changes to the architecture; the write-back data may differ while its valid is low until each entry has been pushed once after a reset.
+     - retire comparison test (write-back data compared while valid is high, a ``REPEAT`` only of entries written since the reset); bench
+   * - A7
+     - Found beside the change: the dense ID counter can step by two past ``0xFFFFFFFF`` without reading zero, which "steps from 0xFFFFFFFF to zero" misses.
+     - low
+     - Counters and the dense ID range now says that ``id_wrapped`` is set on a carry out of bit 31, which the RTL of both releases does.
+     - bench run ``reset_core``, whose IDs pass zero
+   * - A8
+     - With the reset in its enable a partition FIFO head would load in every cycle of a reset, not only the first.
+     - low
+     - Wording fixed.
+     - partition comparison test, which failed on a copy with the reset in the gate's enable
+   * - A9
+     - A compare of one exclusive-or a bit between the two flops' outputs leaves no place for the pending compare's bypass of the key that the lookup ahead is allocating, and the pending entries hold their key as a complement.
+     - medium (doubt)
+     - The text now says that the exclusive-or takes each key in the sense its flop holds and that the bypass is unchanged. The RTL keeps the bypass.
+     - bench run ``pending``; partition comparison test, whose 48 keys bring lookups of one new key back to back
+   * - A10
+     - The last two IDs have no reset and their gate leaves it out; an edge after a core reset could take a stale ID through a previous-edge reference.
+     - medium (doubt)
+     - Not a change: the last two IDs had no reset in release 1.0 either, and their values in every cycle are the same as before.
+     - retire comparison test; bench runs ``reset_core`` and ``reset_both``
+   * - A12
+     - New logic lies on timed paths (``tready`` into the egress head gates, the dispatch decode into 128 slot gates, the mirror read into its incrementer, the write-back head's incrementer on the spine's first hop) with no slack given.
+     - low
+     - Every path is timed by sign-off at both corners in both modes, with the gates' enables checked as gating paths, and by the flat timing across the hierarchy.
+     - whole sign-off run of release 1.1 at both levels; ``make targets``
+   * - A13
+     - Savings counted from structure ignore the hold buffers that paths without an inverter need and the clock buffers behind new gates.
+     - low
+     - The run record Size by unit gives the placed instances, hold buffers and clock tree of each unit beside release 1.0's, and the run record Area recovery the layouts that chose the spine's form.
+     - ``make size-table`` from the release 1.1 run
+   * - A16
+     - Counts that did not agree: 52 output bits (the ports have 50), an inverter total that left out lane 1's inbound stages, and 36-bit write-back entries that are now 37.
+     - low
+     - Counts corrected; the spine's figure is now the measured one.
+     - none
+   * - A17
+     - Registers that hold a complement under their release 1.0 name would be read inverted by a probe or check that compares with the old meaning.
+     - low
+     - The partition's complement registers end in ``_n``; the bench's probes bind to none of the changed registers, and the register checks pair by name and value of the RTL.
+     - bench with its probes; sign-off ``equiv`` and ``rtl``
+   * - A23
+     - The top's scan chains come near the planned 450 flops with 80 flops more.
+     - none (low margin)
+     - The longest chain is reported by the scan shift simulation.
+     - ``make check-scan-top`` in ``make signoff``
+
+Two rows were already met by the design as written: A15 (the spine's polarity parameters follow ``SPINE_STAGES``) and A18 (wording of the reset edge and of the hash owner bits, now fixed). The reviewer did not read the RTL, the bench, the interface or the run records, so each sound case is a check on paper.
+
 The findings of the Murphi models of the ordering protocol are in the Protocol models section of the Conway-VDB specification, and each counterexample there has its own bench case.
