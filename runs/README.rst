@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
-The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +360,47 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - release-1.0
+   * - area-scratch
+     - 2ac87e9 to 8ecd2bd, one change at a time
+     - both
+     - scratch synthesis of each area change, depth trials of the bench and three layouts of the top's spine: partition 19,797 to 17,724 cells, top 36,660 to 29,167
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,380 / 170,583
+     - area-recovery
+   * - record-8ecd2bd
+     - 8ecd2bd
+     - both
+     - first whole make signoff of release 1.1's RTL: SIGNOFF PASS at both levels (20,557 and 37,927 placed, mutants 27 of 30 at both), then the top's sustained run failed IR with 1.747% at two regfile clock buffers in a channel between regfiles
+     - +70.5 / +11.9
+     - 0
+     - +9.3 / +9.2
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - area-recovery, function-checks
+   * - record-0aabb63
+     - 0aabb63
+     - both
+     - whole make signoff with --record from a fresh clone, the regfile buffers moved out of the channel: SIGNOFF PASS at both levels, every own check passing, top drop 0.998% on the virus; flat setup +5.1 ps at SS, below release 1.0's +7.6
+     - +70.5 / +11.6
+     - 0
+     - +9.3 / +9.5
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - area-recovery
+   * - record-c89325c
+     - c89325c
+     - both
+     - release 1.1 candidate: one make signoff with --record from a fresh clone with an empty build folder, the routed top repaired with 20 ps of setup margin: SIGNOFF PASS at both levels (28 and 29 checks), sustained runs, own checks, IR map and report, hand-off with its self-test; 4 x 20,557 + 38,070 = 120,298 placed; flat setup +14.9 ps; 73 minutes
+     - +70.5 / +23.2
+     - 0
+     - +9.3 / +8.9
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - area-recovery, figures-against-1.0, size-by-unit

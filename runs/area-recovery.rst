@@ -191,4 +191,62 @@ Removing an inverter also removes its delay, so paths from one register to the n
 
 The partition's first layout put one SRAM's clock buffer in the core's second row from the top beside the SRAM's corner, where the rail is fed from one end, and its drop at virus power rose to 0.563% on VDD and 0.627% on VSS. The buffer now keeps two rows inside the core's first and last rows, which gave 0.425% and 0.465% (sign-off's power and IR checks alone on commit c77e983, run part-ir-2, against its whole run on the layout before).
 
+Whole runs
+----------
+
+The first whole ``make signoff`` with the final RTL (commit 8ecd2bd) passed both levels' sign-off, but the top's sustained run failed its IR limit, 1.747% on VDD against 1.6%, and stopped the run:
+
+::
+
+   FAIL  ir           1 of 2 items passed
+   1.7467 % (at most 1.6), 12.2 mV at regfile_clock_2_buffer (172.26, 260.55)
+
+The new clock tree had put two regfile clock buffers side by side at the top of the 12 um channel between two regfiles, next to their clock pins. The rails in such a channel are fed only from its ends, and the map showed 1.58% there on the virus run against about 0.5% just past the regfiles. A macro's clock buffer that lands beside the macro now moves past the macro's nearer end (commit 9c1723a), and the top's drop on the virus run fell to 0.998%.
+
+The second whole run (commit 0aabb63, from a fresh clone) passed everything, but flat setup across the hierarchy read +5.1 ps at SS, below release 1.0's +7.6 ps. The worst path runs from ``scan_in[29]`` into the first flop of an ``axil_clk`` chain through six hold buffers, whose hold slack is over 100 ps at every corner in both modes. Sign-off read the same path at +11.6 ps at the top alone. The routed top's repair now keeps 20 ps of setup margin in place of 5 (commit c89325c), which took flat setup to +14.9 ps and the top's setup to +23.2 ps with the same 38,070 placed instances (checked with sign-off's parasitics and slack checks and the flat timing target before the next whole run).
+
+Result
+------
+
+Run record-c89325c (commit c89325c, one ``make signoff --record`` from a fresh clone with an empty build folder, 73 minutes) gave SIGNOFF PASS at both levels, with every own check passing. runs/figures-against-1.0.rst sets its sign-off figures beside release 1.0's, and runs/size-by-unit.rst its cells by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (release-27b670c)
+     - release 1.1 candidate (record-c89325c)
+   * - placed instances, partition / top / block
+     - 22,467 / 45,335 / 135,203
+     - 20,557 / 38,070 / 120,298
+   * - standard-cell area, partition / top
+     - 4,449.0 / 8,365.6 um2
+     - 4,356.9 / 7,677.6 um2
+   * - leakage on the virus run, partition / top
+     - 10.1 / 51.2 uW
+     - 11.5 / 48.3 uW
+   * - power on the virus run, partition / top
+     - 13.63 / 67.04 mW
+     - 13.17 / 64.72 mW
+   * - power on the sustained run, partition / top
+     - 13.50 / 74.64 mW
+     - 13.36 / 71.28 mW
+   * - flat setup at SS / hold at SS / hold at FF
+     - +7.6 / +25.9 / +8.6 ps
+     - +14.9 / +13.4 / +9.2 ps
+   * - clock skew at SS, flat
+     - 59.9 ps
+     - 55.2 ps
+   * - whole-block IR map at 1.25 times, VDD / VSS
+     - 1.68% / 1.60%
+     - 1.35% / 1.43%
+   * - mutants caught, each level (control)
+     - 28 of 30 (18 of 20)
+     - 27 of 30 (18 of 20)
+   * - longest scan chain
+     - 447
+     - 449
+
+Three figures moved the wrong way. The partition's leakage rose by 14%, because its timing repair took more cells to the faster threshold flavors (SLVT 1.1% to 1.8% of its cells), at a partition setup slack of +70.5 ps against +100.2 ps. The mutant draws caught one fewer at each level, still above the bars of 85% and 70%, and the survivors are listed with their clauses in runs/function-checks.rst. The partition's virus run now draws less than its sustained run (13.17 against 13.36 mW); the IR maps take each level at its higher run, so no IR figure rests on the lower one.
+
 Not checked here: the figures in this record come from the flow's own reports and the scratch runs, not from sign-off. The formal comparison of the top's release 1.0 RTL with a netlist of the new RTL ended undecided at its 1,500 s budget, so the top's units rest on the comparison tests that run each changed unit beside its release 1.0 copy (``make unit-tests``). The partition's release 1.0 RTL was proved equal to its new netlist from a reset, with ``scan_en`` held low.

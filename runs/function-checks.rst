@@ -119,7 +119,7 @@ The probes bind into the partition's RTL hierarchy. The sign-off command's mutan
 Release 1.1
 -----------
 
-The area recovery rewrote the RTL text of most units, and the draws follow the text, so both levels drew new mutants. The whole run of commit 8ecd2bd caught 27 of 30 in each level's draw and 18 of 20 in each control draw, above the bars of 85% and 70%. The survivors are the same faults as before where the text is the same, and three are new. Of the old ones, those with a probe lie in ``vdb_reset_tree`` and ``vdb_part_insert``, whose text did not change, so they were not applied again, and the probes that caught them on release 1.0's RTL (runs/retry-rules.rst) are unchanged. The other old ones, in the pending table's key load and the response buffer's credit count, have no test, for the reasons given before. Each new one was applied by hand to a copy of the RTL and run through the comparison tests of ``make unit-tests``, which run the changed units beside their release 1.0 copies on random traffic:
+The area recovery rewrote the RTL text of most units, and the draws follow the text, so both levels drew new mutants. The whole runs of commits 8ecd2bd, 0aabb63 and c89325c (run record-c89325c) drew the same mutants and each caught 27 of 30 in each level's draw and 18 of 20 in each control draw, above the bars of 85% and 70%. The survivors are the same faults as before where the text is the same, and three are new. Of the old ones, those with a probe lie in ``vdb_reset_tree`` and ``vdb_part_insert``, whose text did not change, so they were not applied again, and the probes that caught them on release 1.0's RTL (runs/retry-rules.rst) are unchanged. The other old ones, in the pending table's key load and the response buffer's credit count, have no test, for the reasons given before. Each new one was applied by hand to a copy of the RTL and run through the comparison tests of ``make unit-tests``, which run the changed units beside their release 1.0 copies on random traffic:
 
 ::
 

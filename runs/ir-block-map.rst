@@ -13,7 +13,7 @@ Until now each level's IR map was checked against that level's own share of the 
 
 Each level is taken at the larger of its two loads, and both were the sustained runs: 13.50 mW against 13.22 mW in the partition and 73.00 mW against 64.11 mW at the top. All figures are at 1.25 times that load, in % of 0.70 V, and all are estimates because the SRAMs count at 1.8 mW and 0.9 mW a macro.
 
-The maps at the end of this record, and the figures in the next section, come from run record-41e777c (commit 41e777c, the new virus, the same layouts), which ``make signoff`` now makes with the same targets. The sections after it give the first analysis on the runs of commit 463c227.
+The figures in the next section come from run record-41e777c (commit 41e777c, the new virus, the same layouts), which ``make signoff`` now makes with the same targets. The maps at the end of this record are now those of run record-c89325c, release 1.1's RTL and layouts, with 1.348% on VDD and 1.426% on VSS at 1.25 times (each level at its sustained run, the higher one at both levels there). The sections after it give the first analysis on the runs of commit 463c227.
 
 On the runs of record-41e777c
 -----------------------------
