@@ -39,7 +39,7 @@ docs:
 	python3 scripts/check_docs.py doc/*.rst
 
 # the checks run on every landing
-ci: docs pytest bench unit-tests size-table-selftest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
+ci: docs pytest bench unit-tests size-table-selftest power-table-selftest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -234,3 +234,67 @@ unit-power-selftest:
 	grep -F 'power/instances.tsv is missing' $(UNIT_POWER_SELFTEST)/missing.log
 	grep -F 'activity.tcl line 100: cannot read' $(UNIT_POWER_SELFTEST)/unparsed.log
 	@echo "unit-power selftest: both bad runs failed as expected"
+
+# Power by unit of a whole run's four power runs, beside release 1.0's (runs/unit-power-1.0.csv):
+#   make power-table POWER_RUN=... POWER_COMMIT=...
+POWER_RUN ?= $(SIZE_RUN)
+POWER_COMMIT ?= $(SIZE_COMMIT)
+POWER_OUTPUT ?= runs/power-by-unit.rst
+POWER_BEFORE ?= runs/unit-power-1.0.csv
+POWER_BEFORE_RUN ?= release-27b670c
+POWER_CSV ?= $(UNIT_POWER_DIR)/unit-power.csv
+POWER_TABLES = $(UNIT_POWER_DIR)/vdb_partition.json $(UNIT_POWER_DIR)/vdb_top.json
+POWER_COMPARE = python3 scripts/unit_power_compare.py --run '$(POWER_RUN)' --commit '$(POWER_COMMIT)'
+
+.PHONY: power-tables power-table power-table-csv power-table-selftest
+power-tables:
+	$(MAKE) unit-power \
+	  UNIT_POWER_PARTITION_RUNS="virus=$(SIGNOFF_OUT)/vdb_partition sustained=$(SIGNOFF_OUT)/partition-sustained" \
+	  UNIT_POWER_TOP_RUNS="virus=$(SIGNOFF_OUT)/vdb_top sustained=$(SIGNOFF_OUT)/top-sustained"
+
+power-table: power-tables
+	$(POWER_COMPARE) $(POWER_TABLES) --output $(POWER_OUTPUT) --before $(POWER_BEFORE) --before-run '$(POWER_BEFORE_RUN)'
+
+# figures of every row, for the next release to compare with
+power-table-csv: power-tables
+	$(POWER_COMPARE) $(POWER_TABLES) --csv $(POWER_CSV)
+
+# The test tables in tests/cases/unit_power_compare must compare cleanly, and each broken copy
+# of their earlier run must be refused:
+#   header    the column cells removed
+#   level     a row of the level vdb_core
+#   line      a line cut short
+#   run       a run name other than the one asked for
+#   sum       one unit's power changed, so its level no longer adds up
+#   workload  the top's sustained rows removed
+POWER_SELFTEST = $(BUILD)/unitpower/compare-selftest
+POWER_CASES = tests/cases/unit_power_compare
+POWER_SELFTEST_COMPARE = python3 scripts/unit_power_compare.py $(POWER_CASES)/vdb_partition.json \
+  $(POWER_CASES)/vdb_top.json --run after-run --commit selftest --before-run before-run
+power-table-selftest:
+	rm -rf $(POWER_SELFTEST)
+	mkdir -p $(POWER_SELFTEST)
+	$(POWER_SELFTEST_COMPARE) --before $(POWER_CASES)/before.csv --output $(POWER_SELFTEST)/good.rst
+	grep -A8 -F '* - stash' $(POWER_SELFTEST)/good.rst | grep -qxF '     - +0.200'
+	grep -A8 -F '* - valid store' $(POWER_SELFTEST)/good.rst | grep -qxF '     - -0.100'
+	awk -F, -v OFS=, '/^#/ { print; next } { print $$1, $$2, $$3, $$5 }' $(POWER_CASES)/before.csv \
+	  > $(POWER_SELFTEST)/header.csv
+	sed 's/^vdb_top,virus,mirror,/vdb_core,virus,mirror,/' $(POWER_CASES)/before.csv > $(POWER_SELFTEST)/level.csv
+	sed '7s/,[^,]*$$//' $(POWER_CASES)/before.csv > $(POWER_SELFTEST)/line.csv
+	sed 's/^# run: .*/# run: release-27b670c/' $(POWER_CASES)/before.csv > $(POWER_SELFTEST)/run.csv
+	sed 's/^vdb_partition,virus,stash,14,0.4/vdb_partition,virus,stash,14,0.5/' $(POWER_CASES)/before.csv \
+	  > $(POWER_SELFTEST)/sum.csv
+	grep -v '^vdb_top,sustained,' $(POWER_CASES)/before.csv > $(POWER_SELFTEST)/workload.csv
+	@for fault in header level line run sum workload; do \
+	  if $(POWER_SELFTEST_COMPARE) --before $(POWER_SELFTEST)/$${fault}.csv --output $(POWER_SELFTEST)/$${fault}.rst \
+	       > $(POWER_SELFTEST)/$${fault}.log 2>&1; then \
+	    echo "power-table selftest: the $${fault} copy passed"; exit 1; \
+	  fi; \
+	done
+	grep -F 'header.csv: the header is not level,workload,unit,cells,mw' $(POWER_SELFTEST)/header.log
+	grep -F "level.csv line 15: unknown level 'vdb_core'" $(POWER_SELFTEST)/level.log
+	grep -F 'line.csv line 7: cannot read the line' $(POWER_SELFTEST)/line.log
+	grep -F 'run.csv holds run release-27b670c, not run before-run' $(POWER_SELFTEST)/run.log
+	grep -F 'the virus rows of vdb_partition add up to 9.4000 mW, its total is 9.3000 mW' $(POWER_SELFTEST)/sum.log
+	grep -F 'vdb_top has no sustained rows with a total' $(POWER_SELFTEST)/workload.log
+	@echo "power-table selftest: the test tables compared and every broken copy was refused"
