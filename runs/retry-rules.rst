@@ -60,9 +60,29 @@ The probes (tb/vdb_partition_probes.sv) bind into every partition of the RTL ben
    reset handshake from stage 3 only:        req_credit ... at edge N after rst_n was sampled low
    stage 3 left out of the handshake:        req_credit 1 wb_credit 1 rsp_valid 0 at edge 4 after the release
 
+Directed test of rules 5 and 6
+------------------------------
+
+Three cases had no step in the bench: a write-back that arrives while a retry runs, a late write-back that starts the count of failed retries again, and a write to ``KICK_LIMIT`` after the engine stopped retrying. The bench is locked since release 1.0, so a directed test at the partition's ports now covers them beside it (tests/cases/retry_directed, part of ``make unit-tests``). It places 20 keys of one bucket set in the four rows and the stash, puts one more into overflow and takes the other 15 pending entries with lookups, so that retries start and none can place anything. It judges only what the ports show (``wb_credit``, ``stat_kick``, ``stat_overflow``, ``stat_stash_level``) and uses the engine's retry start only to time its write-backs.
+
+- Rule 5: a write-back sent at each offset from 3 cycles before a retry's first cycle to 2 *L* + 6 after it, at kick limits 1, 3 and 8 (54 cases), is always taken in the next idle cycle, ahead of any further retry, and its own chain follows with *L* kicks.
+- Rule 6: at limits 8 and 2, exactly 64 retries run before the engine stops, no kick follows in 3,000 cycles, a write-back after the stop gives exactly 64 more, and one taken after 30 retries also gives 64 more.
+- ``KICK_LIMIT``: after the stop, changing the limit to 3, 255 and 1 gives no kick in 3,000 cycles after each change, and a later write-back runs at the new limit. A change after 20 retries still stops at 64 retries.
+
+One check fails, and it stands as a listed miss of the test, which passes only while exactly its listed misses fail::
+
+   FAIL fifo_wait_bound: limit 1 offset -1: 6 cycles in the FIFO, bound 2L + 3 = 5
+   FAIL fifo_wait_bound: limit 3 offset -1: 10 cycles in the FIFO, bound 2L + 3 = 9
+   FAIL fifo_wait_bound: limit 8 offset -1: 20 cycles in the FIFO, bound 2L + 3 = 19
+   RETRY DIRECTED FAIL, 6 of 802 checks
+
+A write-back that is written into the FIFO in a retry's first cycle waits 2 *L* + 4 cycles, one more than rule 5 allows (the same happens one retry later, at offsets 2 *L* + 4). Rule 1 starts a retry when the FIFO is empty, and in that cycle the write-back is still being written, so the RTL starts the retry and the write-back then waits for the whole of it. Rule 5's figure counts only write-backs that reach the FIFO after the first cycle. Either the specification gives 2 *L* + 4, or rule 1 also holds a retry back while a write-back enters the FIFO. The released RTL is left as it is: the extra cycle delays one write-back by one cycle while a table is in overflow, and changes no ID, order or port figure of the requirements.
+
+The test's self-test builds three broken copies of the insert engine, one a behaviour, and each fails the check it targets: a retry ahead of a waiting write-back (``taken_next_idle``, waits of about 440 cycles), a write-back that does not start the count again (``restart_by_writeback``, 8 kicks after it against 520) and a count that starts again on a change of the limit (``no_restart_by_limit``). None targets the 2 *L* + 3 bound alone, since the RTL already fails it. The test and its self-test take about 1.5 minutes.
+
 Not run or not checked
 ----------------------
 
-- A write-back that arrives during a retry, and a late write-back that starts the count of failed retries again, have no directed step.
+- The directed test's retries never place their entry, so it does not cover a write-back against a retry that succeeds.
 - The rotation step covers two overflow entries below the waiting lookup, and the new RTL places the entry after two retries, so an RTL that broke the start-way rule but placed the entry within 15 retries would pass the port-level bound.
-- A write to ``KICK_LIMIT`` after the engine stopped retrying is not tested.
+- At the partition's ports a write to ``KICK_LIMIT`` shows only as a change of ``cfg_kick_limit``, so a write of the value already held is not tested.

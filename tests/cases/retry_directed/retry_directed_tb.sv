@@ -1,0 +1,536 @@
+`timescale 1ns/1ps
+
+// Write-backs against overflow retries, and the stop after 64 failed retries, at the partition's ports
+module retry_directed_tb;
+  import vdb_pkg::*;
+
+  localparam int KEYS = 40;
+  localparam int RESPONSE_DEPTH = 8;
+  localparam int STASH_ENTRIES = 16;
+  localparam int FILL_KEYS = WAYS + STASH_ENTRIES;
+  localparam int IDLE_CYCLES = 3000;
+  localparam int WAIT_LIMIT = 200000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  logic req_valid = 1'b0;
+  logic [KEY_BITS-1:0] req_key = '0;
+  logic [WAYS*BUCKET_BITS-1:0] req_bucket = '0;
+  logic [TAG_BITS-1:0] req_tag = '0;
+  logic req_credit;
+  logic rsp_valid;
+  logic [TAG_BITS-1:0] rsp_tag;
+  logic [1:0] rsp_kind;
+  logic [ID_BITS-1:0] rsp_data;
+  logic rsp_credit = 1'b0;
+  logic wb_valid = 1'b0;
+  logic [PENDING_INDEX_BITS-1:0] wb_index = '0;
+  logic [ID_BITS-1:0] wb_id = '0;
+  logic wb_credit;
+  logic [7:0] cfg_kick_limit = 8'd8;
+  logic stat_kick;
+  logic stat_overflow;
+  logic [4:0] stat_stash_level;
+  logic [PARTITION_SCAN_CHAINS-1:0] scan_out;
+
+  vdb_partition dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_key(req_key),
+    .req_bucket(req_bucket),
+    .req_tag(req_tag),
+    .req_credit(req_credit),
+    .rsp_valid(rsp_valid),
+    .rsp_tag(rsp_tag),
+    .rsp_kind(rsp_kind),
+    .rsp_data(rsp_data),
+    .rsp_credit(rsp_credit),
+    .wb_valid(wb_valid),
+    .wb_index(wb_index),
+    .wb_id(wb_id),
+    .wb_credit(wb_credit),
+    .cfg_kick_limit(cfg_kick_limit),
+    .stat_kick(stat_kick),
+    .stat_overflow(stat_overflow),
+    .stat_stash_level(stat_stash_level)
+  );
+
+  always #0.5 clk = !clk;
+
+  // keys with one set of buckets, {bucket, key} a line
+  logic [WAYS*BUCKET_BITS+KEY_BITS-1:0] key_word [KEYS];
+
+  // checks
+  int checks_run [string];
+  int checks_failed [string];
+
+  function automatic void check(input string name, input bit ok, input string message);
+    if (!checks_run.exists(name)) begin
+      checks_run[name] = 0;
+      checks_failed[name] = 0;
+    end
+    checks_run[name]++;
+    if (!ok) begin
+      checks_failed[name]++;
+      $display("FAIL %s: %s", name, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    int failed;
+    total = 0;
+    failed = 0;
+    foreach (checks_run[name]) begin
+      $display("%s: %0d checks, %0d failing", name, checks_run[name], checks_failed[name]);
+      total += checks_run[name];
+      failed += checks_failed[name];
+    end
+    if (failed == 0) begin
+      $display("RETRY DIRECTED PASS, %0d checks", total);
+    end else begin
+      $display("RETRY DIRECTED FAIL, %0d of %0d checks", failed, total);
+    end
+    $finish;
+  endtask
+
+  task automatic timeout(input string name, input string what);
+    check(name, 1'b0, $sformatf("no %s within %0d cycles", what, WAIT_LIMIT));
+    finish_run();
+  endtask
+
+  // port monitor, sampled at the edge that ends each cycle
+  longint cycle = 0;
+  int request_credits = 0;
+  int writeback_credits = 0;
+  int response_credits_owed = 0;
+  bit response_credits_started = 1'b0;
+  longint kicks = 0;
+  longint chains = 0;
+  longint overflows = 0;
+  longint last_kick = -10;
+  longint writeback_credit_count = 0;
+  longint last_writeback_credit = -10;
+  longint retry_starts = 0;
+  longint last_retry_start = -10;
+  int stash_level = 0;
+  logic [TAG_BITS-1:0] response_tag [$];
+  logic [1:0] response_kind [$];
+  logic [ID_BITS-1:0] response_data [$];
+
+  always @(posedge clk) begin
+    if (req_credit) begin
+      request_credits++;
+      if (!response_credits_started) begin
+        response_credits_started = 1'b1;
+        response_credits_owed += RESPONSE_DEPTH;
+      end
+    end
+    if (wb_credit) begin
+      writeback_credits++;
+      writeback_credit_count++;
+      last_writeback_credit = cycle;
+    end
+    if (rsp_valid) begin
+      response_tag.push_back(rsp_tag);
+      response_kind.push_back(rsp_kind);
+      response_data.push_back(rsp_data);
+      response_credits_owed++;
+    end
+
+    // Consecutive kicks of one chain come 2 cycles apart and chains at least 7 apart, so
+    // each burst of pulses is one chain.
+    if (stat_kick) begin
+      kicks++;
+      if (cycle - last_kick != 2) chains++;
+      last_kick = cycle;
+    end
+    if (stat_overflow) overflows++;
+    stash_level = int'(stat_stash_level);
+
+    // engine probe, used only to time write-backs against retries
+    if (dut.u_insert.retry_start && !dut.u_insert.reset) begin
+      retry_starts++;
+      last_retry_start = cycle;
+    end
+    cycle++;
+  end
+
+  always @(negedge clk) begin
+    rsp_credit = 1'b0;
+    if (rst_n && response_credits_owed > 0) begin
+      rsp_credit = 1'b1;
+      response_credits_owed--;
+    end
+  end
+
+  // sender side
+  logic [TAG_BITS-1:0] next_tag = '0;
+  logic [TAG_BITS-1:0] sent_tag [$];
+  int unsigned next_id = 32'h100;
+  longint take_latency = -1;
+
+  task automatic core_reset();
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    wb_valid = 1'b0;
+    repeat (20) @(negedge clk);
+    request_credits = 0;
+    writeback_credits = 0;
+    response_credits_owed = 0;
+    response_credits_started = 1'b0;
+    response_tag.delete();
+    response_kind.delete();
+    response_data.delete();
+    sent_tag.delete();
+    rst_n = 1'b1;
+    for (longint start = cycle; request_credits < INTAKE_DEPTH || writeback_credits < WB_DEPTH; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("setup", "credits after a reset");
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic send_lookup(input int index);
+    for (longint start = cycle; request_credits == 0; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("setup", "request credit");
+      @(negedge clk);
+    end
+    req_valid = 1'b1;
+    {req_bucket, req_key} = key_word[index];
+    req_tag = next_tag;
+    sent_tag.push_back(next_tag);
+    next_tag++;
+    request_credits--;
+    @(negedge clk);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic expect_miss(input int index, input int entry);
+    logic [TAG_BITS-1:0] tag;
+    logic [1:0] kind;
+    logic [ID_BITS-1:0] data;
+    for (longint start = cycle; response_kind.size() == 0; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("setup", $sformatf("response to key %0d", index));
+      @(negedge clk);
+    end
+    tag = response_tag.pop_front();
+    kind = response_kind.pop_front();
+    data = response_data.pop_front();
+    check("setup", tag == sent_tag.pop_front() && kind == KIND_MISS && data == ID_BITS'(entry),
+          $sformatf("key %0d answered kind %0d data %0d, expected a miss in entry %0d", index, kind, data, entry));
+  endtask
+
+  task automatic write_back(input int entry, output longint driven, output longint credits_before);
+    for (longint start = cycle; writeback_credits == 0; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("setup", "write-back credit");
+      @(negedge clk);
+    end
+    wb_valid = 1'b1;
+    wb_index = PENDING_INDEX_BITS'(entry);
+    wb_id = next_id;
+    next_id++;
+    writeback_credits--;
+    driven = cycle;
+    credits_before = writeback_credit_count;
+    @(negedge clk);
+    wb_valid = 1'b0;
+  endtask
+
+  // The write-back FIFO returns its credit when the engine takes the entry.
+  task automatic wait_taken(input string name, input longint credits_before, output longint credit);
+    for (longint start = cycle; writeback_credit_count == credits_before; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout(name, "write-back credit");
+      @(negedge clk);
+    end
+    credit = last_writeback_credit;
+  endtask
+
+  task automatic wait_engine_idle();
+    for (longint start = cycle; !(dut.u_insert.state == 3'd0 && !dut.u_writeback.head_valid); ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("setup", "idle engine");
+      @(negedge clk);
+    end
+    repeat (3) @(negedge clk);
+  endtask
+
+  // counts since a mark
+  longint kicks_mark;
+  longint chains_mark;
+  longint overflows_mark;
+
+  function automatic void mark();
+    kicks_mark = kicks;
+    chains_mark = chains;
+    overflows_mark = overflows;
+  endfunction
+
+  function automatic longint retries_since();
+    return (chains - chains_mark) - (overflows - overflows_mark);
+  endfunction
+
+  // The engine has stopped once no kick came for several retry periods from the call on.
+  task automatic wait_stop(input string name, input int limit);
+    for (longint start = cycle; cycle - (last_kick > start ? last_kick : start) <= 4 * (2 * limit + 5) + 20; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout(name, "end of the retries");
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic hold_idle(input string name, input string when);
+    longint kicks_held;
+    kicks_held = kicks;
+    repeat (IDLE_CYCLES) @(negedge clk);
+    check(name, kicks == kicks_held, $sformatf("%0d kicks in %0d cycles %s", kicks - kicks_held, IDLE_CYCLES, when));
+  endtask
+
+  // Rows and stash hold keys 0 to 19, and key 20 is held as overflow in entry 0. Every insert
+  // reaches an idle engine, which gives the latency of a write-back that is taken at once.
+  task automatic fill(input int limit);
+    longint driven;
+    longint credits_before;
+    longint credit;
+    longint kicks_before;
+    longint overflows_before;
+    int expected_kicks;
+
+    core_reset();
+    overflows_before = overflows;
+    cfg_kick_limit = 8'(limit);
+    for (int index = 0; index <= FILL_KEYS; index++) begin
+      send_lookup(index);
+      expect_miss(index, 0);
+      kicks_before = kicks;
+      write_back(0, driven, credits_before);
+      wait_taken("setup", credits_before, credit);
+      if (take_latency < 0) begin
+        take_latency = credit - driven;
+        $display("write-back to an idle engine: credit %0d cycles after the port", take_latency);
+      end
+      check("setup", credit - driven == take_latency,
+            $sformatf("write-back to an idle engine returned its credit after %0d cycles, earlier %0d",
+                      credit - driven, take_latency));
+      wait_engine_idle();
+      expected_kicks = index < WAYS ? 0 : limit;
+      check("setup", kicks - kicks_before == expected_kicks,
+            $sformatf("key %0d made %0d kicks, expected %0d", index, kicks - kicks_before, expected_kicks));
+    end
+    check("setup", stash_level == STASH_ENTRIES && overflows - overflows_before == 1,
+          $sformatf("stash level %0d and %0d overflows after the fill", stash_level, overflows - overflows_before));
+  endtask
+
+  // Entries 1 to 15 take keys 21 to 35, and the lookup of key 36 then waits for an entry.
+  task automatic block();
+    for (int entry = 1; entry < PENDING_ENTRIES; entry++) begin
+      send_lookup(FILL_KEYS + entry);
+      expect_miss(FILL_KEYS + entry, entry);
+    end
+    send_lookup(FILL_KEYS + PENDING_ENTRIES);
+  endtask
+
+  task automatic end_round();
+    check("setup", response_kind.size() == 0, "the waiting lookup was answered");
+  endtask
+
+  // Retries run back to back from the one seen, 2L + 5 cycles each, and one starts only in an
+  // idle cycle with the write-back FIFO empty. A write-back at the FIFO head is taken in the
+  // first idle cycle.
+  function automatic longint expected_wait(input longint first, input int period, input longint at_head);
+    longint start;
+    longint taken;
+    start = first;
+    taken = at_head;
+    forever begin
+      if (taken >= start && taken < start + period) taken = start + period;
+      start += period;
+      if (taken <= start) break;
+    end
+    return taken - at_head;
+  endfunction
+
+  task automatic writeback_during_retry(input int limit, input int entry, input int offset);
+    int period;
+    int bound;
+    longint seen;
+    longint first;
+    longint driven;
+    longint credits_before;
+    longint credit;
+    longint waited;
+    longint expected;
+
+    period = 2 * limit + 5;
+    bound = 2 * limit + 3;
+    seen = retry_starts;
+    for (longint start = cycle; retry_starts == seen; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("taken_next_idle", "retry");
+      @(negedge clk);
+    end
+    first = last_retry_start;
+
+    // The write-back is driven offset cycles from the first cycle of the next retry. It is
+    // registered at the port and written into the FIFO, so it reaches the head 2 cycles later.
+    while (cycle < first + period + offset) @(negedge clk);
+    write_back(entry, driven, credits_before);
+    check("setup", driven == first + period + offset,
+          $sformatf("write-back driven in cycle %0d, planned %0d", driven, first + period + offset));
+    wait_taken("taken_next_idle", credits_before, credit);
+    waited = credit - driven - take_latency;
+    expected = expected_wait(first, period, driven + 2);
+    $display("limit %0d, offset %0d, FIFO write in cycle %0d of a retry: %0d cycles in the FIFO, expected %0d, bound %0d",
+             limit, offset, (driven + 1 - first) % period, waited, expected, bound);
+    check("taken_next_idle", waited == expected,
+          $sformatf("limit %0d offset %0d: taken after %0d cycles in the FIFO, next idle cycle after %0d",
+                    limit, offset, waited, expected));
+    check("fifo_wait_bound", waited <= bound,
+          $sformatf("limit %0d offset %0d: %0d cycles in the FIFO, bound 2L + 3 = %0d",
+                    limit, offset, waited, bound));
+
+    // the chain started by the take is the write-back's own, ending as overflow
+    mark();
+    for (longint start = cycle; overflows == overflows_mark; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("writeback_chain", "overflow of the write-back's chain");
+      @(negedge clk);
+    end
+    check("writeback_chain", kicks - kicks_mark == limit && chains - chains_mark == 1,
+          $sformatf("limit %0d offset %0d: %0d chains and %0d kicks from the take to the overflow",
+                    limit, offset, chains - chains_mark, kicks - kicks_mark));
+  endtask
+
+  // Offsets run from 3 cycles before the first cycle of a retry to 1 cycle after that of the
+  // next, one pending entry each, with a new fill when the entries run out.
+  task automatic case_writeback_during_retry(input int limit);
+    int offset;
+    offset = -3;
+    while (offset <= 2 * limit + 6) begin
+      fill(limit);
+      block();
+      for (int entry = 1; entry < PENDING_ENTRIES && offset <= 2 * limit + 6; entry++) begin
+        writeback_during_retry(limit, entry, offset);
+        offset++;
+      end
+      end_round();
+    end
+  endtask
+
+  task automatic expect_restart(input string name, input string when, input int chain_limit, input int limit);
+    wait_stop(name, limit);
+    check(name, overflows - overflows_mark == 1 && retries_since() == RETRY_LIMIT
+                && kicks - kicks_mark == (RETRY_LIMIT + 1) * chain_limit,
+          $sformatf("%s: %0d overflows, %0d retries and %0d kicks from the take, expected 1, %0d and %0d",
+                    when, overflows - overflows_mark, retries_since(), kicks - kicks_mark, RETRY_LIMIT,
+                    (RETRY_LIMIT + 1) * chain_limit));
+    $display("%s: %0d retries and %0d kicks after the write-back's chain", when, retries_since(),
+             kicks - kicks_mark - chain_limit);
+  endtask
+
+  // 64 failed retries, then none until a write-back is taken, which allows 64 more, both after
+  // a stop and in mid-count
+  task automatic case_count_restart(input int limit);
+    longint driven;
+    longint credits_before;
+    longint credit;
+    longint retries_earlier;
+
+    fill(limit);
+    mark();
+    block();
+    wait_stop("stop_after_64", limit);
+    check("stop_after_64", retries_since() == RETRY_LIMIT && kicks - kicks_mark == RETRY_LIMIT * limit
+                        && overflows == overflows_mark,
+          $sformatf("limit %0d: %0d retries, %0d kicks and %0d overflows before the stop, expected %0d, %0d and 0",
+                    limit, retries_since(), kicks - kicks_mark, overflows - overflows_mark, RETRY_LIMIT,
+                    RETRY_LIMIT * limit));
+    $display("limit %0d: %0d retries and %0d kicks before the first stop", limit, retries_since(),
+             kicks - kicks_mark);
+    hold_idle("stop_after_64", "after the stop");
+
+    write_back(1, driven, credits_before);
+    wait_taken("restart_by_writeback", credits_before, credit);
+    mark();
+    expect_restart("restart_by_writeback", $sformatf("limit %0d, write-back after the stop", limit), limit, limit);
+    hold_idle("stop_after_64", "after the second stop");
+
+    // A write-back taken after 30 retries starts the count from zero, not from 30.
+    write_back(2, driven, credits_before);
+    wait_taken("restart_by_writeback", credits_before, credit);
+    mark();
+    for (longint start = cycle; overflows == overflows_mark || retries_since() < 30; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("restart_by_writeback", "30 retries");
+      @(negedge clk);
+    end
+    write_back(3, driven, credits_before);
+    wait_taken("restart_by_writeback", credits_before, credit);
+    retries_earlier = retries_since();
+    mark();
+    expect_restart("restart_by_writeback", $sformatf("limit %0d, write-back after %0d retries", limit, retries_earlier),
+                   limit, limit);
+    hold_idle("stop_after_64", "after the third stop");
+  endtask
+
+  // A new kick limit starts no retry, after a stop or in mid-count. The write-backs show that
+  // the partition took each new limit.
+  task automatic case_kick_limit(input int limit);
+    int new_limit [3] = '{3, 255, 1};
+    longint driven;
+    longint credits_before;
+    longint credit;
+
+    foreach (new_limit[i]) begin
+      cfg_kick_limit = 8'(new_limit[i]);
+      hold_idle("no_restart_by_limit", $sformatf("after the limit went to %0d at a stop", new_limit[i]));
+    end
+
+    write_back(4, driven, credits_before);
+    wait_taken("no_restart_by_limit", credits_before, credit);
+    mark();
+    expect_restart("no_restart_by_limit", $sformatf("limit %0d then 3, 255 and 1, write-back after the stop", limit),
+                   1, 1);
+    hold_idle("no_restart_by_limit", "after the stop at limit 1");
+
+    write_back(5, driven, credits_before);
+    wait_taken("no_restart_by_limit", credits_before, credit);
+    mark();
+    for (longint start = cycle; overflows == overflows_mark || retries_since() < 20; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("no_restart_by_limit", "20 retries");
+      @(negedge clk);
+    end
+    cfg_kick_limit = 8'd4;
+    wait_stop("no_restart_by_limit", 4);
+    check("no_restart_by_limit", retries_since() == RETRY_LIMIT && kicks - kicks_mark > RETRY_LIMIT + 1,
+          $sformatf("limit 1 then 4 after 20 retries: %0d retries and %0d kicks from the take, expected %0d retries and some at 4 kicks",
+                    retries_since(), kicks - kicks_mark, RETRY_LIMIT));
+    $display("limit 1 then 4 after 20 retries: %0d retries and %0d kicks from the take", retries_since(),
+             kicks - kicks_mark);
+    hold_idle("no_restart_by_limit", "after the stop at limit 4");
+    end_round();
+  endtask
+
+  initial begin
+    string key_file;
+    key_file = "tests/cases/retry_directed/colliding_keys.hex";
+    void'($value$plusargs("keys=%s", key_file));
+    $readmemh(key_file, key_word);
+    for (int i = 0; i < KEYS; i++) begin
+      if ($isunknown(key_word[i])) begin
+        $display("FAIL setup: key %0d missing from %s", i, key_file);
+        $finish;
+      end
+    end
+
+    @(negedge clk);
+    case_writeback_during_retry(1);
+    case_writeback_during_retry(3);
+    case_writeback_during_retry(8);
+    case_count_restart(8);
+    case_kick_limit(8);
+    case_count_restart(2);
+    case_kick_limit(2);
+    finish_run();
+  end
+
+endmodule
