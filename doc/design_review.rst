@@ -152,7 +152,7 @@ The retry of overflow entries changed the architecture after the second review, 
      - A write-back arrives two cycles after a retry started. "Goes first" did not say whether the retry is abandoned.
      - ambiguity
      - Rule 5 now says that a retry runs to its end, the write-back waits up to 2 *L* + 3 cycles and is taken ahead of any further retry.
-     - no directed step; listed as open in the README
+     - the directed retry test (tests/cases/retry_directed): taken ahead of any further retry at all 54 offsets; the wait bound fails where the write-back enters the FIFO in the retry's first cycle (2 *L* + 4 cycles), a listed miss in the README
    * - T6
      - Entry 3 cannot be placed and entry 9 can: the order is 3, 9, 3. Wrap-around after entry 15, and the start after a core reset.
      - correct; reset value unclear
@@ -162,7 +162,7 @@ The retry of overflow entries changed the architecture after the second review, 
      - 16 entries in overflow, none placeable: the engine stops after 64 retries (1,344 cycles at a limit of 8). A late write-back can only come while fewer than 16 entries are ``OVERFLOW``.
      - ambiguity
      - The specification defines the stop and what the ports, ``STATUS`` and the counters show, and that a late write-back starts the count again.
-     - the unplaceable steps at kick limits 8 and 255 in bench run ``overflow`` (``KICKS`` grows by exactly 64 *L*, then stays)
+     - the unplaceable steps at kick limits 8 and 255 in bench run ``overflow`` (``KICKS`` grows by exactly 64 *L*, then stays), and the directed retry test (a write-back after the stop, or after 30 retries, gives exactly 64 more retries)
    * - T8
      - A retry while a lookup holds a reservation; a lookup of the carried key; reuse of an entry freed by a retry.
      - correct
@@ -182,7 +182,7 @@ The retry of overflow entries changed the architecture after the second review, 
      - Software raises ``KICK_LIMIT`` after the engine stopped retrying.
      - ambiguity
      - Rule 6 now says that a write to ``KICK_LIMIT`` does not start the count again, so only a write-back or a core reset does.
-     - not tested
+     - the directed retry test (tests/cases/retry_directed): changes of the limit to 3, 255 and 1 after the stop give no kick in 3,000 cycles each, and a change after 20 retries still stops at 64
    * - T12
      - All 16 entries ``PENDING`` and none ``OVERFLOW``; an intake head that also lacks a response credit.
      - ambiguity
