@@ -78,16 +78,16 @@ Power
 
 The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's.
 
-The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 67.0 mW on the virus run and 74.6 mW on the sustained run (run record-41e777c).
+The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 64.7 mW on the virus run and 71.3 mW on the sustained run (run release-c0cf6a0).
 
-``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run record-41e777c, with the partition at its virus load and the top at its sustained load, both at 1.25 times, the block's worst node is 1.68% on VDD, at a register file clock buffer in the hub, and 1.60% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.5 to 7.5 mA on the sustained run, and the bumps together carry the block's current to within 0.002%. These figures are estimates, because the SRAM power is a fixed figure a macro.
+``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run release-c0cf6a0, with both levels at their sustained load (the larger at each level) at 1.25 times, the block's worst node is 1.35% on VDD, among the top's own cells in the hub, and 1.43% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.4 to 7.3 mA on the sustained run, and the bumps together carry the block's current to within 0.003%. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------
 
 The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``. ``make partition`` writes the partition's functional views to ``build/partition/views``, and ``make partition-shift-views`` adds the partition's shift models beside them. ``make top-handoff`` builds those first when they are missing or older than their inputs.
 
-The views below come from run release-27b670c, the ``make signoff`` of release 1.0 (commit 27b670c) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``27b670c``. The hand-off files were first written in run handoff-4a919e8 on the layouts of run clean-463c227, and the release run gave the same layouts, byte for byte in their final DEFs, and the same timing figures.
+The views below come from run release-c0cf6a0, the ``make signoff`` of release 1.1 (commit c0cf6a0) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``c0cf6a0``. The release run rebuilt the layouts of run record-c89325c byte for byte in their final DEFs. Release 1.0's views (run release-27b670c) are built the same way from its commit 27b670c.
 
 .. list-table::
    :header-rows: 1
@@ -97,48 +97,48 @@ The views below come from run release-27b670c, the ``make signoff`` of release 1
      - run
    * - ``vdb_top.gds``
      - the merged layout of the top and its four partitions
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top.def``
      - the routed top with the partitions as placed macros, with the L as its die area
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top.lef``
      - the block's abstract, with its pins, the L on the layer OVERLAP and every obstruction cut to the L
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_overlap.lef``
      - the technology LEF addition that defines OVERLAP
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
      - functional timing models of the block
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top_shift_slow.lib``, ``vdb_top_shift_typical.lib``, ``vdb_top_shift_fast.lib``
      - scan shift timing models of the block
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top.v``, ``vdb_partition.v``
      - the top's netlist without physical-only cells, and the partition's
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
      - the top's own extracted wires (the partitions' are in their views)
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
      - the constraints of each mode
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
      - the scan chains of each level, flop by flop
-     - release-27b670c
+     - release-c0cf6a0
    * - ``manifest.txt``
      - every file of the folder with its size and SHA-256, and the commit and run that wrote them
-     - release-27b670c
+     - release-c0cf6a0
    * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``
      - the IR report with its tables and the whole block's drop maps, from ``make ir-report``
-     - release-27b670c
+     - release-c0cf6a0
 
 Manifest
 ~~~~~~~~
 
-``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-27b670c names commit 27b670ccbbc8c302c5ce60e4c5d937917f00569a, not dirty, and lists 27 files.
+``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-c0cf6a0 names commit c0cf6a013f3934aa20187eaee5268194a9c8060b, not dirty, and lists 27 files.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ Timing models
 
 Each model is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast model would take the slow delays and hide hold misses at the top. Each mode's SDC is read without its ``set_driving_cell`` lines, which the model would otherwise count into every arc. The block's shift models are written with the partition's shift models of the same corner loaded for the four copies. The models carry the paths between ``clk`` and ``axil_clk`` inside the block.
 
-Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-27b670c, and equal those of run handoff-4a919e8.
+Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-c0cf6a0.
 
 .. list-table::
    :header-rows: 1
@@ -179,35 +179,35 @@ Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` 
      - FF setup
      - FF hold
    * - ``vdb_top`` functional
-     - 19.3
-     - -6.3
-     - 151.4
-     - -2.6
-     - 217.0
-     - 0.1
-   * - ``vdb_top`` shift
-     - 5,470.5
-     - -6.3
-     - 5,616.2
-     - -2.6
-     - 5,691.6
-     - 0.1
-   * - ``vdb_partition`` functional
-     - 99.6
-     - 23.2
-     - 190.2
-     - 16.3
+     - 13.4
+     - -18.1
+     - 162.5
+     - -8.0
      - 235.8
-     - 5.8
+     - -0.8
+   * - ``vdb_top`` shift
+     - 5,449.2
+     - -18.1
+     - 5,602.0
+     - -8.0
+     - 5,678.5
+     - -0.8
+   * - ``vdb_partition`` functional
+     - 49.8
+     - 26.0
+     - 199.2
+     - 11.8
+     - 233.5
+     - 1.6
    * - ``vdb_partition`` shift
-     - 3,730.6
-     - 23.2
-     - 3,813.8
-     - 16.3
-     - 3,859.4
-     - 5.8
+     - 3,748.8
+     - 26.0
+     - 3,822.8
+     - 11.8
+     - 3,857.1
+     - 1.6
 
-The block's hold figures are the same in both modes. The misses at SS and TC are both on the input port ``s_axil_wdata[8]`` into ``u_axil_slave.write_data[8]``, timed from a minimum input delay of zero at the mean clock arrival and without the SDC's driving cell, so they are not sign-off figures. The models carry such paths as hold arcs of the ports, which the chip's timing checks against the real arrival.
+The block's hold figures are the same in both modes. The misses are on four ``s_axil_wdata`` inputs into ``u_axil_slave.write_data``: bits 7, 9, 2 and 28 at SS (18.1, 17.4, 13.4 and 2.9 ps), bits 7, 9 and 2 at TC (8.0, 6.8 and 6.8 ps) and bits 7 and 2 at FF (0.8 and 0.6 ps). Each path is the port's input buffer and one gate. It is timed from a minimum input delay of zero at the mean arrival of ``axil_clk`` at the ports (493.1 ps at SS) against flops whose clock arrives 75 ps later (567.8 ps), and without the SDC's driving cell, so these are not sign-off figures. In release 1.0 the worst was 6.3 ps at SS on bit 8. The models carry such paths as hold arcs of the ports, which the chip's timing checks against the real arrival.
 
 The partition's shift constraints set no case on ``scan_en``, so its shift models keep the paths through both inputs of every scan flop. The block's shift constraints tie ``scan_en`` high, but a tie cannot prune paths inside a model, so the block's shift models are pessimistic on paths through the four copies.
 
@@ -216,7 +216,7 @@ With four threads, ``make top-handoff`` took 69 s in run handoff-4a919e8. The pa
 Scan description
 ~~~~~~~~~~~~~~~~
 
-The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from run release-27b670c. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
+The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from run release-c0cf6a0. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +231,10 @@ The scan description gives every chain at the ports of its own level, so that te
      - 7,396
    * - ``vdb_top_scan.csv``
      - 98 (29 on ``clk`` and 1 on ``axil_clk`` in the top, 68 in the partitions)
-     - 447
-     - 42,653
+     - 449
+     - 42,733
 
 Status
 ------
 
-Release 1.0 is commit 27b670c. Both levels were signed off in one ``make signoff`` from a clean checkout of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, and ``signoff run --release`` passing at each level (run release-27b670c). The README lists what is still open.
+Release 1.1 is commit c0cf6a0. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, and ``signoff run --release`` passing at each level (run release-c0cf6a0). Release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.

@@ -404,3 +404,14 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - area-recovery, figures-against-1.0, size-by-unit
+   * - release-c0cf6a0
+     - c0cf6a0
+     - both
+     - release 1.1: one make signoff from a fresh clone with an empty build folder, lock and record compared: SIGNOFF PASS at both levels (29 and 30 checks), the final DEFs byte for byte those of record-c89325c, sustained runs, own checks, IR map and report, hand-off with its self-test; then signoff run --release passing at each level; 75 minutes, then 11 and 37 minutes
+     - +70.5 / +23.2
+     - 0
+     - +9.3 / +8.9
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - release-1.1, power-by-unit, size-by-unit, figures-against-1.0

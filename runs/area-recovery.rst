@@ -249,4 +249,37 @@ Run record-c89325c (commit c89325c, one ``make signoff --record`` from a fresh c
 
 Three figures moved the wrong way. The partition's leakage rose by 14%, because its timing repair took more cells to the faster threshold flavors (SLVT 1.1% to 1.8% of its cells), at a partition setup slack of +70.5 ps against +100.2 ps. The mutant draws caught one fewer at each level, still above the bars of 85% and 70%, and the survivors are listed with their clauses in runs/function-checks.rst. The partition's virus run now draws less than its sustained run (13.17 against 13.36 mW); the IR maps take each level at its higher run, so no IR figure rests on the lower one.
 
+Power by unit
+-------------
+
+runs/power-by-unit.rst (``make power-table``) sets each unit's power on both workloads beside release 1.0's, from the four power runs of run release-c0cf6a0, whose layouts are those of run record-c89325c. The partition's virus run lost 0.46 mW and its sustained run 0.14 mW, and four units make the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition unit
+     - virus (mW)
+     - sustained (mW)
+   * - clock tree
+     - -0.286
+     - -0.180
+   * - intake FIFO
+     - -0.141
+     - -0.095
+   * - way memories (the cells at the SRAM pins)
+     - -0.119
+     - -0.002
+   * - stash
+     - +0.160
+     - +0.057
+   * - whole partition
+     - -0.460
+     - -0.141
+
+The virus's partitions spend most cycles in eviction chains, so the intake FIFO and the write-back FIFO hold their heads while the engine kicks. In release 1.0 the heads loaded through an enable on the free-running clock, and they now sit behind clock gates that close while the head holds. The intake FIFO's flops saw a clock edge in 7% of cycles on the virus run and see one in 2% now, while on the sustained run, whose heads move nearly every cycle, the figure stayed at 8%. The clock tree lost its share of the same edges. The stash went the other way: its compares are now kept as one XOR a bit on the flops' outputs, and those gates follow the compare key in every cycle. The virus alternates complementary keys, so they toggle on most bits and drew 0.16 mW more, against 0.06 mW on the sustained run. The way memories' cells drew 0.12 mW less on the virus run with 39 more cells. They are the hold buffers and repair cells between the engine and the SRAM inputs, which the virus drives on every kick, and the repair chose them afresh on each layout. We did not break that figure down further.
+
+At the top the own logic lost 0.48 mW on the virus run and 1.52 mW on the sustained run. The dispatch queues (-1.60 mW sustained), the reorder unit (-0.57 mW virus, -0.49 mW sustained) and the mirror and retire units gave most of it, and the clock tree gained 0.37 and 0.45 mW with its 47 more buffers behind the new clock gates. The script gives a cell to the unit that owns most named cells around it, and with the mirror's entries holding an offset bit much of the ID choice now counts with the egress FIFOs (4,678 cells against 2,371). The mirror and egress rows should therefore be read together: 0.513 to 0.485 mW on the virus run and 1.306 to 1.283 mW on the sustained run. Sign-off charges each partition copy in the top's sustained run with the power of the partition's virus run, so the partitions' row of both top runs is 4 x 13.17 mW.
+
+The virus is the locked bench of release 1.0 and stays as it is. On the virus run the partition now draws more than on the sustained run in the pending table, the stash, the insert engine, the valid store and the way memories, and less in the two FIFOs, the lookup pipeline, the port registers and the clock tree. The IR maps take each level at its higher run.
+
 Not checked here: the figures in this record come from the flow's own reports and the scratch runs, not from sign-off. The formal comparison of the top's release 1.0 RTL with a netlist of the new RTL ended undecided at its 1,500 s budget, so the top's units rest on the comparison tests that run each changed unit beside its release 1.0 copy (``make unit-tests``). The partition's release 1.0 RTL was proved equal to its new netlist from a reset, with ``scan_en`` held low.

@@ -1,9 +1,9 @@
-.. Written by scripts/release_compare.py from the sign-off reports of run record-c89325c (commit c89325c) and the figures of run release-27b670c (commit 27b670c) in runs/release-1.0-figures.csv.
+.. Written by scripts/release_compare.py from the sign-off reports of run release-c0cf6a0 (commit c0cf6a0) and the figures of run release-27b670c (commit 27b670c) in runs/release-1.0-figures.csv.
 
-Run record-c89325c against release 1.0
-======================================
+Run release-c0cf6a0 against release 1.0
+=======================================
 
-These tables set the sign-off figures of run record-c89325c (commit c89325c) beside those of release 1.0, run release-27b670c (commit 27b670c). The area, placement, utilisation and slack figures and the virus power come from the sign-off run of each level. The sustained power and IR drop come from the power and IR run of the same layout on the sustained workload. Slack is the worst over the corners and modes. A change is the figure now less the figure of release 1.0, and the last column gives it as a share of the release 1.0 figure.
+These tables set the sign-off figures of run release-c0cf6a0 (commit c0cf6a0) beside those of release 1.0, run release-27b670c (commit 27b670c). The area, placement, utilisation and slack figures and the virus power come from the sign-off run of each level. The sustained power and IR drop come from the power and IR run of the same layout on the sustained workload. Slack is the worst over the corners and modes. A change is the figure now less the figure of release 1.0, and the last column gives it as a share of the release 1.0 figure.
 
 Partition (vdb_partition)
 -------------------------
@@ -13,7 +13,7 @@ Partition (vdb_partition)
 
    * - figure
      - release 1.0 (release-27b670c)
-     - now (record-c89325c)
+     - now (release-c0cf6a0)
      - change
      - change (%)
    * - ``cell_area_um2``
@@ -100,7 +100,7 @@ Top (vdb_top)
 
    * - figure
      - release 1.0 (release-27b670c)
-     - now (record-c89325c)
+     - now (release-c0cf6a0)
      - change
      - change (%)
    * - ``cell_area_um2``

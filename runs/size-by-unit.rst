@@ -1,9 +1,9 @@
-.. Written by scripts/size_by_unit.py from the results of run record-c89325c (commit c89325c), beside run release-27b670c (commit 27b670c) as read from runs/size-by-unit-1.0.csv.
+.. Written by scripts/size_by_unit.py from the results of run release-c0cf6a0 (commit c0cf6a0), beside run release-27b670c (commit 27b670c) as read from runs/size-by-unit-1.0.csv.
 
-Size by unit, run record-c89325c
-================================
+Size by unit, run release-c0cf6a0
+=================================
 
-These tables count the cells of run record-c89325c (commit c89325c) by the RTL unit they belong to. The synthesized netlists and final DEFs read are the files whose sha256 sign-off recorded in its reports. Flops, clock gates and macros keep their RTL instance names, so their unit is read from the name. Combinational cells lose their names, so each is counted with the unit that owns the most named cells in its fan-in and fan-out cones. Flops that reach more than 8 named cells (reset, selects and common operands) are left out of the fan-in. Logic between two units (a read port, a write multiplexer) can therefore land on either side of the RTL border, and the lookup pipeline includes the four way compares.
+These tables count the cells of run release-c0cf6a0 (commit c0cf6a0) by the RTL unit they belong to. The synthesized netlists and final DEFs read are the files whose sha256 sign-off recorded in its reports. Flops, clock gates and macros keep their RTL instance names, so their unit is read from the name. Combinational cells lose their names, so each is counted with the unit that owns the most named cells in its fan-in and fan-out cones. Flops that reach more than 8 named cells (reset, selects and common operands) are left out of the fan-in. Logic between two units (a read port, a write multiplexer) can therefore land on either side of the RTL border, and the lookup pipeline includes the four way compares.
 
 Placed instances are the cells sign-off counts, without fillers, decaps, tap cells and macros. Cells that layout added are counted by kind in the rows marked (added). The hold and repair cells are also listed with the unit of the nearest cell they drive, and repair cells include the logic that timing repair restructured.
 
@@ -226,7 +226,7 @@ Partition (vdb_partition)
      -
      -
 
-Synthesis wrote 17,720 standard cells, which is sign-off's ``synth_cells`` (17,720). Layout removed 188 of them and added 3,025, which gives 20,557 placed instances, the ``placed_cells`` figure of sign-off's report /var/cache/conway-vdb/rec2-build/signoff/vdb_partition/report.json.
+Synthesis wrote 17,720 standard cells, which is sign-off's ``synth_cells`` (17,720). Layout removed 188 of them and added 3,025, which gives 20,557 placed instances, the ``placed_cells`` figure of sign-off's report build/signoff/vdb_partition/report.json.
 Every flop was swapped to its scan twin in place, which adds no instance and takes the flops' area from 2,157.0 to 2,698.3 um2 (a factor of 1.25).
 Of the 495 hold buffers, 84 sit on scan paths alone, so every load they reach is a scan input.
 
@@ -662,7 +662,7 @@ Top (vdb_top)
      -
      -
 
-Synthesis wrote 29,159 standard cells, which is sign-off's ``synth_cells`` (29,159). Layout removed 51 of them and added 8,962, which gives 38,070 placed instances, the ``placed_cells`` figure of sign-off's report /var/cache/conway-vdb/rec2-build/signoff/vdb_top/report.json.
+Synthesis wrote 29,159 standard cells, which is sign-off's ``synth_cells`` (29,159). Layout removed 51 of them and added 8,962, which gives 38,070 placed instances, the ``placed_cells`` figure of sign-off's report build/signoff/vdb_top/report.json.
 Every flop was swapped to its scan twin in place, which adds no instance and takes the flops' area from 3,836.0 to 4,820.0 um2 (a factor of 1.26).
 Of the 3,217 hold buffers, 305 sit on scan paths alone, so every load they reach is a scan input.
 
