@@ -4,8 +4,8 @@
 // is written in its place, and the victim becomes the carried entry, which tries its other
 // three ways next. At the kick limit the carried entry goes to the stash, or stays in the
 // pending table as overflow when the stash is full. While a lookup waits for a pending entry
-// and no write-back is queued, the overflow entries are taken back in turn in the same way,
-// until RETRY_LIMIT retries in a row have placed nothing.
+// and no write-back is queued or arriving, the overflow entries are taken back in turn in the
+// same way, until RETRY_LIMIT retries in a row have placed nothing.
 module vdb_part_insert
   import vdb_pkg::*;
 (
@@ -14,6 +14,7 @@ module vdb_part_insert
   input  logic [7:0]                            kick_limit,
 
   input  logic                                  writeback_valid,
+  input  logic                                  writeback_arriving,
   input  logic [PENDING_INDEX_BITS-1:0]         writeback_index,
   input  logic [ID_BITS-1:0]                    writeback_id,
   output logic                                  writeback_pop,
@@ -91,8 +92,9 @@ module vdb_part_insert
 
   // start of an insert
   assign writeback_pop = state == STATE_IDLE && writeback_valid;
-  // A retry waits while a lookup still holds a reservation, since a hit releases it next cycle.
-  assign retry_start = state == STATE_IDLE && !writeback_valid && overflow_valid
+  // A retry waits while a lookup still holds a reservation, since a hit releases it next cycle,
+  // and while a write-back enters the FIFO, which would otherwise wait for the whole retry.
+  assign retry_start = state == STATE_IDLE && !writeback_valid && !writeback_arriving && overflow_valid
                        && head_valid && !pending_available && !resolving
                        && retries_failed != RETRY_COUNT_BITS'(RETRY_LIMIT);
   assign start = writeback_pop || retry_start;

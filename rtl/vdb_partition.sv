@@ -314,6 +314,7 @@ module vdb_partition
     .reset(reset),
     .kick_limit(cfg_kick_limit_q),
     .writeback_valid(writeback_valid),
+    .writeback_arriving(wb_valid_q),
     .writeback_index(writeback_data[PENDING_INDEX_BITS-1:0]),
     .writeback_id(writeback_data[PENDING_INDEX_BITS +: ID_BITS]),
     .writeback_pop(writeback_pop),
