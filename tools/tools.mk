@@ -39,6 +39,9 @@ PARTITION_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_slew 55
 # repair of the routed partition
 PARTITION_TOOL_HOOKS = PARTITION_ROUTED_REPAIR=$(ROOT)/tools/partition_routed_repair.tcl
 
+# functional ECO of the routed partition
+PARTITION_ECO_SCRIPT = $(ROOT)/tools/partition_eco.tcl
+
 # The stock flow with the router of our choice; the netlist always comes from synthesis above.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
