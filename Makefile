@@ -21,6 +21,7 @@ FORCE:
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include flow/eco.mk
 include flow/partition.mk
 include flow/top.mk
 include signoff/signoff.mk

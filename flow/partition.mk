@@ -3,6 +3,7 @@
 PARTITION_BUILD = $(ROOT)/$(BUILD)/partition
 PARTITION_CONFIG = $(ROOT)/flow/partition/config.mk
 PARTITION_RESULTS = $(PARTITION_BUILD)/work/results/asap7/vdb_partition/base
+PARTITION_IMPLEMENT_RESULTS = $(PARTITION_BUILD)/implement/results/asap7/vdb_partition/base
 PARTITION_NETLIST = $(PARTITION_BUILD)/synth/vdb_partition.v
 PARTITION_RTL ?= rtl/vdb_pkg.sv rtl/vdb_h3_pkg.sv rtl/vdb_clock_gate.sv rtl/vdb_reset_tree.sv \
   rtl/vdb_sram_256x128.sv $(sort $(wildcard rtl/vdb_part_*.sv)) rtl/vdb_partition.sv
@@ -12,14 +13,19 @@ FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 # The platform sets its own list, so ours goes on the command line. Flops without a scan twin,
 # latches and clock gates are never added by the layout steps.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFASRHQN*
-PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD)/work \
+# $(call partition_flow,RESULTS): the layout in work is the one handed off, and implement holds
+# a layout made afresh from synthesis, which a release that patches an earlier layout leaves aside.
+partition_flow = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(abspath $(1)/../../../..) \
   PARTITION_BUILD=$(PARTITION_BUILD) DONT_USE_CELLS='$(PARTITION_DONT_USE)' CTS_ARGS='$(PARTITION_CTS_ARGS)' $(PARTITION_TOOL_HOOKS) \
-  -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
+  -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
+PARTITION_FLOW = $(call partition_flow,$(PARTITION_RESULTS))
+PARTITION_IMPLEMENT_FLOW = $(call partition_flow,$(PARTITION_IMPLEMENT_RESULTS))
 
 # stage databases and hand-off files
-PARTITION_PLACED = $(PARTITION_RESULTS)/3_place.odb
-PARTITION_CTS = $(PARTITION_RESULTS)/4_cts.odb
-PARTITION_GRT = $(PARTITION_RESULTS)/5_1_grt.odb
+PARTITION_PLACED = $(PARTITION_IMPLEMENT_RESULTS)/3_place.odb
+PARTITION_CTS = $(PARTITION_IMPLEMENT_RESULTS)/4_cts.odb
+PARTITION_GRT = $(PARTITION_IMPLEMENT_RESULTS)/5_1_grt.odb
+PARTITION_IMPLEMENTED = $(PARTITION_IMPLEMENT_RESULTS)/5_route.odb
 PARTITION_ROUTED = $(PARTITION_RESULTS)/5_route.odb
 PARTITION_FINAL_DEF = $(PARTITION_BUILD)/vdb_partition_final.def
 PARTITION_FINAL_GDS = $(PARTITION_BUILD)/vdb_partition_final.gds
@@ -30,15 +36,15 @@ PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/vdb_partition.lef $(PARTITION_VIEWS)/v
   $(PARTITION_VIEWS)/vdb_partition_$(corner).spef $(PARTITION_VIEWS)/vdb_partition_$(corner)_latency.txt)
 PARTITION_SRAM_POWER_LIB = $(PARTITION_BUILD)/power/fakeram_256x128.lib
 
-# $(call partition_report,STAGE,SDC,REPORT,DEF)
+# $(call partition_report,STAGE,SDC,REPORT,DEF[,FLOW])
 define partition_report
-$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/partition/report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+$(or $(5),$(PARTITION_FLOW)) run RUN_SCRIPT=$(ROOT)/flow/partition/report.tcl RUN_LOG_NAME_STEM=$(1)_report \
   PARTITION_STAGE=$(1) PARTITION_STAGE_SDC=$(2) PARTITION_REPORT=$(PARTITION_BUILD)/$(3) PARTITION_DEF=$(4)
 endef
 
 .PHONY: partition partition-synth partition-floorplan partition-place partition-report partition-early \
   ci-partition-place partition-cts partition-grt partition-route partition-finish partition-views \
-  partition-shift-views partition-sram-power
+  partition-shift-views partition-sram-power partition-implement partition-eco
 
 partition: partition-views partition-sram-power
 
@@ -54,11 +60,11 @@ $(PARTITION_NETLIST): $(STAMPS)/partition_synth.sha
 # Floorplan and placement start afresh from the netlist: they take under a minute, and stale
 # stages never survive. Each later stage starts from the database of the one before.
 define partition_floorplan
-rm -rf $(PARTITION_BUILD)/work
-mkdir -p $(PARTITION_RESULTS)
-cp $(PARTITION_NETLIST) $(PARTITION_RESULTS)/1_2_yosys.v
-cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
-$(PARTITION_FLOW) floorplan
+rm -rf $(PARTITION_BUILD)/implement
+mkdir -p $(PARTITION_IMPLEMENT_RESULTS)
+cp $(PARTITION_NETLIST) $(PARTITION_IMPLEMENT_RESULTS)/1_2_yosys.v
+cp $(PARTITION_SDC) $(PARTITION_IMPLEMENT_RESULTS)/1_2_yosys.sdc
+$(PARTITION_IMPLEMENT_FLOW) floorplan
 endef
 
 partition-floorplan: $(PARTITION_NETLIST)
@@ -68,11 +74,11 @@ partition-place: $(PARTITION_PLACED)
 
 $(PARTITION_PLACED): $(PARTITION_NETLIST) $(STAMPS)/partition_layout.sha
 	$(partition_floorplan)
-	$(PARTITION_FLOW) place
+	$(PARTITION_IMPLEMENT_FLOW) place
 
 # figures of the placed partition, and its DEF for the early sign-off
 partition-report: partition-place
-	$(call partition_report,3_place,3_place.sdc,place_report.txt,$(PARTITION_BUILD)/vdb_partition_placed.def)
+	$(call partition_report,3_place,3_place.sdc,place_report.txt,$(PARTITION_BUILD)/vdb_partition_placed.def,$(PARTITION_IMPLEMENT_FLOW))
 
 ci-partition-place: partition-report
 
@@ -83,21 +89,42 @@ partition-early: partition-report
 partition-cts: $(PARTITION_CTS)
 
 $(PARTITION_CTS): $(PARTITION_PLACED)
-	$(PARTITION_FLOW) do-cts
-	$(call partition_report,4_cts,4_cts.sdc,cts_report.txt,$(PARTITION_BUILD)/vdb_partition_cts.def)
+	$(PARTITION_IMPLEMENT_FLOW) do-cts
+	$(call partition_report,4_cts,4_cts.sdc,cts_report.txt,$(PARTITION_BUILD)/vdb_partition_cts.def,$(PARTITION_IMPLEMENT_FLOW))
 
 # global routing, with repair on its parasitics
 partition-grt: $(PARTITION_GRT)
 
 $(PARTITION_GRT): $(PARTITION_CTS)
-	$(PARTITION_FLOW) do-5_1_grt
-	$(call partition_report,5_1_grt,5_1_grt.sdc,grt_report.txt,$(PARTITION_BUILD)/vdb_partition_grt.def)
+	$(PARTITION_IMPLEMENT_FLOW) do-5_1_grt
+	$(call partition_report,5_1_grt,5_1_grt.sdc,grt_report.txt,$(PARTITION_BUILD)/vdb_partition_grt.def,$(PARTITION_IMPLEMENT_FLOW))
 
-# detailed routing and filler cells
-partition-route: $(PARTITION_ROUTED)
+# detailed routing and filler cells of a layout made afresh
+partition-implement: $(PARTITION_IMPLEMENTED)
 
-$(PARTITION_ROUTED): $(PARTITION_GRT)
-	$(PARTITION_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(PARTITION_IMPLEMENTED): $(PARTITION_GRT)
+	$(PARTITION_IMPLEMENT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The routed layout that is handed off: release 1.1's, with the changed logic of the new netlist
+# placed and routed into it as a functional ECO. The new netlist first takes the layout's scan
+# flops and chains, so that the two differ only in logic.
+partition-route partition-eco: $(PARTITION_ROUTED)
+
+PARTITION_ECO_START = $(ECO_START_PARTITION)/work/results/asap7/vdb_partition/base
+PARTITION_ECO_NETLIST = $(PARTITION_RESULTS)/5_eco.v
+STAMP_FILES_partition_eco = $(PARTITION_SDC) flow/partition/config.mk flow/common/scan_netlist.py $(PARTITION_ECO_SCRIPT)
+
+$(PARTITION_ROUTED): $(ECO_START_DONE) $(PARTITION_NETLIST) $(STAMPS)/partition_eco.sha
+	rm -rf $(PARTITION_BUILD)/work
+	mkdir -p $(PARTITION_RESULTS)
+	cp $(PARTITION_NETLIST) $(PARTITION_RESULTS)/1_2_yosys.v
+	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
+	cp $(PARTITION_ECO_START)/6_final.odb $(PARTITION_RESULTS)/5_eco_start.odb
+	cp $(PARTITION_ECO_START)/6_final.sdc $(PARTITION_RESULTS)/5_eco_start.sdc
+	python3 flow/common/scan_netlist.py $(PARTITION_ECO_START)/6_final.v $(PARTITION_NETLIST) $(PARTITION_ECO_NETLIST)
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(PARTITION_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco \
+	  ECO_NETLIST=$(PARTITION_ECO_NETLIST) ECO_REPORT=$(PARTITION_BUILD)/eco_report.txt
+	cat $(PARTITION_BUILD)/eco_report.txt
 
 # final database, DEF and GDS, and the figures on extracted parasitics
 partition-finish: $(PARTITION_FINAL_GDS)

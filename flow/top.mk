@@ -73,6 +73,40 @@ STAMP_FILES_top_route = flow/top/route_post.tcl tools/top_routed_repair.tcl
 STAMP_FILES_top_finish = flow/top/final_pre.tcl
 STAMP_FILES_regfile_power = $(REGFILE_LIB) flow/common/sram_power_view.py
 
+ifdef ECO_START_COMMIT
+# The top of release 1.1 is kept as it was routed: its netlist and every stage's database come from
+# the start build, and only the GDS is merged again, with the partition's new layout. The reports
+# and pictures are made again, with the partition's new views.
+$(TOP_NETLIST): $(ECO_START_DONE)
+	rm -rf $(TOP_BUILD)/synth
+	mkdir -p $(TOP_BUILD)
+	cp -r $(ECO_START_TOP)/synth $(TOP_BUILD)/synth
+
+$(TOP_ROUTED): $(ECO_START_DONE)
+	rm -rf $(TOP_RESULTS)
+	mkdir -p $(dir $(TOP_RESULTS))
+	cp -r $(ECO_START_TOP)/results/asap7/vdb_top/base $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
+
+$(TOP_PLACED) $(TOP_CTS) $(TOP_GRT): $(TOP_ROUTED)
+
+top-place top-cts top-grt top-route: $(TOP_ROUTED)
+
+top-report: $(TOP_PLACED)
+	$(call top_report,3_place,placed_report.txt,vdb_top_placed.def)
+	$(call top_picture,vdb_top_placed.def,vdb_top_placed.png)
+
+top-finish: $(TOP_FINAL_GDS)
+
+$(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS)
+	$(TOP_FLOW) do-gds
+	cp $(ECO_START_TOP)/vdb_top_final.def $(TOP_FINAL_DEF)
+	cmp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
+	$(call top_report,6_final,final_report.txt,vdb_top_final_report.def)
+	$(call top_picture,vdb_top_final.def,vdb_top_final.png)
+
+else
 $(TOP_NETLIST): $(STAMPS)/top_synth.sha $(PARTITION_LIB)
 	$(call synthesize,vdb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(abspath $(PARTITION_LIB)) $(REGFILE_LIB))
 
@@ -130,6 +164,8 @@ $(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS) $(STAMPS)/top_finish.sha
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
 	$(call top_report,6_final,final_report.txt,vdb_top_final_report.def)
 	$(call top_picture,vdb_top_final.def,vdb_top_final.png)
+
+endif
 
 # Regfile power view for sign-off: the specification's macro power replaces the kit's own figures.
 top-regfile-power: $(TOP_REGFILE_POWER_LIB)
