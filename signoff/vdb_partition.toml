@@ -66,3 +66,13 @@ mode = "func"
 workload = "$power_workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Release 1.2 patches the routed layout of release 1.1 by a functional ECO. Only the new and resized
+# cells may be placed, and the pins, their order, the outline and the clock tree stay as they were.
+[frozen]
+start = "build/start/source/build/partition/vdb_partition_final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "functional ECO of the retry start on the routed layout of release 1.1"
+# The ECO replaces this OR3 gate of the retry start by an OR5 gate that also takes the write-back
+# entering the FIFO, so the start cell is removed.
+except = ["_16692_"]
