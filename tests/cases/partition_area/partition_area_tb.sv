@@ -185,6 +185,8 @@ module partition_area_tb;
   int unsigned store_sets;
   int max_stash_level;
   int unsigned mismatches;
+  int unsigned compared;
+  int unsigned retries_held;
 
   task automatic clear_sender();
     request_credits = 0;
@@ -196,6 +198,14 @@ module partition_area_tb;
     wb_valid = 1'b0;
     rsp_credit = 1'b0;
   endtask
+
+  // Release 1.2 holds a retry back in a cycle in which a write-back enters the FIFO, where
+  // release 1.0 starts it. Comparison of the seed stops there. A later reset does not bring
+  // the copies back together, because rows, stash entries and FIFO entries have no reset
+  // value and some of them show in unit ports and in outputs that are not valid.
+  function automatic bit retry_held();
+    return u_old.u_insert.retry_start && !u_new.u_insert.retry_start && u_new.u_insert.writeback_arriving;
+  endfunction
 
   task automatic check(int unsigned cycle);
     logic [2047:0] new_units;
@@ -247,6 +257,8 @@ module partition_area_tb;
     store_sets = 0;
     max_stash_level = 0;
     mismatches = 0;
+    compared = 0;
+    retries_held = 0;
     next_id = 1;
     clear_sender();
     reset_left = 12;
@@ -261,6 +273,12 @@ module partition_area_tb;
       end
       if (comparing) begin
         check(cycle);
+        compared++;
+        if (retry_held()) begin
+          retries_held++;
+          comparing = 1'b0;
+          $display("INTENDED retry held at cycle %0d, comparison of seed %0d stopped", cycle, seed);
+        end
       end
 
       // what the partition showed at the last edge
@@ -357,8 +375,11 @@ module partition_area_tb;
              responses, counts[KIND_HIT], counts[KIND_MISS], counts[KIND_REPEAT], kicks, overflows,
              max_stash_level);
     $display("resets in traffic %0d, valid store sets %0d", resets, store_sets);
-    if (mismatches == 0) begin
+    $display("compared %0d of %0d cycles, retries held %0d", compared, cycles, retries_held);
+    if (mismatches == 0 && compared > 0) begin
       $display("PARTITION AREA PASS seed %0d, %0d cycles", seed, cycles);
+    end else if (mismatches == 0) begin
+      $display("PARTITION AREA FAIL seed %0d, no cycle compared", seed);
     end else begin
       $display("PARTITION AREA FAIL seed %0d, %0d cycles with a mismatch", seed, mismatches);
     end

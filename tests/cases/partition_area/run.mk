@@ -31,6 +31,8 @@ for seed in $(3); do \
   if [ $${status} -eq 0 ] && grep -q '^PARTITION AREA PASS' $${log} \
      && ! grep -q -e '^MISMATCH' -e '%Error' $${log}; then \
     echo "seed $${seed}: pass, $$(grep '^responses' $${log})"; \
+    echo "seed $${seed}: $$(grep '^compared' $${log})"; \
+    grep '^INTENDED' $${log} || true; \
   else \
     echo "seed $${seed}: FAIL ($${log})"; grep -m 8 -e '^MISMATCH' -e '^  ' -e '%Error' $${log}; \
     failed=1; \
@@ -44,7 +46,8 @@ PARTITION_AREA_OUT ?= $(PARTITION_AREA_BUILD)/now
 test-partition-area:
 	$(call partition_area_test,$(PARTITION_AREA_RTL),$(PARTITION_AREA_OUT),$(PARTITION_AREA_SEEDS))
 
-# A FIFO head that also loads in a reset shows at head_data after a reset in mid-traffic, so it must fail.
+# A FIFO head that also loads in a reset shows at head_data after a reset in mid-traffic, so it
+# must fail with a mismatch.
 test-partition-area-selftest:
 	mkdir -p $(PARTITION_AREA_BUILD)/broken
 	sed 's/\.enable(head_load),/.enable(head_load || reset),/' rtl/vdb_part_fifo.sv \
@@ -53,4 +56,5 @@ test-partition-area-selftest:
 	! $(MAKE) --no-print-directory test-partition-area PARTITION_AREA_SEEDS=1 \
 	  PARTITION_AREA_OUT=$(PARTITION_AREA_BUILD)/broken \
 	  PARTITION_AREA_RTL="$(filter-out rtl/vdb_part_fifo.sv,$(PARTITION_AREA_RTL)) $(PARTITION_AREA_BUILD)/broken/vdb_part_fifo.sv"
+	grep -q '^MISMATCH' $(PARTITION_AREA_BUILD)/broken/seed1.log
 	@echo "partition area selftest: the broken copy failed as expected"

@@ -310,7 +310,7 @@ module vdb_partition_r10
   );
 
   // insert and eviction
-  vdb_part_insert u_insert (
+  vdb_part_insert_r10 u_insert (
     .clk(clk),
     .reset(reset),
     .kick_limit(cfg_kick_limit_q),

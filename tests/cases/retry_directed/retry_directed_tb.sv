@@ -337,15 +337,16 @@ module retry_directed_tb;
   endtask
 
   // Retries run back to back from the one seen, 2L + 5 cycles each, and one starts only in an
-  // idle cycle with the write-back FIFO empty. A write-back at the FIFO head is taken in the
-  // first idle cycle.
+  // idle cycle with the write-back FIFO empty and no write-back being written into it. The
+  // write-back is written in the cycle before it reaches the head, so only a retry that
+  // started before that cycle delays it, and it is then taken in the first idle cycle.
   function automatic longint expected_wait(input longint first, input int period, input longint at_head);
     longint start;
     longint taken;
     start = first;
     taken = at_head;
     forever begin
-      if (taken >= start && taken < start + period) taken = start + period;
+      if (start < at_head - 1 && taken < start + period) taken = start + period;
       start += period;
       if (taken <= start) break;
     end
@@ -415,6 +416,51 @@ module retry_directed_tb;
       end
       end_round();
     end
+  endtask
+
+  // The write-back is driven in the cycle before a retry is due, so it enters the FIFO in that
+  // idle cycle. It must be taken in the next cycle, and the first kicks after it must be its
+  // own chain's.
+  task automatic writeback_at_retry_start(input int limit, input int entry, input int retries_ahead);
+    int period;
+    longint seen;
+    longint due;
+    longint driven;
+    longint credits_before;
+    longint credit;
+    longint waited;
+
+    period = 2 * limit + 5;
+    seen = retry_starts;
+    for (longint start = cycle; retry_starts == seen; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("held_by_arriving_writeback", "retry");
+      @(negedge clk);
+    end
+    due = last_retry_start + retries_ahead * period;
+
+    while (cycle < due - 1) @(negedge clk);
+    mark();
+    write_back(entry, driven, credits_before);
+    check("setup", driven == due - 1, $sformatf("write-back driven in cycle %0d, planned %0d", driven, due - 1));
+    wait_taken("held_by_arriving_writeback", credits_before, credit);
+    waited = credit - driven - take_latency;
+    for (longint start = cycle; overflows == overflows_mark; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("held_by_arriving_writeback", "overflow of the write-back's chain");
+      @(negedge clk);
+    end
+    $display("limit %0d, FIFO write in the idle cycle of retry %0d after the one seen: %0d cycles in the FIFO, %0d chains and %0d kicks up to its overflow",
+             limit, retries_ahead, waited, chains - chains_mark, kicks - kicks_mark);
+    check("held_by_arriving_writeback", waited == 0 && chains - chains_mark == 1 && kicks - kicks_mark == limit,
+          $sformatf("limit %0d retry %0d: taken after %0d cycles in the FIFO, %0d chains and %0d kicks up to its overflow, expected 0, 1 and %0d",
+                    limit, retries_ahead, waited, chains - chains_mark, kicks - kicks_mark, limit));
+  endtask
+
+  task automatic case_held_by_arriving_writeback(input int limit);
+    fill(limit);
+    block();
+    writeback_at_retry_start(limit, 1, 1);
+    writeback_at_retry_start(limit, 2, 2);
+    end_round();
   endtask
 
   task automatic expect_restart(input string name, input string when, input int chain_limit, input int limit);
@@ -526,6 +572,9 @@ module retry_directed_tb;
     case_writeback_during_retry(1);
     case_writeback_during_retry(3);
     case_writeback_during_retry(8);
+    case_held_by_arriving_writeback(1);
+    case_held_by_arriving_writeback(3);
+    case_held_by_arriving_writeback(8);
     case_count_restart(8);
     case_kick_limit(8);
     case_count_restart(2);

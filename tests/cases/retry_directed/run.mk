@@ -26,10 +26,9 @@ endef
 
 # Listed misses: checks that fail on the RTL as it stands, each with its reason in the README.
 # The run passes only when the bench finished and exactly these checks failed, so a new failure
-# and a listed miss that starts to pass both stop it.
-#   fifo_wait_bound  a write-back written into the FIFO in a retry's first cycle waits 2L + 4
-#                    cycles, one more than the specification's retry rule 5 allows
-RETRY_DIRECTED_MISSES := fifo_wait_bound
+# and a listed miss that starts to pass both stop it. None is listed now. fifo_wait_bound was
+# until release 1.2, whose engine holds a retry back while a write-back enters the FIFO.
+RETRY_DIRECTED_MISSES :=
 
 test-retry-directed:
 	mkdir -p $(RETRY_DIRECTED_OUT)
@@ -37,7 +36,8 @@ test-retry-directed:
 	cmp $(RETRY_DIRECTED_DIR)/colliding_keys.hex $(RETRY_DIRECTED_OUT)/colliding_keys.hex
 	$(call retry_directed_run,$(RETRY_DIRECTED_RTL),$(RETRY_DIRECTED_OUT))
 	grep -e '^FAIL' -e '^RETRY DIRECTED' $(RETRY_DIRECTED_OUT)/run.log
-	@grep -q -E '^RETRY DIRECTED (PASS|FAIL), ' $(RETRY_DIRECTED_OUT)/run.log \
+	@grep -q -E '^RETRY DIRECTED (PASS|FAIL), [0-9]' $(RETRY_DIRECTED_OUT)/run.log \
+	  && ! grep -q '^RETRY DIRECTED FAIL, the bench exited' $(RETRY_DIRECTED_OUT)/run.log \
 	  || { echo "retry directed: the bench did not finish"; exit 1; }
 	@failing="$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(RETRY_DIRECTED_OUT)/run.log | sort -u | xargs)"; \
 	listed="$$(echo $(RETRY_DIRECTED_MISSES) | tr ' ' '\n' | sort -u | xargs)"; \
@@ -61,7 +61,7 @@ endef
 # retry ahead of a waiting write-back
 RETRY_BROKEN_PRIORITY := \
   -e 's/writeback_pop = state == STATE_IDLE && writeback_valid;/writeback_pop = state == STATE_IDLE \&\& writeback_valid \&\& !retry_start;/' \
-  -e 's/state == STATE_IDLE && !writeback_valid && overflow_valid/state == STATE_IDLE \&\& overflow_valid/' \
+  -e 's/state == STATE_IDLE && !writeback_valid && !writeback_arriving/state == STATE_IDLE \&\& !writeback_arriving/' \
   -e 's/read_index = writeback_valid ?/read_index = writeback_pop ?/' \
   -e 's/retrying <= !writeback_valid;/retrying <= !writeback_pop;/' \
   -e 's/carried_id <= writeback_valid ?/carried_id <= writeback_pop ?/'
@@ -72,7 +72,11 @@ RETRY_BROKEN_RESTART := -e 's/if (reset || writeback_pop || (finish/if (reset ||
 # count restarted while the kick limit differs from the one the last chain sampled
 RETRY_BROKEN_LIMIT := -e 's/if (reset || writeback_pop || (finish/if (reset || writeback_pop || kick_limit != chain_limit || (finish/'
 
+# retry started while a write-back enters the FIFO, as in release 1.1
+RETRY_BROKEN_ARRIVING := -e 's/ && !writeback_arriving//'
+
 test-retry-directed-selftest:
 	$(call retry_directed_broken,priority,$(RETRY_BROKEN_PRIORITY),5,taken_next_idle)
 	$(call retry_directed_broken,restart,$(RETRY_BROKEN_RESTART),1,restart_by_writeback)
 	$(call retry_directed_broken,limit,$(RETRY_BROKEN_LIMIT),1,no_restart_by_limit)
+	$(call retry_directed_broken,arriving,$(RETRY_BROKEN_ARRIVING),1,held_by_arriving_writeback)
