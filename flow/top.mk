@@ -82,7 +82,7 @@ $(TOP_NETLIST): $(ECO_START_DONE)
 	mkdir -p $(TOP_BUILD)
 	cp -r $(ECO_START_TOP)/synth $(TOP_BUILD)/synth
 
-$(TOP_ROUTED): $(ECO_START_DONE)
+$(TOP_ROUTED): $(ECO_START_DONE) $(TOP_NETLIST)
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(dir $(TOP_RESULTS))
 	cp -r $(ECO_START_TOP)/results/asap7/vdb_top/base $(TOP_RESULTS)
