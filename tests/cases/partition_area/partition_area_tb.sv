@@ -4,12 +4,14 @@
 module partition_area_tb;
   import vdb_pkg::*;
 
-  localparam int KEYS = 48;
+  localparam int MAX_KEYS = 128;
   localparam int ROW_SPAN = 6;
   localparam int RESPONSE_DEPTH = 8;
 
   int unsigned seed = 1;
   int unsigned cycles = 200000;
+  int unsigned keys = 48;
+  int unsigned writeback_odds = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -165,8 +167,8 @@ module partition_area_tb;
   endfunction
 
   // key pool with buckets in a few rows, so ways fill, chains run and the stash fills
-  logic [KEY_BITS-1:0] pool_key [KEYS];
-  logic [WAYS*BUCKET_BITS-1:0] pool_bucket [KEYS];
+  logic [KEY_BITS-1:0] pool_key [MAX_KEYS];
+  logic [WAYS*BUCKET_BITS-1:0] pool_bucket [MAX_KEYS];
 
   // traffic state of the sender side
   int request_credits;
@@ -187,6 +189,7 @@ module partition_area_tb;
   int unsigned mismatches;
   int unsigned compared;
   int unsigned retries_held;
+  int unsigned retries_compared;
 
   task automatic clear_sender();
     request_credits = 0;
@@ -240,9 +243,15 @@ module partition_area_tb;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("keys=%d", keys));
+    void'($value$plusargs("writeback_odds=%d", writeback_odds));
+    if (keys < 1 || keys > MAX_KEYS) begin
+      $display("PARTITION AREA FAIL seed %0d, %0d keys asked for, at most %0d", seed, keys, MAX_KEYS);
+      $finish;
+    end
     void'($urandom(seed));
 
-    for (int k = 0; k < KEYS; k++) begin
+    for (int k = 0; k < keys; k++) begin
       pool_key[k] = {$urandom(), $urandom()};
       for (int w = 0; w < WAYS; w++) begin
         pool_bucket[k][w*BUCKET_BITS +: BUCKET_BITS] = BUCKET_BITS'($urandom_range(ROW_SPAN - 1));
@@ -259,6 +268,7 @@ module partition_area_tb;
     mismatches = 0;
     compared = 0;
     retries_held = 0;
+    retries_compared = 0;
     next_id = 1;
     clear_sender();
     reset_left = 12;
@@ -274,6 +284,7 @@ module partition_area_tb;
       if (comparing) begin
         check(cycle);
         compared++;
+        if (u_new.u_insert.retry_start) retries_compared++;
         if (retry_held()) begin
           retries_held++;
           comparing = 1'b0;
@@ -321,7 +332,7 @@ module partition_area_tb;
       req_valid = 1'b0;
       if (rst_n && request_credits > 0 && $urandom_range(3) != 0) begin
         int k;
-        k = $urandom_range(KEYS - 1);
+        k = $urandom_range(keys - 1);
         req_valid = 1'b1;
         req_key = pool_key[k];
         req_bucket = pool_bucket[k];
@@ -337,7 +348,8 @@ module partition_area_tb;
       wb_valid = 1'b0;
       wb_index = PENDING_INDEX_BITS'($urandom());
       wb_id = $urandom();
-      if (rst_n && writeback_credits > 0 && writeback_queue.size() > 0 && $urandom_range(2) == 0) begin
+      if (rst_n && writeback_credits > 0 && writeback_queue.size() > 0
+          && $urandom_range(writeback_odds) == 0) begin
         wb_valid = 1'b1;
         wb_index = writeback_queue.pop_front();
         wb_id = next_id;
@@ -375,9 +387,13 @@ module partition_area_tb;
              responses, counts[KIND_HIT], counts[KIND_MISS], counts[KIND_REPEAT], kicks, overflows,
              max_stash_level);
     $display("resets in traffic %0d, valid store sets %0d", resets, store_sets);
-    $display("compared %0d of %0d cycles, retries held %0d", compared, cycles, retries_held);
-    if (mismatches == 0 && compared > 0) begin
+    $display("keys %0d, write-back odds 1 in %0d", keys, writeback_odds + 1);
+    $display("compared %0d of %0d cycles with %0d retries started, retries held %0d", compared, cycles,
+             retries_compared, retries_held);
+    if (mismatches == 0 && compared > 0 && (retries_compared > 0 || !$test$plusargs("need_retries"))) begin
       $display("PARTITION AREA PASS seed %0d, %0d cycles", seed, cycles);
+    end else if (mismatches == 0 && compared > 0) begin
+      $display("PARTITION AREA FAIL seed %0d, no retry started in the compared cycles", seed);
     end else if (mismatches == 0) begin
       $display("PARTITION AREA FAIL seed %0d, no cycle compared", seed);
     end else begin

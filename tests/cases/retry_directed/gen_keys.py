@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Keys of one partition that share one set of four buckets, for retry_directed_tb.sv
+# Keys of one partition that share one set of four buckets, and one key with other buckets,
+# for retry_directed_tb.sv
 
 import os
 import random
@@ -54,8 +55,18 @@ def main():
     buckets = buckets_of(hash_value)
     bucket_word = sum(bucket << (8 * way) for way, bucket in enumerate(buckets))
 
+    # The last key shares no bucket with the others, so it finds empty rows.
+    while True:
+        other = generator.getrandbits(KEY_BITS)
+        other_hash = h3_hash(other)
+        other_buckets = buckets_of(other_hash)
+        if partition_of(other_hash) == PARTITION and all(a != b for a, b in zip(other_buckets, buckets)):
+            break
+    other_word = sum(bucket << (8 * way) for way, bucket in enumerate(other_buckets))
+
     print("// Written by tests/cases/retry_directed/gen_keys.py: "
           f"{KEYS} keys of partition {PARTITION} with buckets {' '.join(f'{b:02x}' for b in buckets)}, "
+          f"then one with buckets {' '.join(f'{b:02x}' for b in other_buckets)}, "
           "as {bucket[31:0], key[63:0]}")
     for index in range(KEYS):
         key = base
@@ -65,6 +76,7 @@ def main():
         if h3_hash(key) != hash_value:
             sys.exit(f"key {index} has another hash")
         print(f"{bucket_word:08x}{key:016x}")
+    print(f"{other_word:08x}{other:016x}")
 
 
 if __name__ == "__main__":

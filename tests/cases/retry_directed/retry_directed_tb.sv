@@ -5,6 +5,7 @@ module retry_directed_tb;
   import vdb_pkg::*;
 
   localparam int KEYS = 40;
+  localparam int PLACING_KEY = KEYS;
   localparam int RESPONSE_DEPTH = 8;
   localparam int STASH_ENTRIES = 16;
   localparam int FILL_KEYS = WAYS + STASH_ENTRIES;
@@ -62,8 +63,8 @@ module retry_directed_tb;
 
   always #0.5 clk = !clk;
 
-  // keys with one set of buckets, {bucket, key} a line
-  logic [WAYS*BUCKET_BITS+KEY_BITS-1:0] key_word [KEYS];
+  // keys with one set of buckets and the placing key, {bucket, key} a line
+  logic [WAYS*BUCKET_BITS+KEY_BITS-1:0] key_word [KEYS + 1];
 
   // checks
   int checks_run [string];
@@ -118,6 +119,7 @@ module retry_directed_tb;
   longint last_writeback_credit = -10;
   longint retry_starts = 0;
   longint last_retry_start = -10;
+  longint last_response = -10;
   int stash_level = 0;
   logic [TAG_BITS-1:0] response_tag [$];
   logic [1:0] response_kind [$];
@@ -137,6 +139,7 @@ module retry_directed_tb;
       last_writeback_credit = cycle;
     end
     if (rsp_valid) begin
+      last_response = cycle;
       response_tag.push_back(rsp_tag);
       response_kind.push_back(rsp_kind);
       response_data.push_back(rsp_data);
@@ -174,6 +177,8 @@ module retry_directed_tb;
   logic [TAG_BITS-1:0] sent_tag [$];
   int unsigned next_id = 32'h100;
   longint take_latency = -1;
+  longint lookup_latency = -1;
+  longint last_lookup_sent = -10;
 
   task automatic core_reset();
     rst_n = 1'b0;
@@ -206,6 +211,7 @@ module retry_directed_tb;
     sent_tag.push_back(next_tag);
     next_tag++;
     request_credits--;
+    last_lookup_sent = cycle;
     @(negedge clk);
     req_valid = 1'b0;
   endtask
@@ -304,6 +310,10 @@ module retry_directed_tb;
     for (int index = 0; index <= FILL_KEYS; index++) begin
       send_lookup(index);
       expect_miss(index, 0);
+      if (lookup_latency < 0) begin
+        lookup_latency = last_response - last_lookup_sent;
+        $display("miss in an idle partition: response %0d cycles after the port", lookup_latency);
+      end
       kicks_before = kicks;
       write_back(0, driven, credits_before);
       wait_taken("setup", credits_before, credit);
@@ -324,10 +334,11 @@ module retry_directed_tb;
   endtask
 
   // Entries 1 to 15 take keys 21 to 35, and the lookup of key 36 then waits for an entry.
-  task automatic block();
+  // The placing key, if asked for, takes the place of one of them.
+  task automatic block(input int placing_entry = 0);
     for (int entry = 1; entry < PENDING_ENTRIES; entry++) begin
-      send_lookup(FILL_KEYS + entry);
-      expect_miss(FILL_KEYS + entry, entry);
+      send_lookup(entry == placing_entry ? PLACING_KEY : FILL_KEYS + entry);
+      expect_miss(entry == placing_entry ? PLACING_KEY : FILL_KEYS + entry, entry);
     end
     send_lookup(FILL_KEYS + PENDING_ENTRIES);
   endtask
@@ -463,6 +474,269 @@ module retry_directed_tb;
     end_round();
   endtask
 
+  task automatic wait_retry(input string name, output longint first);
+    longint seen;
+    seen = retry_starts;
+    for (longint start = cycle; retry_starts == seen; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout(name, "retry");
+      @(negedge clk);
+    end
+    first = last_retry_start;
+  endtask
+
+  task automatic wait_overflows(input string name, input int count);
+    for (longint start = cycle; overflows - overflows_mark < count; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout(name, "overflow of a write-back's chain");
+      @(negedge clk);
+    end
+  endtask
+
+  // Two write-backs written into the FIFO in cycles 1 and 2 of a retry, both overflowing. The
+  // second also waits for the first one's insert.
+  task automatic two_writebacks(input int limit, input int entry);
+    int period;
+    longint first;
+    longint driven [2];
+    longint credits_before [2];
+    longint credit [2];
+    longint waited [2];
+
+    period = 2 * limit + 5;
+    wait_retry("queued_writeback_wait", first);
+    while (cycle < first + period) @(negedge clk);
+    mark();
+    write_back(entry, driven[0], credits_before[0]);
+    write_back(entry + 1, driven[1], credits_before[1]);
+    check("setup", driven[0] == first + period && driven[1] == driven[0] + 1,
+          $sformatf("write-backs driven in cycles %0d and %0d, planned %0d and %0d",
+                    driven[0], driven[1], first + period, first + period + 1));
+    wait_taken("queued_writeback_wait", credits_before[0], credit[0]);
+    wait_taken("queued_writeback_wait", credits_before[0] + 1, credit[1]);
+    wait_overflows("queued_writeback_wait", 2);
+    for (int i = 0; i < 2; i++) waited[i] = credit[i] - driven[i] - take_latency;
+    $display("limit %0d, FIFO writes in cycles 1 and 2 of a retry: %0d and %0d cycles in the FIFO, %0d chains and %0d kicks up to the second overflow",
+             limit, waited[0], waited[1], chains - chains_mark, kicks - kicks_mark);
+    check("queued_writeback_wait", waited[0] <= 2 * limit + 3 && waited[1] <= 4 * limit + 7
+                                   && chains - chains_mark == 3 && kicks - kicks_mark == 3 * limit,
+          $sformatf("limit %0d entries %0d and %0d: %0d and %0d cycles in the FIFO against 2L + 3 = %0d and 4L + 7 = %0d, %0d chains and %0d kicks, expected 3 and %0d",
+                    limit, entry, entry + 1, waited[0], waited[1], 2 * limit + 3, 4 * limit + 7,
+                    chains - chains_mark, kicks - kicks_mark, 3 * limit));
+  endtask
+
+  task automatic case_two_writebacks(input int limit);
+    fill(limit);
+    block();
+    two_writebacks(limit, 1);
+    two_writebacks(limit, 3);
+    end_round();
+  endtask
+
+  // A newer write-back written in the idle cycle in which the engine takes an older one. The
+  // older one either waited behind a retry (written in its cycle 1) or held the next retry back
+  // (written in its cycle 0). The newer one must be taken as the older one's chain ends, after
+  // 2L + 4 cycles in the FIFO, with no retry between.
+  task automatic writeback_at_take(input int limit, input int entry, input bit older_held);
+    int period;
+    longint first;
+    longint take;
+    longint driven [2];
+    longint credits_before [2];
+    longint credit [2];
+    longint waited [2];
+    int older_wait;
+    int retries_between;
+    string older;
+
+    period = 2 * limit + 5;
+    older = older_held ? "older held a retry back" : "older behind a retry";
+    older_wait = older_held ? 0 : 2 * limit + 3;
+    retries_between = older_held ? 0 : 1;
+    wait_retry("written_at_take", first);
+    take = older_held ? first + period + 1 : first + 2 * period;
+    while (cycle < (older_held ? first + period - 1 : first + period)) @(negedge clk);
+    mark();
+    write_back(entry, driven[0], credits_before[0]);
+    while (cycle < take - 1) @(negedge clk);
+    write_back(entry + 1, driven[1], credits_before[1]);
+    check("setup", driven[1] == take - 1, $sformatf("write-back driven in cycle %0d, planned %0d", driven[1], take - 1));
+    wait_taken("written_at_take", credits_before[0], credit[0]);
+    wait_taken("written_at_take", credits_before[0] + 1, credit[1]);
+    wait_overflows("written_at_take", 2);
+    for (int i = 0; i < 2; i++) waited[i] = credit[i] - driven[i] - take_latency;
+    $display("limit %0d, %s: %0d and %0d cycles in the FIFO, %0d chains and %0d kicks up to the second overflow",
+             limit, older, waited[0], waited[1], chains - chains_mark, kicks - kicks_mark);
+    check("written_at_take", waited[0] == older_wait && waited[1] == 2 * limit + 4
+                             && chains - chains_mark == 2 + retries_between
+                             && kicks - kicks_mark == (2 + retries_between) * limit,
+          $sformatf("limit %0d, %s: %0d and %0d cycles in the FIFO, %0d chains and %0d kicks, expected %0d and %0d, %0d and %0d",
+                    limit, older, waited[0], waited[1],
+                    chains - chains_mark, kicks - kicks_mark, older_wait, 2 * limit + 4,
+                    2 + retries_between, (2 + retries_between) * limit));
+  endtask
+
+  task automatic case_writeback_at_take(input int limit);
+    fill(limit);
+    block();
+    writeback_at_take(limit, 1, 1'b0);
+    writeback_at_take(limit, 3, 1'b1);
+    end_round();
+  endtask
+
+  // A placing write-back written in the idle cycle of a due retry. Its entry is freed in its
+  // write cycle and the waiting lookup is admitted in the next, with no kick at all.
+  task automatic case_placed_admits_lookup(input int limit, input int retries_ahead);
+    int entry;
+    longint first;
+    longint due;
+    longint driven;
+    longint credits_before;
+    longint credit;
+    logic [TAG_BITS-1:0] tag;
+    logic [1:0] kind;
+    logic [ID_BITS-1:0] data;
+
+    entry = 5;
+    fill(limit);
+    block(entry);
+    wait_retry("placed_admits_lookup", first);
+    due = first + retries_ahead * (2 * limit + 5);
+    while (cycle < due - 1) @(negedge clk);
+    mark();
+    write_back(entry, driven, credits_before);
+    check("setup", driven == due - 1, $sformatf("write-back driven in cycle %0d, planned %0d", driven, due - 1));
+    wait_taken("placed_admits_lookup", credits_before, credit);
+    for (longint start = cycle; response_kind.size() == 0; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("placed_admits_lookup", "response to the waiting lookup");
+      @(negedge clk);
+    end
+    tag = response_tag.pop_front();
+    kind = response_kind.pop_front();
+    data = response_data.pop_front();
+    check("setup", tag == sent_tag.pop_front() && kind == KIND_MISS && data == ID_BITS'(entry),
+          $sformatf("waiting lookup answered kind %0d data %0d, expected a miss in entry %0d", kind, data, entry));
+
+    // A lookup admitted 3 cycles after a write-back taken at once answers 3 cycles later than
+    // one sent with the write-back.
+    $display("limit %0d, placing write-back in the idle cycle of retry %0d after the one seen: %0d cycles in the FIFO, response %0d cycles after the write-back, %0d kicks",
+             limit, retries_ahead, credit - driven - take_latency, last_response - driven, kicks - kicks_mark);
+    check("placed_admits_lookup", credit - driven == take_latency && last_response - driven == lookup_latency + 3
+                                  && kicks == kicks_mark,
+          $sformatf("limit %0d retry %0d: %0d cycles in the FIFO, response after %0d cycles, %0d kicks, expected 0, %0d and 0",
+                    limit, retries_ahead, credit - driven - take_latency, last_response - driven,
+                    kicks - kicks_mark, lookup_latency + 3));
+  endtask
+
+  // After 63 failed retries a write-back is written in the idle cycle of the 64th. The held
+  // retry is no retry, so the write-back's own chain comes first and 64 retries follow it.
+  task automatic case_held_retry_count(input int limit);
+    longint seen;
+    longint due;
+    longint driven;
+    longint credits_before;
+    longint credit;
+
+    fill(limit);
+    seen = retry_starts;
+    mark();
+    block();
+    for (longint start = cycle; retry_starts - seen < RETRY_LIMIT - 1; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("held_retry_count", "63 retries");
+      @(negedge clk);
+    end
+    due = last_retry_start + 2 * limit + 5;
+    while (cycle < due - 1) @(negedge clk);
+    check("held_retry_count", retries_since() == RETRY_LIMIT - 1 && kicks - kicks_mark == (RETRY_LIMIT - 1) * limit,
+          $sformatf("limit %0d: %0d retries and %0d kicks before the write-back, expected %0d and %0d",
+                    limit, retries_since(), kicks - kicks_mark, RETRY_LIMIT - 1, (RETRY_LIMIT - 1) * limit));
+    mark();
+    write_back(1, driven, credits_before);
+    wait_taken("held_retry_count", credits_before, credit);
+    wait_overflows("held_retry_count", 1);
+    check("held_retry_count", credit - driven == take_latency && chains - chains_mark == 1 && kicks - kicks_mark == limit,
+          $sformatf("limit %0d: taken after %0d cycles in the FIFO, %0d chains and %0d kicks up to its overflow, expected 0, 1 and %0d",
+                    limit, credit - driven - take_latency, chains - chains_mark, kicks - kicks_mark, limit));
+    expect_restart("held_retry_count", $sformatf("limit %0d, write-back in the idle cycle of the 64th retry", limit),
+                   limit, limit);
+    hold_idle("held_retry_count", "after the stop");
+    end_round();
+  endtask
+
+  // cfg_kick_limit changes at the port in the held cycle. The write-back's chain samples the
+  // limit two cycles later, so it and the 64 retries after it run at the new limit.
+  task automatic case_limit_in_held_cycle(input int limit, input int new_limit);
+    longint first;
+    longint due;
+    longint driven;
+    longint credits_before;
+    longint credit;
+
+    fill(limit);
+    block();
+    wait_retry("limit_in_held_cycle", first);
+    due = first + 2 * limit + 5;
+    while (cycle < due - 1) @(negedge clk);
+    mark();
+    write_back(1, driven, credits_before);
+    check("setup", cycle == due, $sformatf("limit changed in cycle %0d, planned %0d", cycle, due));
+    cfg_kick_limit = 8'(new_limit);
+    wait_taken("limit_in_held_cycle", credits_before, credit);
+    wait_overflows("limit_in_held_cycle", 1);
+    check("limit_in_held_cycle", credit - driven == take_latency && chains - chains_mark == 1 && kicks - kicks_mark == new_limit,
+          $sformatf("limit %0d to %0d: taken after %0d cycles in the FIFO, %0d chains and %0d kicks up to its overflow, expected 0, 1 and %0d",
+                    limit, new_limit, credit - driven - take_latency, chains - chains_mark, kicks - kicks_mark, new_limit));
+    expect_restart("limit_in_held_cycle", $sformatf("limit %0d to %0d in the held cycle", limit, new_limit),
+                   new_limit, new_limit);
+    end_round();
+  endtask
+
+  // Each of the 15 pending entries gets a write-back in the idle cycle that ends the chain of the
+  // one before, 2L + 6 cycles apart, so each holds a retry back. Retries then start again
+  // 15 (2L + 6) cycles after the first held one, the longest that write-backs can hold them.
+  task automatic case_held_stretch(input int limit);
+    int spacing;
+    longint first;
+    longint due;
+    longint driven;
+    longint credits_before;
+    longint credit;
+    int waited_most;
+    longint held;
+
+    spacing = 2 * limit + 6;
+    fill(limit);
+    block();
+    wait_retry("held_stretch", first);
+    due = first + 2 * limit + 5;
+    while (cycle < due - 1) @(negedge clk);
+    mark();
+    waited_most = 0;
+    for (int entry = 1; entry < PENDING_ENTRIES; entry++) begin
+      while (cycle < due + (entry - 1) * spacing - 1) @(negedge clk);
+      write_back(entry, driven, credits_before);
+      wait_taken("held_stretch", credits_before, credit);
+      if (credit - driven - take_latency > waited_most) waited_most = credit - driven - take_latency;
+    end
+    for (longint start = cycle; chains - chains_mark <= PENDING_ENTRIES - 1; ) begin
+      if (cycle - start > WAIT_LIMIT) timeout("held_stretch", "retry after the write-backs");
+      @(negedge clk);
+    end
+
+    // stat_kick shows the first kick of a retry 5 cycles after its first cycle
+    held = last_kick - 5 - due;
+    $display("limit %0d, write-backs %0d cycles apart: retries held back for %0d cycles, bound 15 (2L + 6) = %0d, longest wait in the FIFO %0d",
+             limit, spacing, held, (PENDING_ENTRIES - 1) * spacing, waited_most);
+    check("held_stretch", held == (PENDING_ENTRIES - 1) * spacing && waited_most == 0
+                          && overflows - overflows_mark == PENDING_ENTRIES - 1
+                          && kicks - kicks_mark == (PENDING_ENTRIES - 1) * limit + 1,
+          $sformatf("limit %0d: retries held back for %0d cycles, longest wait in the FIFO %0d, %0d overflows and %0d kicks, expected %0d, 0, %0d and %0d",
+                    limit, held, waited_most, overflows - overflows_mark, kicks - kicks_mark,
+                    (PENDING_ENTRIES - 1) * spacing, PENDING_ENTRIES - 1, (PENDING_ENTRIES - 1) * limit + 1));
+    check("setup", last_retry_start - due == held,
+          $sformatf("retry after the write-backs started %0d cycles after the first held one, %0d from its kicks",
+                    last_retry_start - due, held));
+    end_round();
+  endtask
+
   task automatic expect_restart(input string name, input string when, input int chain_limit, input int limit);
     wait_stop(name, limit);
     check(name, overflows - overflows_mark == 1 && retries_since() == RETRY_LIMIT
@@ -558,10 +832,11 @@ module retry_directed_tb;
 
   initial begin
     string key_file;
+    int limits [3] = '{1, 3, 8};
     key_file = "tests/cases/retry_directed/colliding_keys.hex";
     void'($value$plusargs("keys=%s", key_file));
     $readmemh(key_file, key_word);
-    for (int i = 0; i < KEYS; i++) begin
+    for (int i = 0; i <= KEYS; i++) begin
       if ($isunknown(key_word[i])) begin
         $display("FAIL setup: key %0d missing from %s", i, key_file);
         $finish;
@@ -575,6 +850,17 @@ module retry_directed_tb;
     case_held_by_arriving_writeback(1);
     case_held_by_arriving_writeback(3);
     case_held_by_arriving_writeback(8);
+    foreach (limits[i]) begin
+      case_two_writebacks(limits[i]);
+      case_writeback_at_take(limits[i]);
+      case_placed_admits_lookup(limits[i], 1);
+      case_placed_admits_lookup(limits[i], 2);
+      case_held_retry_count(limits[i]);
+      case_held_stretch(limits[i]);
+    end
+    case_limit_in_held_cycle(8, 3);
+    case_limit_in_held_cycle(3, 1);
+    case_limit_in_held_cycle(1, 8);
     case_count_restart(8);
     case_kick_limit(8);
     case_count_restart(2);

@@ -46,16 +46,19 @@ test-retry-directed:
 	fi; \
 	echo "retry directed: every check passed but the listed misses ($${listed:-none})"
 
-# $(call retry_directed_broken,NAME,SED_EXPRESSIONS,LINES_CHANGED,CHECK): the copy of the engine
-# must differ in exactly the lines named and fail the check named.
+# $(call retry_directed_broken,NAME,SED_EXPRESSIONS,LINES_CHANGED,CHECKS): the copy of the engine
+# must differ in exactly the lines named and fail every check named.
 define retry_directed_broken
 mkdir -p $(RETRY_DIRECTED_BUILD)/$(1)
 sed $(2) rtl/vdb_part_insert.sv > $(RETRY_DIRECTED_BUILD)/$(1)/vdb_part_insert.sv
 test "$$(diff rtl/vdb_part_insert.sv $(RETRY_DIRECTED_BUILD)/$(1)/vdb_part_insert.sv | grep -c '^>')" -eq $(3)
 $(call retry_directed_run,$(filter-out rtl/vdb_part_insert.sv,$(RETRY_DIRECTED_RTL)) \
   $(RETRY_DIRECTED_BUILD)/$(1)/vdb_part_insert.sv,$(RETRY_DIRECTED_BUILD)/$(1))
-grep -m 3 '^FAIL $(4)' $(RETRY_DIRECTED_BUILD)/$(1)/run.log
-@echo "retry directed selftest: $(1) failed $(4) as expected"
+for check in $(4); do \
+  grep -m 2 "^FAIL $${check}:" $(RETRY_DIRECTED_BUILD)/$(1)/run.log \
+    || { echo "retry directed selftest: $(1) did not fail $${check}"; exit 1; }; \
+done
+@echo "retry directed selftest: $(1) failed $(strip $(4)) as expected"
 endef
 
 # retry ahead of a waiting write-back
@@ -76,7 +79,7 @@ RETRY_BROKEN_LIMIT := -e 's/if (reset || writeback_pop || (finish/if (reset || w
 RETRY_BROKEN_ARRIVING := -e 's/ && !writeback_arriving//'
 
 test-retry-directed-selftest:
-	$(call retry_directed_broken,priority,$(RETRY_BROKEN_PRIORITY),5,taken_next_idle)
+	$(call retry_directed_broken,priority,$(RETRY_BROKEN_PRIORITY),5,taken_next_idle queued_writeback_wait written_at_take)
 	$(call retry_directed_broken,restart,$(RETRY_BROKEN_RESTART),1,restart_by_writeback)
 	$(call retry_directed_broken,limit,$(RETRY_BROKEN_LIMIT),1,no_restart_by_limit)
-	$(call retry_directed_broken,arriving,$(RETRY_BROKEN_ARRIVING),1,held_by_arriving_writeback)
+	$(call retry_directed_broken,arriving,$(RETRY_BROKEN_ARRIVING),1,held_by_arriving_writeback written_at_take placed_admits_lookup held_retry_count held_stretch limit_in_held_cycle)
