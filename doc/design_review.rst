@@ -152,7 +152,7 @@ The retry of overflow entries changed the architecture after the second review, 
      - A write-back arrives two cycles after a retry started. "Goes first" did not say whether the retry is abandoned.
      - ambiguity
      - Rule 5 now says that a retry runs to its end, the write-back waits up to 2 *L* + 3 cycles and is taken ahead of any further retry.
-     - the directed retry test (tests/cases/retry_directed): taken ahead of any further retry at all 54 offsets; the wait bound fails where the write-back enters the FIFO in the retry's first cycle (2 *L* + 4 cycles), a listed miss in the README
+     - the directed retry test (tests/cases/retry_directed): taken ahead of any further retry and within 2 *L* + 3 cycles at all 54 offsets. On release 1.1's RTL the bound failed where the write-back entered the FIFO in the retry's first cycle (2 *L* + 4 cycles), which release 1.2 fixed by amending rule 1 (see Review of the retry start)
    * - T6
      - Entry 3 cannot be placed and entry 9 can: the order is 3, 9, 3. Wrap-around after entry 15, and the start after a core reset.
      - correct; reset value unclear
@@ -280,5 +280,87 @@ Release 1.1 takes cells out of the RTL, and three of its changes alter a unit's 
      - ``make check-scan-top`` in ``make signoff``
 
 Two rows were already met by the design as written: A15 (the spine's polarity parameters follow ``SPINE_STAGES``) and A18 (wording of the reset edge and of the hash owner bits, now fixed). The reviewer did not read the RTL, the bench, the interface or the run records, so each sound case is a check on paper.
+
+Review of the retry start
+-------------------------
+
+Release 1.2 amends retry rule 1, so that the engine also holds a retry back in a cycle in which a write-back is being written into the FIFO. The amended specification was reviewed from the requirements alone, by working the cases below through the engine's cycle table and the retry rules, without the RTL, the bench or the run records. The reviewer checked the cycle counts with a small cycle model of the rules, kept outside the repository. In the rows, cycle 0 is the idle cycle in which a retry would start, *d* is the cycle in which the write-back sits in the ``wb_`` input register and is written into the FIFO, and the wait is counted as rule 5 now says. Unless a row says otherwise, the first retry places nothing, so a second one would start in cycle 2 *L* + 5. Each row gives the case, the finding, what the specification now says and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - case
+     - finding
+     - outcome
+     - test or run
+   * - E1
+     - A write-back at every offset from *d* = -3 to 2 *L* + 6 at kick limits 1, 3 and 8 (54 cases). A failed retry runs from cycle 0 to 2 *L* + 4 (idle, check, write, read, kick, then a check and a write for each further kick and for the last decision).
+     - correct
+     - No change needed. From *d* = -3 to -1 the write-back is taken in cycle *d* + 1 and waits 0, and any retry comes after its insert, as in release 1.1. At *d* = 0 the retry is held and the write-back is taken in cycle 1 with a wait of 0, where release 1.1 took it in cycle 2 *L* + 5 after 2 *L* + 4. From *d* = 1 to 2 *L* + 4 it is taken in cycle 2 *L* + 5 and waits 2 *L* + 4 - *d*, at most 2 *L* + 3 at *d* = 1. At *d* = 2 *L* + 5 the second retry is held and the wait is 0, and at 2 *L* + 6 the write-back waits 2 *L* + 3 behind the second retry. The bound holds in all 54 cases, with worst waits of 5, 9 and 19 cycles.
+     - the directed retry test (tests/cases/retry_directed): ``taken_next_idle`` and ``fifo_wait_bound`` at the 54 offsets, with write-backs that overflow. It fails 18 of its checks on release 1.1's RTL. The variant with a placing write-back is covered by E2's check, and the ECO netlist by sign-off's ``equiv`` and ``rtl`` checks rather than by this test
+   * - E2
+     - Which retry runs, and when, at the two offsets that the change alters (*d* = 0 and 2 *L* + 5), with the write-back for entry 5.
+     - correct, order changed
+     - No change needed. Release 1.1 retried entry 9 first. In release 1.2 the write-back goes first. At *d* = 0, if it places its key, entry 5 is freed in cycle 3, the waiting lookup can be admitted in cycle 4 and no retry runs (release 1.1 admitted it in cycle 2 *L* + 8, after the retry). If it overflows, entry 5 is ``OVERFLOW`` when the engine is next idle, and rule 2 takes it next, so the order becomes 5, 9, 3 in place of 9, 3, 5. The write-back's chain also uses ``chain_pointer`` before the retry steps it, so its first kick goes to another way. Rule 2 and the note on timing after the first overflow allow all of this, and no other offset changes the order or the cycles.
+     - the directed retry test, ``placed_admits_lookup`` (no wait, no kick, the lookup answered 8 cycles after the write-back). The order of retried entries after an overflowing write-back is not seen at the ports and is not tested
+   * - E3
+     - Two write-backs written in cycles 1 and 2 of a retry, the first of which chains to its limit and overflows.
+     - ambiguity
+     - Rule 5 now gives the bound for the write-back at the head of the FIFO and says that each one behind it also waits for the inserts ahead of it, up to 2 *L* + 5 cycles each.
+     - the directed retry test, ``queued_writeback_wait`` (exactly 2 *L* + 3 and 4 *L* + 7 at limits 1, 3 and 8). Release 1.1 passes it too, as the row says, and only a copy that retries ahead of a waiting write-back fails it
+   * - E4
+     - What a test must measure for rule 5: the cycles that the wait counts, the cycle that rule 1 calls "being written", and the limit *L*.
+     - ambiguity
+     - Rule 5 now says that the wait counts from the cycle after the write-back is written into the FIFO to the cycle before the engine takes it, and that *L* is the limit that the retry sampled. Rule 1 names the ``wb_`` input register.
+     - the checks of the directed retry test count the wait as rule 5 now says. A limit written during a retry is not tested
+   * - E5
+     - A write-back written in an idle cycle in which the engine takes an older write-back from the FIFO.
+     - defect in wording
+     - Rule 5 now says that a write-back written into the empty FIFO in an idle cycle holds back the retry that rule 1 would start there.
+     - the directed retry test, ``written_at_take`` (write-backs that overflow). The three-cycle case with a placing older write-back is not tested
+   * - E6
+     - Write-backs one every cycle, every 3 cycles and every 2 *L* + 5, 2 *L* + 6 and 2 *L* + 7 cycles at limits 1, 8 and 255, while one entry is ``OVERFLOW``, 15 are ``PENDING`` and the intake head waits, each write-back chaining to its limit and overflowing.
+     - correct, bounded
+     - The text after the rules now states the bound of 15 (2 *L* + 6) cycles.
+     - the directed retry test, ``held_stretch`` (write-backs 2 *L* + 6 apart, 120, 180 and 330 cycles at limits 1, 3 and 8). Limit 255 and the other spacings are not tested
+   * - E7
+     - Rule 6's count when 63 retries in a row have placed nothing and a write-back is written in the idle cycle that would start the 64th.
+     - correct; not stated
+     - Rule 1 now says that a held retry is no retry: it does not count for rule 6 and does not move the search of rule 2.
+     - the directed retry test, ``held_retry_count`` (exactly 64 retries and 64 *L* kicks after the write-back). Rule 2's part is not seen at the ports and is not tested
+   * - E8
+     - A core reset whose effect reaches the partition in or just after a held cycle.
+     - correct
+     - No change needed. The handshake reset clears the ``wb_`` input register at edge 5 and the logic reset follows at edge 6 of the reset table, so the last held cycle ends at edge 5. The write-back is then written into the FIFO and can be taken in the next cycle, and edge 6 clears it with the other edges in flight. The credits are already in reset, so no credit leaves. Afterwards no entry is ``OVERFLOW``, the count is 0 and the search starts with entry 0. The FIFO head keeps its data through the reset because its gate leaves the reset out, so the hold and the take must depend on the input register's valid and the FIFO's count, never on the head's data.
+     - not tested. The directed test has no reset step in the held cycle, and bench run ``reset_core`` does not aim at it
+   * - E9
+     - A write to ``KICK_LIMIT``, or a change of ``cfg_kick_limit`` at the partition's port, in the held cycle.
+     - correct
+     - No change needed. A chain samples the limit in its write cycle, the third of a retry or an insert. A port change in cycle 0 is registered before the write-back's chain starts in cycle 3, so that chain and every later retry use it. In release 1.1 the retry took it in cycle 2. A register write reaches the partition some cycles after its AXI4-Lite handshake, so software sees only that a later chain uses the new limit, which the specification already says. Rule 6's count is not affected, and the wait bound takes the sampled limit (E4).
+     - the directed retry test, ``limit_in_held_cycle`` (a change of ``cfg_kick_limit`` at the port in the held cycle, 8 to 3, 3 to 1 and 1 to 8). A write of the ``KICK_LIMIT`` register is not tested there
+   * - E10
+     - The bound of 15 (2 *L* + 5) + 7 cycles from the first retry to a placement, and rule 2's retry of every entry within 16 retries.
+     - correct
+     - No change needed. A retry is held only in a cycle with a write-back, and the bound already excludes write-backs. Failed retries without one are still 2 *L* + 5 cycles apart, so the bound stays 322 cycles at a limit of 8 and 7,732 at 255. An entry that an overflowing write-back adds can be retried ahead of the waiting entry at most once, so 16 retries still reach every entry. With write-backs the bound grows by at most 2 *L* + 6 cycles for each, up to 15 (E6).
+     - bench run ``overflow_retry`` with the probes, in ``make bench`` on the release 1.2 RTL and in sign-off's bench and gate-level runs on the ECO's netlist (run record-a3bb3ab)
+   * - E11
+     - The power virus and the sustained workloads under the change.
+     - correct, no effect
+     - No change to the workloads. The virus keeps every chain short of the stash (limit 9, longest chain 8, ``OVERFLOWS`` and ``STASH_LEVEL`` checked at zero), and the sustained runs stay below half load, so no entry is ``OVERFLOW`` and rule 1 never holds. Only the new gate input toggles, with the ``wb_`` input register's valid. The release 1.1 figures still describe the function, but the cells that the ECO adds must be measured on its own layouts.
+     - virus and sustained power and IR at both levels in run record-a3bb3ab
+   * - E12
+     - Scan and timing of the ECO.
+     - ambiguity
+     - The RTL freeze section now says what the ECO changes: one OR3 gate replaced by an OR5, no flop, the 17 chains unchanged.
+     - sign-off's ``frozen``, ``equiv`` and ``rtl`` checks of the partition, ``make check-scan-partition`` and sign-off timing at both levels, in run record-a3bb3ab
+   * - E13
+     - Row T5 and the listed miss of the directed retry test once the patch is in.
+     - ambiguity
+     - Row T5 now says which RTL each result belongs to. The RTL of release 1.2 carries the change, and the test's listed miss is gone.
+     - the directed retry test on release 1.2's RTL in ``make unit-tests``, and once on release 1.1's RTL (run record Retry rules)
+
+The defect and the ambiguities were fixed in the specification before the RTL change. The directed checks of E2, E3, E5, E6, E7 and E9 were written afterwards from these rows. Each was seen to fail on release 1.1's engine or on a broken copy of it, except that release 1.1 passes E3, which the change does not touch.
 
 The findings of the Murphi models of the ordering protocol are in the Protocol models section of the Conway-VDB specification, and each counterexample there has its own bench case.
