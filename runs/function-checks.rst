@@ -176,3 +176,13 @@ The area recovery rewrote the RTL text of most units, and the draws follow the t
      - SRAM enable probe in ``make bench``
 
 The comparison tests and the probes run outside sign-off's mutant runs, so these stay survivors of its draws.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one term to the insert engine's retry start, which moves the lines of ``vdb_part_insert`` below it. The whole run record-a3bb3ab drew the same faults as release 1.1 and caught 27 of 30 in each level's draw and 18 of 20 in each control draw. The partition's survivors keep their numbers (2, 10, 28, 91 and 98). The top's survivors 10, 16 and 22 keep theirs, and its control survivors 100 and 101 are release 1.1's 101 and 102, the handshake that releases one cycle early and every way of ``u_partition3`` enabled in every cycle, whose lines did not change. The table of release 1.1 above holds for each of them, with those two numbers read one lower.
+
+::
+
+   survivor 100 (control): rtl/vdb_reset_tree.sv:15: u_partition3.u_reset_tree.stage3 stuck at 0
+   survivor 101 (control): rtl/vdb_part_insert.sv:149: 'memory_enable[x] = memory_write_enable[x]' stuck at 1 in 'memory_enable[x] = memory_write_enable[x]', in the logic of u_partition3.u_insert.memory_enable
