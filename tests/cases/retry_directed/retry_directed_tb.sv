@@ -10,6 +10,7 @@ module retry_directed_tb;
   localparam int STASH_ENTRIES = 16;
   localparam int FILL_KEYS = WAYS + STASH_ENTRIES;
   localparam int IDLE_CYCLES = 3000;
+  localparam int RESET_CYCLES = 20;
   localparam int WAIT_LIMIT = 200000;
 
   logic clk = 1'b0;
@@ -119,7 +120,10 @@ module retry_directed_tb;
   longint last_writeback_credit = -10;
   longint retry_starts = 0;
   longint last_retry_start = -10;
+  longint last_take = -10;
   longint last_response = -10;
+  longint request_credit_at [$];
+  longint writeback_credit_at [$];
   int stash_level = 0;
   logic [TAG_BITS-1:0] response_tag [$];
   logic [1:0] response_kind [$];
@@ -128,6 +132,7 @@ module retry_directed_tb;
   always @(posedge clk) begin
     if (req_credit) begin
       request_credits++;
+      request_credit_at.push_back(cycle);
       if (!response_credits_started) begin
         response_credits_started = 1'b1;
         response_credits_owed += RESPONSE_DEPTH;
@@ -137,6 +142,7 @@ module retry_directed_tb;
       writeback_credits++;
       writeback_credit_count++;
       last_writeback_credit = cycle;
+      writeback_credit_at.push_back(cycle);
     end
     if (rsp_valid) begin
       last_response = cycle;
@@ -161,6 +167,7 @@ module retry_directed_tb;
       retry_starts++;
       last_retry_start = cycle;
     end
+    if (dut.u_insert.writeback_pop) last_take = cycle;
     cycle++;
   end
 
@@ -180,11 +187,21 @@ module retry_directed_tb;
   longint lookup_latency = -1;
   longint last_lookup_sent = -10;
 
-  task automatic core_reset();
+  // core reset, with the credits seen from its start
+  longint reset_asserted;
+  longint reset_released;
+
+  task automatic assert_reset();
     rst_n = 1'b0;
     req_valid = 1'b0;
     wb_valid = 1'b0;
-    repeat (20) @(negedge clk);
+    reset_asserted = cycle;
+    request_credit_at.delete();
+    writeback_credit_at.delete();
+  endtask
+
+  task automatic release_reset();
+    while (cycle < reset_asserted + RESET_CYCLES) @(negedge clk);
     request_credits = 0;
     writeback_credits = 0;
     response_credits_owed = 0;
@@ -194,11 +211,32 @@ module retry_directed_tb;
     response_data.delete();
     sent_tag.delete();
     rst_n = 1'b1;
+    reset_released = cycle;
     for (longint start = cycle; request_credits < INTAKE_DEPTH || writeback_credits < WB_DEPTH; ) begin
       if (cycle - start > WAIT_LIMIT) timeout("setup", "credits after a reset");
       @(negedge clk);
     end
   endtask
+
+  task automatic core_reset();
+    assert_reset();
+    release_reset();
+  endtask
+
+  // credits in a queue from a cycle on: how many, and the first and last cycle
+  function automatic void credit_span(input longint at [$], input longint from, output int count,
+                                      output longint first, output longint last);
+    count = 0;
+    first = -1;
+    last = -1;
+    foreach (at[i]) begin
+      if (at[i] >= from) begin
+        if (count == 0) first = at[i];
+        last = at[i];
+        count++;
+      end
+    end
+  endfunction
 
   task automatic send_lookup(input int index);
     for (longint start = cycle; request_credits == 0; ) begin
@@ -216,7 +254,7 @@ module retry_directed_tb;
     req_valid = 1'b0;
   endtask
 
-  task automatic expect_miss(input int index, input int entry);
+  task automatic expect_miss(input int index, input int entry, input string name = "setup");
     logic [TAG_BITS-1:0] tag;
     logic [1:0] kind;
     logic [ID_BITS-1:0] data;
@@ -227,7 +265,7 @@ module retry_directed_tb;
     tag = response_tag.pop_front();
     kind = response_kind.pop_front();
     data = response_data.pop_front();
-    check("setup", tag == sent_tag.pop_front() && kind == KIND_MISS && data == ID_BITS'(entry),
+    check(name, tag == sent_tag.pop_front() && kind == KIND_MISS && data == ID_BITS'(entry),
           $sformatf("key %0d answered kind %0d data %0d, expected a miss in entry %0d", index, kind, data, entry));
   endtask
 
@@ -296,49 +334,56 @@ module retry_directed_tb;
 
   // Rows and stash hold keys 0 to 19, and key 20 is held as overflow in entry 0. Every insert
   // reaches an idle engine, which gives the latency of a write-back that is taken at once.
-  task automatic fill(input int limit);
+  task automatic fill_after_reset(input int limit, input string name);
     longint driven;
     longint credits_before;
     longint credit;
     longint kicks_before;
     longint overflows_before;
     int expected_kicks;
+    int expected_level;
 
-    core_reset();
     overflows_before = overflows;
     cfg_kick_limit = 8'(limit);
     for (int index = 0; index <= FILL_KEYS; index++) begin
       send_lookup(index);
-      expect_miss(index, 0);
+      expect_miss(index, 0, name);
       if (lookup_latency < 0) begin
         lookup_latency = last_response - last_lookup_sent;
         $display("miss in an idle partition: response %0d cycles after the port", lookup_latency);
       end
       kicks_before = kicks;
       write_back(0, driven, credits_before);
-      wait_taken("setup", credits_before, credit);
+      wait_taken(name, credits_before, credit);
       if (take_latency < 0) begin
         take_latency = credit - driven;
         $display("write-back to an idle engine: credit %0d cycles after the port", take_latency);
       end
-      check("setup", credit - driven == take_latency,
+      check(name, credit - driven == take_latency,
             $sformatf("write-back to an idle engine returned its credit after %0d cycles, earlier %0d",
                       credit - driven, take_latency));
       wait_engine_idle();
       expected_kicks = index < WAYS ? 0 : limit;
-      check("setup", kicks - kicks_before == expected_kicks,
-            $sformatf("key %0d made %0d kicks, expected %0d", index, kicks - kicks_before, expected_kicks));
+      expected_level = index < WAYS ? 0 : index < FILL_KEYS ? index - WAYS + 1 : STASH_ENTRIES;
+      check(name, kicks - kicks_before == expected_kicks && stash_level == expected_level
+                  && overflows - overflows_before == (index < FILL_KEYS ? 0 : 1),
+            $sformatf("key %0d made %0d kicks, stash level %0d, %0d overflows since the reset, expected %0d, %0d and %0d",
+                      index, kicks - kicks_before, stash_level, overflows - overflows_before,
+                      expected_kicks, expected_level, index < FILL_KEYS ? 0 : 1));
     end
-    check("setup", stash_level == STASH_ENTRIES && overflows - overflows_before == 1,
-          $sformatf("stash level %0d and %0d overflows after the fill", stash_level, overflows - overflows_before));
+  endtask
+
+  task automatic fill(input int limit);
+    core_reset();
+    fill_after_reset(limit, "setup");
   endtask
 
   // Entries 1 to 15 take keys 21 to 35, and the lookup of key 36 then waits for an entry.
   // The placing key, if asked for, takes the place of one of them.
-  task automatic block(input int placing_entry = 0);
+  task automatic block(input int placing_entry = 0, input string name = "setup");
     for (int entry = 1; entry < PENDING_ENTRIES; entry++) begin
       send_lookup(entry == placing_entry ? PLACING_KEY : FILL_KEYS + entry);
-      expect_miss(entry == placing_entry ? PLACING_KEY : FILL_KEYS + entry, entry);
+      expect_miss(entry == placing_entry ? PLACING_KEY : FILL_KEYS + entry, entry, name);
     end
     send_lookup(FILL_KEYS + PENDING_ENTRIES);
   endtask
@@ -489,6 +534,99 @@ module retry_directed_tb;
       if (cycle - start > WAIT_LIMIT) timeout(name, "overflow of a write-back's chain");
       @(negedge clk);
     end
+  endtask
+
+  // The partition's reset arrives around a held cycle. With shift -1 the handshake reset clears
+  // the write-back in the port register and the logic reset starts in the held cycle. With 0 the
+  // held cycle already has the handshake reset and the write-back is taken in the first cycle of
+  // the logic reset, and with 1 the handshake reset starts in the cycle of the take.
+  task automatic case_reset_in_held_cycle(input int limit, input int shift);
+    string name;
+    string when;
+    longint first;
+    longint due;
+    longint driven;
+    longint credits_before;
+    longint kicks_held;
+    longint overflows_held;
+    longint reference [2];
+    int count [2];
+    int during [2];
+    longint first_credit [2];
+    longint last_credit [2];
+
+    name = "reset_in_held_cycle";
+    if (shift < 0) when = $sformatf("limit %0d, logic reset in the held cycle", limit);
+    else if (shift == 0) when = $sformatf("limit %0d, handshake reset in the held cycle", limit);
+    else when = $sformatf("limit %0d, handshake reset in the cycle after it", limit);
+    fill(limit);
+    credit_span(request_credit_at, reset_released, count[0], first_credit[0], last_credit[0]);
+    credit_span(writeback_credit_at, reset_released, count[1], first_credit[1], last_credit[1]);
+    reference[0] = first_credit[0] - reset_released;
+    reference[1] = first_credit[1] - reset_released;
+    block();
+    wait_retry(name, first);
+    due = first + 2 * limit + 5;
+
+    // reset and write-back
+    while (cycle < due - 1 + (shift < 0 ? shift : 0)) @(negedge clk);
+    if (shift < 0) begin
+      assert_reset();
+      @(negedge clk);
+    end
+    kicks_held = kicks;
+    overflows_held = overflows;
+    if (shift == 0) assert_reset();
+    write_back(1, driven, credits_before);
+    if (shift > 0) assert_reset();
+    check("setup", driven == due - 1 && reset_asserted == due - 1 + shift,
+          $sformatf("write-back driven in cycle %0d and reset in %0d, planned %0d and %0d",
+                    driven, reset_asserted, due - 1, due - 1 + shift));
+    release_reset();
+    repeat (INTAKE_DEPTH) @(negedge clk);
+
+    // held cycle and take, from the engine probes
+    check("setup", last_retry_start < due && (shift < 0 ? last_take < driven : last_take == due + 1),
+          $sformatf("%s: last retry start in cycle %0d, last take in %0d, held cycle %0d",
+                    when, last_retry_start, last_take, due));
+
+    // credits, the queues holding those from the first cycle of rst_n low
+    credit_span(request_credit_at, reset_released, count[0], first_credit[0], last_credit[0]);
+    credit_span(writeback_credit_at, reset_released, count[1], first_credit[1], last_credit[1]);
+    during[0] = request_credit_at.size() - count[0];
+    during[1] = writeback_credit_at.size() - count[1];
+    $display("%s: %0d and %0d credits during the reset, %0d request credits from %0d to %0d cycles and %0d write-back credits from %0d to %0d cycles after the release",
+             when, during[0], during[1], count[0], first_credit[0] - reset_released,
+             last_credit[0] - reset_released, count[1], first_credit[1] - reset_released,
+             last_credit[1] - reset_released);
+    check(name, during[0] == 0 && during[1] == 0
+                && count[0] == INTAKE_DEPTH && last_credit[0] - first_credit[0] == INTAKE_DEPTH - 1
+                && count[1] == WB_DEPTH && last_credit[1] - first_credit[1] == WB_DEPTH - 1
+                && first_credit[0] - reset_released == reference[0]
+                && first_credit[1] - reset_released == reference[1],
+          $sformatf("%s: %0d and %0d credits during the reset, %0d request credits over %0d cycles from %0d and %0d write-back credits over %0d cycles from %0d after the release, expected 0 and 0, %0d over %0d from %0d and %0d over %0d from %0d",
+                    when, during[0], during[1],
+                    count[0], last_credit[0] - first_credit[0] + 1, first_credit[0] - reset_released,
+                    count[1], last_credit[1] - first_credit[1] + 1, first_credit[1] - reset_released,
+                    INTAKE_DEPTH, INTAKE_DEPTH, reference[0], WB_DEPTH, WB_DEPTH, reference[1]));
+    check(name, kicks == kicks_held && overflows == overflows_held && stash_level == 0 && response_kind.size() == 0,
+          $sformatf("%s: %0d kicks, %0d overflows and %0d responses from the held cycle to %0d cycles after the release, stash level %0d, expected none and 0",
+                    when, kicks - kicks_held, overflows - overflows_held, response_kind.size(),
+                    cycle - reset_released, stash_level));
+
+    // fresh fill, then 64 retries and the stop
+    fill_after_reset(limit, name);
+    mark();
+    block(0, name);
+    wait_stop(name, limit);
+    check(name, retries_since() == RETRY_LIMIT && kicks - kicks_mark == RETRY_LIMIT * limit
+                && overflows == overflows_mark,
+          $sformatf("%s: %0d retries, %0d kicks and %0d overflows before the stop, expected %0d, %0d and 0",
+                    when, retries_since(), kicks - kicks_mark, overflows - overflows_mark, RETRY_LIMIT,
+                    RETRY_LIMIT * limit));
+    $display("%s: fill as after a plain reset, %0d retries and %0d kicks before the stop", when,
+             retries_since(), kicks - kicks_mark);
+    end_round();
   endtask
 
   // Two write-backs written into the FIFO in cycles 1 and 2 of a retry, both overflowing. The
@@ -850,6 +988,9 @@ module retry_directed_tb;
     case_held_by_arriving_writeback(1);
     case_held_by_arriving_writeback(3);
     case_held_by_arriving_writeback(8);
+    foreach (limits[i]) begin
+      for (int shift = -1; shift <= 1; shift++) case_reset_in_held_cycle(limits[i], shift);
+    end
     foreach (limits[i]) begin
       case_two_writebacks(limits[i]);
       case_writeback_at_take(limits[i]);

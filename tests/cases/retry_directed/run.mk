@@ -1,5 +1,5 @@
 # Write-backs against overflow retries and the retry count at the partition's ports in Verilator,
-# with broken copies of the insert engine
+# with broken copies of the insert engine and of the partition FIFO
 
 RETRY_DIRECTED_DIR := tests/cases/retry_directed
 RETRY_DIRECTED_BUILD := $(BUILD)/tests/retry_directed
@@ -46,14 +46,15 @@ test-retry-directed:
 	fi; \
 	echo "retry directed: every check passed but the listed misses ($${listed:-none})"
 
-# $(call retry_directed_broken,NAME,SED_EXPRESSIONS,LINES_CHANGED,CHECKS): the copy of the engine
-# must differ in exactly the lines named and fail every check named.
+# $(call retry_directed_broken,NAME,SED_EXPRESSIONS,LINES_CHANGED,CHECKS[,UNIT]): the copy of the
+# unit, the insert engine unless another is named, must differ in exactly the lines named and fail
+# every check named.
 define retry_directed_broken
 mkdir -p $(RETRY_DIRECTED_BUILD)/$(1)
-sed $(2) rtl/vdb_part_insert.sv > $(RETRY_DIRECTED_BUILD)/$(1)/vdb_part_insert.sv
-test "$$(diff rtl/vdb_part_insert.sv $(RETRY_DIRECTED_BUILD)/$(1)/vdb_part_insert.sv | grep -c '^>')" -eq $(3)
-$(call retry_directed_run,$(filter-out rtl/vdb_part_insert.sv,$(RETRY_DIRECTED_RTL)) \
-  $(RETRY_DIRECTED_BUILD)/$(1)/vdb_part_insert.sv,$(RETRY_DIRECTED_BUILD)/$(1))
+sed $(2) rtl/$(or $(5),vdb_part_insert).sv > $(RETRY_DIRECTED_BUILD)/$(1)/$(or $(5),vdb_part_insert).sv
+test "$$(diff rtl/$(or $(5),vdb_part_insert).sv $(RETRY_DIRECTED_BUILD)/$(1)/$(or $(5),vdb_part_insert).sv | grep -c '^>')" -eq $(3)
+$(call retry_directed_run,$(filter-out rtl/$(or $(5),vdb_part_insert).sv,$(RETRY_DIRECTED_RTL)) \
+  $(RETRY_DIRECTED_BUILD)/$(1)/$(or $(5),vdb_part_insert).sv,$(RETRY_DIRECTED_BUILD)/$(1))
 for check in $(4); do \
   grep -m 2 "^FAIL $${check}:" $(RETRY_DIRECTED_BUILD)/$(1)/run.log \
     || { echo "retry directed selftest: $(1) did not fail $${check}"; exit 1; }; \
@@ -78,8 +79,12 @@ RETRY_BROKEN_LIMIT := -e 's/if (reset || writeback_pop || (finish/if (reset || w
 # retry started while a write-back enters the FIFO, as in release 1.1
 RETRY_BROKEN_ARRIVING := -e 's/ && !writeback_arriving//'
 
+# FIFO credit output cleared by the logic reset alone, so it pulses two extra credits after a reset
+RETRY_BROKEN_CREDIT := -e 's/if (reset_handshake) begin/if (reset) begin/'
+
 test-retry-directed-selftest:
 	$(call retry_directed_broken,priority,$(RETRY_BROKEN_PRIORITY),5,taken_next_idle queued_writeback_wait written_at_take)
 	$(call retry_directed_broken,restart,$(RETRY_BROKEN_RESTART),1,restart_by_writeback)
 	$(call retry_directed_broken,limit,$(RETRY_BROKEN_LIMIT),1,no_restart_by_limit)
 	$(call retry_directed_broken,arriving,$(RETRY_BROKEN_ARRIVING),1,held_by_arriving_writeback written_at_take placed_admits_lookup held_retry_count held_stretch limit_in_held_cycle)
+	$(call retry_directed_broken,credit,$(RETRY_BROKEN_CREDIT),1,reset_in_held_cycle,vdb_part_fifo)
