@@ -334,7 +334,7 @@ Release 1.2 amends retry rule 1, so that the engine also holds a retry back in a
      - A core reset whose effect reaches the partition in or just after a held cycle.
      - correct
      - No change needed. The handshake reset clears the ``wb_`` input register at edge 5 and the logic reset follows at edge 6 of the reset table, so the last held cycle ends at edge 5. The write-back is then written into the FIFO and can be taken in the next cycle, and edge 6 clears it with the other edges in flight. The credits are already in reset, so no credit leaves. Afterwards no entry is ``OVERFLOW``, the count is 0 and the search starts with entry 0. The FIFO head keeps its data through the reset because its gate leaves the reset out, so the hold and the take must depend on the input register's valid and the FIFO's count, never on the head's data.
-     - not tested. The directed test has no reset step in the held cycle, and bench run ``reset_core`` does not aim at it
+     - the directed retry test, ``reset_in_held_cycle`` (resets placed in and after the held cycle at limits 1, 3 and 8, then the same fill and stop as after a plain reset). No broken copy of the engine fails it: a reset of at least 16 cycles clears what the held cycle changes, and the retry count is not seen at the ports
    * - E9
      - A write to ``KICK_LIMIT``, or a change of ``cfg_kick_limit`` at the partition's port, in the held cycle.
      - correct
@@ -361,6 +361,6 @@ Release 1.2 amends retry rule 1, so that the engine also holds a retry back in a
      - Row T5 now says which RTL each result belongs to. The RTL of release 1.2 carries the change, and the test's listed miss is gone.
      - the directed retry test on release 1.2's RTL in ``make unit-tests``, and once on release 1.1's RTL (run record Retry rules)
 
-The defect and the ambiguities were fixed in the specification before the RTL change. The directed checks of E2, E3, E5, E6, E7 and E9 were written afterwards from these rows. Each was seen to fail on release 1.1's engine or on a broken copy of it, except that release 1.1 passes E3, which the change does not touch.
+The defect and the ambiguities were fixed in the specification before the RTL change. The directed checks of E2, E3, E5, E6, E7, E8 and E9 were written afterwards from these rows. Each was seen to fail on release 1.1's engine or on a broken copy of it, except that release 1.1 passes E3, which the change does not touch.
 
 The findings of the Murphi models of the ordering protocol are in the Protocol models section of the Conway-VDB specification, and each counterexample there has its own bench case.

@@ -78,16 +78,16 @@ Power
 
 The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's.
 
-The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 64.7 mW on the virus run and 71.3 mW on the sustained run (run release-c0cf6a0).
+The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 64.7 mW on the virus run and 71.3 mW on the sustained run (run release-6160e3a).
 
-``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run release-c0cf6a0, with both levels at their sustained load (the larger at each level) at 1.25 times, the block's worst node is 1.35% on VDD, among the top's own cells in the hub, and 1.43% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.4 to 7.3 mA on the sustained run, and the bumps together carry the block's current to within 0.003%. These figures are estimates, because the SRAM power is a fixed figure a macro.
+``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run release-6160e3a, with both levels at their sustained load (the larger at each level) at 1.25 times, the block's worst node is 1.35% on VDD, among the top's own cells in the hub, and 1.43% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.4 to 7.3 mA on the sustained run, and the bumps together carry the block's current to within 0.003%. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------
 
 The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``. ``make partition`` writes the partition's functional views to ``build/partition/views``, and ``make partition-shift-views`` adds the partition's shift models beside them. ``make top-handoff`` builds those first when they are missing or older than their inputs.
 
-The views below come from run release-c0cf6a0, the ``make signoff`` of release 1.1 (commit c0cf6a0) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``c0cf6a0``. The release run rebuilt the layouts of run record-c89325c byte for byte in their final DEFs. Release 1.0's views (run release-27b670c) are built the same way from its commit 27b670c.
+The views below come from run release-6160e3a, the ``make signoff`` of release 1.2 (commit 6160e3a) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``6160e3a``. The release run rebuilt the layouts of run record-a3bb3ab byte for byte in their final DEFs. The views of release 1.1 (run release-c0cf6a0) and release 1.0 (run release-27b670c) are built the same way from their commits c0cf6a0 and 27b670c. The ECO notice below says which views release 1.2 changed.
 
 .. list-table::
    :header-rows: 1
@@ -97,48 +97,48 @@ The views below come from run release-c0cf6a0, the ``make signoff`` of release 1
      - run
    * - ``vdb_top.gds``
      - the merged layout of the top and its four partitions
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top.def``
      - the routed top with the partitions as placed macros, with the L as its die area
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top.lef``
      - the block's abstract, with its pins, the L on the layer OVERLAP and every obstruction cut to the L
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_overlap.lef``
      - the technology LEF addition that defines OVERLAP
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
      - functional timing models of the block
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top_shift_slow.lib``, ``vdb_top_shift_typical.lib``, ``vdb_top_shift_fast.lib``
      - scan shift timing models of the block
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top.v``, ``vdb_partition.v``
      - the top's netlist without physical-only cells, and the partition's
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
      - the top's own extracted wires (the partitions' are in their views)
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
      - the constraints of each mode
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
      - the scan chains of each level, flop by flop
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``manifest.txt``
      - every file of the folder with its size and SHA-256, and the commit and run that wrote them
-     - release-c0cf6a0
+     - release-6160e3a
    * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``
      - the IR report with its tables and the whole block's drop maps, from ``make ir-report``
-     - release-c0cf6a0
+     - release-6160e3a
 
 Manifest
 ~~~~~~~~
 
-``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-c0cf6a0 names commit c0cf6a013f3934aa20187eaee5268194a9c8060b, not dirty, and lists 27 files.
+``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-6160e3a names commit 6160e3afda2b15a88c83895289e6fcb86b391245, not dirty, and lists 27 files.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ Timing models
 
 Each model is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast model would take the slow delays and hide hold misses at the top. Each mode's SDC is read without its ``set_driving_cell`` lines, which the model would otherwise count into every arc. The block's shift models are written with the partition's shift models of the same corner loaded for the four copies. The models carry the paths between ``clk`` and ``axil_clk`` inside the block.
 
-Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-c0cf6a0.
+Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-6160e3a.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ With four threads, ``make top-handoff`` took 69 s in run handoff-4a919e8. The pa
 Scan description
 ~~~~~~~~~~~~~~~~
 
-The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from run release-c0cf6a0. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
+The scan description gives every chain at the ports of its own level, so that test integration can map patterns onto the flops. Each file has one row per flop, in shift order from ``scan_in`` (position 0) to ``scan_out``, and names the chain's ports, clock and length on every row. The top's file holds all 98 chains. Chains 0 to 29 are the top's own, and chains 30 to 97 run through the partition copies, 17 for each of ``u_partition0`` to ``u_partition3`` in that order, with the copy and its own chain number in ``block`` and ``block_chain`` and the flops named by their path through the copy. Because every flop drives the next scan input from QN, ``inverted_to_next`` is normally 1. For example, a 1 shifted into a chain whose ``input_inverted`` is 0 is held as a 1 by the flop at position 0 and as a 0 by the flop at position 1. Both files are traced from the final DEFs, and the first comment line names the DEF and the commit. The figures below come from run release-6160e3a. The hand-off stops with an error if a chain does not run from its ``scan_in`` to the ``scan_out`` of the same index, has a length other than the stitching rule gives, or mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,155 @@ The scan description gives every chain at the ports of its own level, so that te
      - 449
      - 42,733
 
+ECO notice for release 1.2
+--------------------------
+
+Release 1.2 changes when a partition retries an entry that overflowed its cuckoo table: a retry is also held back in a cycle in which a write-back enters the partition's write-back FIFO, so that write-back is taken in the next cycle (the Conway-VDB specification, retry rules 1 and 5). No port, register, latency or ID of the block changes, and a retry still runs only while a partition's table is in overflow, which the power virus and the sustained workloads never reach.
+
+The change was made as a functional ECO on the routed layouts of release 1.1. In the partition, which the block places four times, one OR3 gate was replaced by an OR5 gate and 6 nets were rerouted. Every other cell kept its place, and no flop, scan chain, clock buffer or power strap changed. The top keeps release 1.1's netlist, placement and wiring, and its final DEF is release 1.1's byte for byte. Sign-off's ``frozen`` check of the partition against release 1.1's routed layout passed in run release-6160e3a with these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``placement``
+     - no start cell moved; one removed, the replaced OR3 gate, listed under ``except``
+   * - ``pins``
+     - every pin shape as in release 1.1
+   * - ``pin_order``
+     - every pin on the same edge in the same order
+   * - ``outline``
+     - die and core as in release 1.1
+   * - ``clock_tree``
+     - the same clock cells, places and sinks
+
+The block's own pins, pin order and outline are those of its DEF and LEF, which are unchanged below, as is ``vdb_top_pins.csv``. The table compares each hand-off view of run release-c0cf6a0 with that of run release-6160e3a. It is written by ``scripts/manifest_compare.py`` from the two manifests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SHA-256 in release 1.1 (release-c0cf6a0)
+     - SHA-256 in release 1.2 (release-6160e3a)
+     - state
+   * - ``vdb_overlap.lef``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - unchanged
+   * - ``vdb_partition.v``
+     - ``93b8411fd7c71fc5d40660ecd14cbead25685df126aeabf917fc480f722bf882``
+     - ``a6c7236a1b420511433f7232a29ce7df9805c91f9d258f4a61190b008b94872a``
+     - changed
+   * - ``vdb_partition_scan.csv``
+     - ``37dae6c86ae8a6107ea4929cf76815f17bd8ee4e36617a1a46bbde0c9f8ea6d1``
+     - ``eeb36cc5940a2daeb9cdcec757b8f88dbfc98e008d7793a275091c27523d8de6``
+     - changed
+   * - ``vdb_top.def``
+     - ``423a607d502b52495f0062e04d507f0a8a28d7800eb7c502b6432715a913abe7``
+     - ``423a607d502b52495f0062e04d507f0a8a28d7800eb7c502b6432715a913abe7``
+     - unchanged
+   * - ``vdb_top.gds``
+     - ``30a3d1c37c636ae37462f52a0e5214f8c319b2644b7532ab652b7c92df24fce4``
+     - ``aff6efe7e370fbaa98033422946fd3da5badb6877bae6a081451aa9965e54467``
+     - changed
+   * - ``vdb_top.lef``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - unchanged
+   * - ``vdb_top.v``
+     - ``39f786191b4fb06adae04ca694a5d0bfc47df591e7d1504d35302c5ac7752ef3``
+     - ``39f786191b4fb06adae04ca694a5d0bfc47df591e7d1504d35302c5ac7752ef3``
+     - unchanged
+   * - ``vdb_top_fast.lib``
+     - ``cfde57c80967ae4322e3a6598f89d2b2eae939851bad3279be98285c4cac81e2``
+     - ``a52ca1e4a1a84fcd82316803b7167b48f9f4eb8417c063ce0907125063841826``
+     - changed
+   * - ``vdb_top_fast.spef``
+     - ``e7a084ab43ce4de44ad1ea5a14fd89cf58f14ead8265db9654c9f5831ab15d25``
+     - ``e7a084ab43ce4de44ad1ea5a14fd89cf58f14ead8265db9654c9f5831ab15d25``
+     - unchanged
+   * - ``vdb_top_func.sdc``
+     - ``49ba7f5322248e7c106d6737030830f7305eab38d582f1a69488bc19b57efec3``
+     - ``49ba7f5322248e7c106d6737030830f7305eab38d582f1a69488bc19b57efec3``
+     - unchanged
+   * - ``vdb_top_ir.rst``
+     - ``b378b5f7940fbbfc91d48ccf18051f24a18fd58badc86f1d6d173514f2ee5fc2``
+     - ``02a15834aeb85cfbbc9e7e99104cbddfd6a4f19f156c4f66bfd86cd19c8c522b``
+     - changed
+   * - ``vdb_top_ir_VDD.png``
+     - ``b50a4083597e7312caed993462f935da9d583b9cd6d334c5a064895007cc1647``
+     - ``f62922b18920d1c628f1cedcc3a0bcfc270facd9895a3033aa97e4c6a0677d78``
+     - changed
+   * - ``vdb_top_ir_VSS.png``
+     - ``f734e2b9300ea436d1c8a861197def2f6ca53ff2416cfccada93d5117572a284``
+     - ``fb7947054a59eef3740b072dfcdc3b31ad8e41de14fc323df4c62345e0515b04``
+     - changed
+   * - ``vdb_top_ir_bumps.csv``
+     - ``a34461316dc76a65a2ea992467603a9d2d375d5d6159b78cc25778347c35167c``
+     - ``a34461316dc76a65a2ea992467603a9d2d375d5d6159b78cc25778347c35167c``
+     - unchanged
+   * - ``vdb_top_ir_copies.csv``
+     - ``d7ab6e166e0588349641bdf07e10d4dfd15f3fc050837a43bf9755179657f47c``
+     - ``d7ab6e166e0588349641bdf07e10d4dfd15f3fc050837a43bf9755179657f47c``
+     - unchanged
+   * - ``vdb_top_ir_levels.csv``
+     - ``d4c6102b711d8b4328d513ab441aef558ee460304daa3ea3b5081699e9793391``
+     - ``d4c6102b711d8b4328d513ab441aef558ee460304daa3ea3b5081699e9793391``
+     - unchanged
+   * - ``vdb_top_ir_spots.csv``
+     - ``71ee61e32938870301c59f994a537a4ddaf839ed22089b2e21cdba35203ee25b``
+     - ``71ee61e32938870301c59f994a537a4ddaf839ed22089b2e21cdba35203ee25b``
+     - unchanged
+   * - ``vdb_top_pins.csv``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - unchanged
+   * - ``vdb_top_scan.csv``
+     - ``e9b92df2972f8fbfbe0236beb19fde7eb6dfefba715c0bb9047db2ec7d7c1923``
+     - ``d1fe019688f823722244b8863d39d8fd73b74e76b54a56f254f90b6916d4583b``
+     - changed
+   * - ``vdb_top_shift.sdc``
+     - ``be46c045d283f0ce70e4ad4c9526ca5cfaa5f3be54b5b3cff1e8f335cc8ee1fd``
+     - ``be46c045d283f0ce70e4ad4c9526ca5cfaa5f3be54b5b3cff1e8f335cc8ee1fd``
+     - unchanged
+   * - ``vdb_top_shift_fast.lib``
+     - ``fd40fbad55591edfc68d02d896c7f44e6775e5e7a75d94be8bd6b6ef48ff01d5``
+     - ``54100a65057066619e5ab3557f0abf853ffc4432e90fd05a7addcd7a70db65c6``
+     - changed
+   * - ``vdb_top_shift_slow.lib``
+     - ``09e8324dac6a90eafc1c727b4765927661e4b9e2ff6f3582a78272033023cbdd``
+     - ``53bdb9e8078d527df637ac703ca8c0c0445b21364be97027dc2fe9d007fd22e1``
+     - changed
+   * - ``vdb_top_shift_typical.lib``
+     - ``6a474b8f9d3233b17b856eb930797a3fc5817025a3d3c558251957521107fa4d``
+     - ``29ea374bcbd3c3e7d4a1813c2448faf1ed743f039f6891704d33b99e54ca9b4f``
+     - changed
+   * - ``vdb_top_slow.lib``
+     - ``c32dd1cd91dd10da1e5b4517a862d6bf8ac69f55c5fc4d9099935b3d26de12b7``
+     - ``ac944b0075fb55a082114c4ba1efeae64d01c26e36a778d4eb521679e8ab74a3``
+     - changed
+   * - ``vdb_top_slow.spef``
+     - ``41404c6848756a65251a046a332809e3d09ee53edd05190ab4542d37d9320d33``
+     - ``41404c6848756a65251a046a332809e3d09ee53edd05190ab4542d37d9320d33``
+     - unchanged
+   * - ``vdb_top_typical.lib``
+     - ``afe531594d0dc7a5e2695a79e59bcb24df3bf2a1fe892668021c72eb308a3028``
+     - ``312f90529e75b8705425aa989c8bc8ab4b0f9deacb27ab38d56dfae42e108c20``
+     - changed
+   * - ``vdb_top_typical.spef``
+     - ``1b70c67fa791db73f3b50d9c39d2d79378baad0018f5a645cdb70b31639b6499``
+     - ``1b70c67fa791db73f3b50d9c39d2d79378baad0018f5a645cdb70b31639b6499``
+     - unchanged
+
+Of the 13 views that changed:
+
+- ``vdb_top.gds`` holds the patched partition, and ``vdb_partition.v`` the new gate. Chip integration should take both.
+- The six timing models differ in the last digits of some arcs, from the partition's new timing views. Their worst slacks are unchanged (setup 13.4, 162.5 and 235.8 ps and hold -18.1, -8.0 and -0.8 ps at SS, TC and FF for the functional model), and so are the arcs of the four ``s_axil_wdata`` inputs that ask for hold. Chip timing should read the new models, and its hold on ``s_axil_wdata`` stays as it was.
+- ``vdb_partition_scan.csv`` and ``vdb_top_scan.csv`` differ only in their first line, which names the commit. Every chain is flop for flop as in release 1.1.
+- ``vdb_top_ir.rst`` names the new commit, and its bump balance moved in the fourth decimal. Every drop it reports is as in release 1.1. The two maps, drawn from those runs, changed as images.
+
 Status
 ------
 
-Release 1.1 is commit c0cf6a0. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, and ``signoff run --release`` passing at each level (run release-c0cf6a0). Release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.
+Release 1.2 is commit 6160e3a. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, and ``signoff run --release`` passing at each level (run release-6160e3a). Release 1.1 is commit c0cf6a0 (run release-c0cf6a0) and release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.

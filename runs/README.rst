@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
-The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged. Release 1.2 changes the retry start (see retry-rules and eco-retry-start): runs record-a3bb3ab and release-6160e3a patch the routed layouts of release 1.1 with it and keep the bench unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +415,25 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - release-1.1, power-by-unit, size-by-unit, figures-against-1.0
+   * - record-a3bb3ab
+     - a3bb3ab
+     - both
+     - release 1.2 candidate: one make signoff with --record in the working build, the routed layouts of release-c0cf6a0 rebuilt from that commit and patched by the retry start ECO (one OR3 replaced by an OR5, 6 nets rerouted, the top kept): SIGNOFF PASS at both levels (29 checks each), frozen, equiv and rtl passing, sustained runs, own checks, IR map and report, hand-off with its self-test; 76 minutes
+     - +70.5 / +23.2
+     - 0
+     - +9.3 / +8.9
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - eco-retry-start, retry-rules, function-checks
+   * - release-6160e3a
+     - 6160e3a
+     - both
+     - release 1.2: one make signoff from a fresh clone with an empty build folder, lock and record compared: the start rebuilt from c0cf6a0 and checked, the ECO, SIGNOFF PASS at both levels (30 checks each, frozen passing at the partition), the final DEFs byte for byte those of record-a3bb3ab, sustained runs, own checks, IR map and report, hand-off with its self-test; then signoff run --release passing at each level; 77 minutes, then 11 and 39 minutes
+     - +70.5 / +23.2
+     - 0
+     - +9.3 / +8.9
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - release-1.2, eco-retry-start

@@ -320,3 +320,78 @@ Run and not run
 - ``queued_writeback_wait`` checks the bounds of rule 5. It reaches them exactly, but it fails only on the copy that reverses the priority, since release 1.1 waits the same.
 - ``limit_in_held_cycle`` fails on release 1.1 because a retry runs first. Release 1.1's retry also takes the new limit, so no bad input shows a chain that kept the old one.
 - The comparison stops at the first held retry of a seed, so nothing after it is compared.
+
+Core reset in the held cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The directed retry test gains ``reset_in_held_cycle`` for case E8 of the review of the retry start. After a fill and the blocking lookups, we drive a write-back in the cycle before a retry is due, as in ``held_by_arriving_writeback``, and drive the partition's ``rst_n`` low around it for 20 cycles. The reset is placed at three points, at kick limits 1, 3 and 8 (9 cases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - handshake reset
+     - logic reset
+     - the write-back
+   * - logic reset in the held cycle
+     - from the cycle before
+     - from the held cycle
+     - cleared in the ``wb_`` input register, never written into the FIFO
+   * - handshake reset in the held cycle
+     - from the held cycle
+     - from the cycle after
+     - holds the retry back, is written into the FIFO and is taken in the first cycle of the logic reset
+   * - handshake reset in the cycle after it
+     - from the take
+     - from the engine's check cycle
+     - holds the retry back and is taken, and the reset ends its insert
+
+A setup check reads the engine to show that no retry started in the held cycle and that the take came in the cycle after it, so the last two placements do reach a held retry. After the release the check compares the ports with a plain core reset. No credit may come during the reset, and after it exactly 16 request and 4 write-back credits must come in consecutive cycles, starting as many cycles after the release as after the fill's own reset (5 for both). From the held cycle to the end of the credits there must be no kick, no overflow and no response, with ``stat_stash_level`` at 0. The same 21 keys are then filled again under the new check's name, each write-back taken at once, keys 4 to 19 with *L* kicks each and the stash level one higher after each, and only key 20 overflowing. The 16 blocking lookups must miss in entries 0 to 15, and exactly 64 retries with 64 *L* kicks must follow before the stop::
+
+   limit 8, handshake reset in the held cycle: 0 and 0 credits during the reset, 16 request credits from 5 to 20 cycles and 4 write-back credits from 5 to 8 cycles after the release
+   limit 8, handshake reset in the held cycle: fill as after a plain reset, 64 retries and 512 kicks before the stop
+
+To do this the bench's reset is split into assertion and release, the fill can run without a reset and under another check's name, and the fill's check for each key now also takes the stash level and the overflow count. That replaces the fill's closing check, so each fill has one ``setup`` check fewer.
+
+No broken copy of the engine fails the new check. We tried copies of the engine with no reset on the retry count, the state, the retry pointer (``retry_from``) and ``chain_pointer``, a pending table in which a write-back taken in a reset cycle wins over the reset, and a FIFO whose reset also owes a credit for an entry taken in that cycle. Each passes the whole test, 4,224 checks. The reset lasts at least 16 cycles (20 in the bench), so whatever the hold or the take changes in its first cycles is cleared again in the next ones, and the engine's state, if it is left running, finishes its chain inside the reset because the cleared valid flops show an empty row. A retry count left over from before the reset cannot be seen at the ports either. No entry is ``OVERFLOW`` after a reset, so no retry can run before a write-back overflows, and taking that write-back starts the count again. The retry pointer and ``chain_pointer`` do not show with these keys, because only entry 0 overflows and every retry of a colliding key fails with *L* kicks.
+
+The copy that does fail it is the partition FIFO with its credit output cleared by the logic reset in place of the handshake reset. Its credits start 2 cycles earlier and it sends 2 too many on each channel. It fails all 9 cases and no other check, since the rest of the bench waits for at least 16 and 4 credits and never counts them exactly. This is a fault at every reset, not one of the held cycle. The self-test now runs it as a fifth broken copy, and its macro takes the unit to copy as an optional fifth argument::
+
+   FAIL reset_in_held_cycle: limit 1, logic reset in the held cycle: 0 and 0 credits during the reset, 18 request credits over 18 cycles from 3 and 6 write-back credits over 6 cycles from 3 after the release, expected 0 and 0, 16 over 16 from 3 and 4 over 4 from 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - with the new check
+   * - release 1.2 RTL
+     - PASS, 2,797 checks
+     - PASS, 4,224 checks (729 of them ``reset_in_held_cycle``, 3,262 ``setup``)
+   * - retry first (copy)
+     - FAIL, 149 of 2,797
+     - FAIL, 155 of 4,224 (6 more ``setup``, no take in the cycle after the held cycle)
+   * - no hold (copy)
+     - FAIL, 44 of 2,797
+     - FAIL, 50 of 4,224 (6 more ``setup``, a retry started in the held cycle), ``reset_in_held_cycle`` passes
+   * - restart (copy)
+     - fails ``restart_by_writeback``
+     - FAIL, 8 of 4,123 (the bench stops at a time-out in ``restart_by_writeback``)
+   * - limit (copy)
+     - fails ``no_restart_by_limit``
+     - FAIL, 8 of 4,224
+   * - credit cleared by the logic reset (copy)
+     - not run
+     - FAIL, 9 of 4,224, all ``reset_in_held_cycle``
+
+``make test-retry-directed test-retry-directed-selftest`` passed on commit 6160e3a with these changes in the work tree (6 min 17 s). The log is build/tests/tests12c_make.log. The copies that pass were run by hand outside the make targets and are not kept.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- No broken copy of the engine fails ``reset_in_held_cycle``, and the one copy that does fails it at every reset. The check shows that a reset in the held cycle ends as any core reset does. It cannot tell a correct engine from one that leaves the retry count, the state, ``retry_from`` or ``chain_pointer`` without a reset.
+- Rule 2's start with entry 0 after a reset is not seen at the ports and was not checked.
+- The partition's ``rst_n`` is driven directly, not through the top's reset register and the spine, so the top's delayed response credits and the pulses that the spine drops are not covered.
+- Only a reset of 20 cycles was run, not the interface minimum of 16.
+- Resets that start later in the write-back's insert are not in the test. In a trial outside it, with the handshake reset starting 2, 3 and 4 cycles after the held cycle, the 2-cycle placement passed. From 3 cycles on, the credit of the taken write-back leaves in the first cycle of the handshake reset ("0 and 1 credits during the reset"), which the top drops, and the new check would count that as a failure.
+- The held cycle is always the one of the retry after the one seen, with the write-back for entry 1.
