@@ -16,12 +16,7 @@ The ECO stage
 
 The new RTL is synthesized as before. Its netlist has plain flops and no scan, while the routed layout has scan flops in 17 chains, repair buffers and a clock tree. flow/common/scan_netlist.py therefore first gives each register of the new netlist the cell of the routed register of the same name, with ``SE`` on ``scan_en`` and ``SI`` on whatever feeds that register's ``SI`` in the layout, and drives ``scan_out`` from the chains' ends. The two netlists then differ only in logic. The ECO stage (``make partition-eco``, script in tools/) loads release 1.1's final database, holds every placed cell but the fill, and lets the router's netlist update compare the signals at every register, macro and output pin with those of the new netlist. Where a signal differs, it brings in the gates of the new netlist that it needs and keeps every cell that still serves. It then places the new cells, routes the changed nets incrementally, routes them in detail, and refills the rows.
 
-For the retry start the update found that one gate had to change::
-
-   [INFO ECO-0020] Of 30419 inputs of registers, blocks and output ports 0 get another signal. 1 gates of the new netlist come, 0 signals are mended by a few gates, 1 inputs of gates move. The solver proved 1014 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 66854 cells 1 go and 1 come; 0 pins of cells that stay change nets; 6 nets have other pins.
-
-The OR3 gate ``_16692_``, whose output leads to the retry start, is replaced by an OR5 gate placed at (127.332, 14.580) um, which also takes the write-back in the input register (``wb_valid_q`` through an existing inverter) and the FIFO's head-valid flag. Detailed routing of the 6 nets left no violation after its second pass. The whole ECO stage, with the final report, GDS and views, takes about a minute after the start.
+For the retry start the update compared the signals at 30,419 register, macro and output pins, proved 1,014 nets of the two netlists equal, and found that one gate had to change and 6 nets had other pins (its log lines are quoted in tools/README.rst). The OR3 gate ``_16692_``, whose output leads to the retry start, is replaced by an OR5 gate placed at (127.332, 14.580) um, which also takes the write-back in the input register (``wb_valid_q`` through an existing inverter) and the FIFO's head-valid flag. Detailed routing of the 6 nets left no violation after its second pass. The whole ECO stage, with the final report, GDS and views, takes about a minute after the start.
 
 .. list-table::
    :header-rows: 1
