@@ -31,6 +31,11 @@ include scripts/targets.mk
 include scripts/ir.mk
 include tools/dft.mk
 include tests/units.mk
+include tools/flat_power.mk
+include tools/flat_ir.mk
+include scripts/flat.mk
+include scripts/flat/layout.mk
+include scripts/flat/map.mk
 
 # reference model and document checks
 pytest:
@@ -40,7 +45,8 @@ docs:
 	python3 scripts/check_docs.py doc/*.rst
 
 # the checks run on every landing
-ci: docs pytest bench unit-tests size-table-selftest power-table-selftest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early
+ci: docs pytest bench unit-tests size-table-selftest power-table-selftest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early \
+  flat-ir-selftest
 
 clean:
 	rm -rf $(BUILD)/*

@@ -208,7 +208,8 @@ TOP_HANDOFF_VIEWS = vdb_top.gds vdb_top.def vdb_top.lef vdb_overlap.lef vdb_top.
   vdb_top_func.sdc vdb_top_shift.sdc vdb_top_pins.csv vdb_partition_scan.csv vdb_top_scan.csv \
   $(foreach corner,$(TOP_HANDOFF_CORNERS),vdb_top_$(corner).lib vdb_top_shift_$(corner).lib vdb_top_$(corner).spef) \
   vdb_top_ir.rst vdb_top_ir_levels.csv vdb_top_ir_copies.csv vdb_top_ir_bumps.csv vdb_top_ir_spots.csv \
-  vdb_top_ir_VDD.png vdb_top_ir_VSS.png
+  vdb_top_ir_VDD.png vdb_top_ir_VSS.png vdb_top_ir_flat.csv vdb_top_ir_flat_copies.csv \
+  $(foreach workload,virus sustained envelope,vdb_top_ir_flat_$(workload)_VDD.png vdb_top_ir_flat_$(workload)_VSS.png)
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: top-handoff top-handoff-scan top-handoff-outline top-handoff-selftest

@@ -58,7 +58,8 @@ IR_LAYOUT_ARGS = --def $(IR_TOP_DEF) --lef $(IR_PARTITION_LEF) --config $(IR_TOP
 IR_BLOCK_ARGS = --partition-virus $(IR_PARTITION_VIRUS_RUN) --partition-sustained $(IR_PARTITION_SUSTAINED_RUN) \
   --top-virus $(IR_TOP_VIRUS_RUN) --top-sustained $(IR_TOP_SUSTAINED_RUN) $(IR_LAYOUT_ARGS)
 IR_BLOCK_MAP = $(IR_PYTHON) scripts/ir_block_map.py
-IR_REPORT = $(IR_PYTHON) scripts/ir_report.py \
+IR_FLAT_MAP ?= $(BUILD)/flat/map
+IR_REPORT = $(IR_PYTHON) scripts/ir_report.py --flat $(IR_FLAT_MAP) \
   --partition-limits signoff/vdb_partition.limits.toml --top-limits signoff/vdb_top.limits.toml
 
 .PHONY: ir-block-map ir-block-pictures ir-report ir-block-selftest
@@ -71,7 +72,8 @@ ir-block-pictures: ir-block-map
 	cp $(IRMAP_BUILD)/block/block_VDD.png runs/images/ir_block_VDD.png
 	cp $(IRMAP_BUILD)/block/block_VSS.png runs/images/ir_block_VSS.png
 
-# report, tables and maps for chip integration
+# report, tables and maps for chip integration, with the flat analysis of the whole block
+ir-report: flat-ir
 ir-report: $(foreach run,$(IR_PARTITION_VIRUS_RUN) $(IR_PARTITION_SUSTAINED_RUN) $(IR_TOP_VIRUS_RUN) \
   $(IR_TOP_SUSTAINED_RUN),$(run)/report.json)
 	$(IR_REPORT) $(IR_BLOCK_ARGS) --out $(TOP_HANDOFF)

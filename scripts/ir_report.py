@@ -2,7 +2,9 @@
 """Static IR report of the block for chip integration, with its tables and maps."""
 
 import argparse
+import csv
 import os
+import shutil
 import subprocess
 import sys
 import tomllib
@@ -13,8 +15,44 @@ from ir_block_map import (CENTROID_TOLERANCE_UM, CLOSURE_TOLERANCE, CLUSTER_UM, 
 from ir_map import BLOCK_LIMIT_PCT, HOT_SPOT_PCT, VIRUS_SCALE
 
 STEM = "vdb_top_ir"
+FLAT_WORKLOADS = ("virus", "sustained", "envelope")
+FLAT_REGIONS = ("block", "hub", "spine", "u_partition0", "u_partition1", "u_partition2", "u_partition3", "notch_corner")
 OUTPUTS = [f"{STEM}.rst", f"{STEM}_levels.csv", f"{STEM}_copies.csv", f"{STEM}_bumps.csv", f"{STEM}_spots.csv",
-           f"{STEM}_VDD.png", f"{STEM}_VSS.png"]
+           f"{STEM}_VDD.png", f"{STEM}_VSS.png", f"{STEM}_flat.csv", f"{STEM}_flat_copies.csv"] + \
+          [f"{STEM}_flat_{workload}_{rail}.png" for workload in FLAT_WORKLOADS for rail in RAILS]
+
+
+def read_rows(path):
+    if not os.path.isfile(path):
+        raise InputError(f"{path} is missing")
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def read_flat(folder):
+    """Tables of the flat analysis, which must have passed every one of its checks."""
+    report = os.path.join(folder, "report.txt")
+    if not os.path.isfile(report):
+        raise InputError(f"{report} is missing")
+    with open(report) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    if not lines or not lines[-1].endswith(" passed, 0 failed") or lines[-1].startswith("0 passed"):
+        raise InputError(f"{report}: the flat analysis did not pass ({lines[-1] if lines else 'empty'})")
+    summary = read_rows(os.path.join(folder, "summary.csv"))
+    copies = read_rows(os.path.join(folder, "copies.csv"))
+    spots = read_rows(os.path.join(folder, "spots.csv"))
+    worst = {}
+    for row in summary:
+        worst[row["workload"], row["rail"], row["region"]] = row
+    for workload in FLAT_WORKLOADS:
+        for rail in RAILS:
+            for region in FLAT_REGIONS:
+                if (workload, rail, region) not in worst:
+                    raise InputError(f"{folder}/summary.csv has no {workload} {rail} row for {region}")
+            if not os.path.isfile(os.path.join(folder, f"flat_ir_{workload}_{rail}.png")):
+                raise InputError(f"{folder}/flat_ir_{workload}_{rail}.png is missing")
+    return {"folder": folder, "summary": summary, "worst": worst, "copies": copies, "spots": spots,
+            "passed": lines[-1]}
 
 
 def read_share(path):
@@ -64,6 +102,7 @@ def main():
     parser.add_argument("--partition-limits", required=True)
     parser.add_argument("--top-limits", required=True)
     parser.add_argument("--supply", type=float, required=True)
+    parser.add_argument("--flat", required=True, help="output folder of the flat analysis")
     parser.add_argument("--out", required=True, help="hand-off folder")
     args = parser.parse_args()
 
@@ -81,6 +120,7 @@ def main():
         abstract = read_abstract(args.lef)
         sources = read_sources(args.config)
         sites = bump_sites(placement, sources)
+        flat = read_flat(args.flat)
         head = commit()
 
         pairs = {workload: (runs["partition"][workload], runs["top"][workload]) for workload in ("virus", "sustained")}
@@ -123,6 +163,54 @@ def main():
          f"{VIRUS_SCALE}.",
          "Every figure is an estimate, because the SRAMs count at fixed powers (1.8 mW for each 256x128 and 0.9 mW "
          "for each 128x64) and not from their own models.")
+
+    # flat
+    heading("Whole block, solved flat")
+    envelope = {rail: float(flat["worst"]["envelope", rail, "block"]["drop_pct"]) for rail in RAILS}
+    para("The block's own figure comes from one static analysis of the whole block, solved flat on a database that "
+         "holds the top's cells and grid and each copy's own cells and M1 to M6 grid, placed and oriented as the top "
+         "places the copies. A copy's supply pins reach the top only through the vias that the top draws onto them, "
+         "and the bumps are the sources. Each cell draws its own power, from a netlist simulation of the whole block "
+         "in which each copy has its own activity, on the virus run, the sustained run and an envelope in which each "
+         "instance draws the higher of its two powers.",
+         f"The analysis passed its own checks ({flat['passed']}): each supply net in one piece, each copy whole and "
+         "in place, a voltage for every cell with power, and the source currents equal to the load over the supply.",
+         f"The worst node at {VIRUS_SCALE} times is {envelope['VDD']:.3f}% on VDD and {envelope['VSS']:.3f}% on VSS "
+         f"on the envelope, against {BLOCK_LIMIT_PCT:g}%.")
+    rows = []
+    for workload in FLAT_WORKLOADS:
+        for rail in RAILS:
+            for region in FLAT_REGIONS:
+                row = flat["worst"][workload, rail, region]
+                rows.append([workload, rail, region.replace("_", " ") if region == "notch_corner" else region,
+                             f"{float(row['drop_pct']):.3f}%", f"({float(row['x_um']):.1f}, {float(row['y_um']):.1f})",
+                             f"``{row['instance']}``"])
+    text.extend(table(["workload", "rail", "region", f"worst at {VIRUS_SCALE} times", "place (um)", "instance"], rows))
+    spots = [row for row in flat["spots"]]
+    para(f"{len(spots)} squares of 5 um lie above {HOT_SPOT_PCT}% at {VIRUS_SCALE} times." if spots else
+         f"No square of 5 um lies above {HOT_SPOT_PCT}% at {VIRUS_SCALE} times in any run.",
+         "The copies beside the notch are ``u_partition1`` and ``u_partition3``, and the notch's corner is the area "
+         "within 20 um of its inner corner.")
+    rows = [[row["workload"], row["rail"], row["copy"], row["power_mw"], row["pins_in_ma"], row["pins_out_ma"],
+             row["crossing_ma"]] for row in flat["copies"]]
+    text.extend(table(["workload", "rail", "copy", "power (mW)", "into its pins (mA)", "out of its pins (mA)",
+                       "crossing its grid (mA)"], rows))
+    para("Current that enters a copy at some pins and leaves at others crosses its grid on the way to the hub or to "
+         "another copy. The solver gives each via's current without its direction, so the split between in and out "
+         "is derived from the sum over the pins and the copy's own current, and the crossing current is a lower "
+         "bound.")
+    for workload in FLAT_WORKLOADS:
+        for rail in RAILS:
+            name = f"{STEM}_flat_{workload}_{rail}.png"
+            shutil.copyfile(os.path.join(flat["folder"], f"flat_ir_{workload}_{rail}.png"), os.path.join(args.out, name))
+            row = flat["worst"][workload, rail, "block"]
+            text.extend([f".. figure:: {name}", "   :width: 100%", "",
+                         f"   {workload} {rail}: worst {float(row['drop_pct']):.3f}% at ({float(row['x_um']):.1f}, "
+                         f"{float(row['y_um']):.1f}) um, ``{row['instance']}``.", ""])
+    para("The flat analysis leaves out the SRAMs' and register files' own grids, the resistance of the bumps and the "
+         "package, dynamic drop and glitches, and the leakage of taps, decaps and fill, each of which would raise the "
+         "figure. It takes M8 and M9 at M7's sheet resistance and each source over 2 um of its stripe, which raise "
+         "it. The sections below give each level's sign-off runs and the earlier map that adds them.")
 
     # runs
     heading("Runs")
@@ -321,9 +409,9 @@ def main():
         "* The package and the bumps themselves. Each source point is an ideal supply.",
         "* Corners other than the typical one, at which sign-off runs its IR analysis.",
         "* Electromigration, which the maps do not show.",
-        "* The copies' own activity. Sign-off counts it in ``u_partition1`` and charges all four copies with it, so a "
-        "copy that works harder than ``u_partition1`` is not covered.",
-        "* The real grid between a copy's pins, which the top run replaces by one node.",
+        "* In the sections after the flat analysis, the copies' own activity and the real grid between a copy's pins. "
+        "Sign-off counts the partition's activity in ``u_partition1`` and joins a copy's pins in one node, which the "
+        "flat analysis does not.",
         ""])
 
     # tables
@@ -332,7 +420,11 @@ def main():
         [f"``{STEM}_levels.csv``", "worst node of each level, workload and rail"],
         [f"``{STEM}_copies.csv``", "worst node of each copy, the top's drop at its pins, its pin current and its bumps"],
         [f"``{STEM}_bumps.csv``", "every bump site with its rail or owner and its current on each run"],
-        [f"``{STEM}_spots.csv``", f"the worst {CLUSTER_UM:g} um squares of each copy and of the top on the maps"]]))
+        [f"``{STEM}_spots.csv``", f"the worst {CLUSTER_UM:g} um squares of each copy and of the top on the maps"],
+        [f"``{STEM}_flat.csv``", "flat analysis: worst node of each region, workload and rail"],
+        [f"``{STEM}_flat_copies.csv``", "flat analysis: each copy's power and the current in its pins"]]))
+    shutil.copyfile(os.path.join(flat["folder"], "summary.csv"), os.path.join(args.out, f"{STEM}_flat.csv"))
+    shutil.copyfile(os.path.join(flat["folder"], "copies.csv"), os.path.join(args.out, f"{STEM}_flat_copies.csv"))
 
     write_csv(os.path.join(args.out, f"{STEM}_levels.csv"), level_rows)
     write_csv(os.path.join(args.out, f"{STEM}_copies.csv"), copy_rows)
