@@ -363,4 +363,50 @@ Release 1.2 amends retry rule 1, so that the engine also holds a retry back in a
 
 The defect and the ambiguities were fixed in the specification before the RTL change. The directed checks of E2, E3, E5, E6, E7, E8 and E9 were written afterwards from these rows. Each was seen to fail on release 1.1's engine or on a broken copy of it, except that release 1.1 passes E3, which the change does not touch.
 
+Review of the whole-block IR method
+-----------------------------------
+
+Release 1.3 adds a static IR analysis of the whole block solved flat (the specification's section Whole-block analysis). Before its first run, the method was reviewed from the requirements, the specification's Power, IR drop budget and Whole-block analysis sections and the layouts, for ways in which the flat figure could come out lower than the block would see in use. The review stopped at five serious findings, commonest first, and added three minor ones. Sizes in the finding column are the review's estimates from the files. Each row gives what was done and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - finding
+     - outcome
+     - check or run
+   * - W1
+     - The virus and the sustained run are not the heaviest load in use. A random-order stream looks up both endpoints of every edge, about 0.5 lookups a cycle in each partition against the sustained run's 0.26, which the review put at about 10% more block power, most of it in the hub and the spine. The bench's random-order run has no power window, and the fill phases lie outside every window.
+     - Partly covered. The flat analysis also solves an envelope in which every instance draws the higher of its two powers (78.8 mW against 64.9 and 71.5 mW), a bound on any mix of the two runs. A heavier workload than both is not simulated, since the locked bench gives no power window for it, and is listed as open.
+     - the envelope rows of the flat run (``make flat-ir``); the random-order and fill loads are open
+   * - W2
+     - Glitch power is missing, because the netlist simulation has no cell delays. The review put it at 2% to 5% of the block, most of it in the hash trees and the key compares.
+     - Not covered. The omission is now in the specification's list, and the figure leaves 0.77 points of the 3% limit at 1.25 times for it and for the other omissions.
+     - none; open
+   * - W3
+     - Wire and via resistance and leakage are taken at 25 C, while the block is timed at 100 C. Copper is roughly a fifth more resistive there.
+     - Bounded by arithmetic. Static drop with ideal sources scales exactly with a common factor on every resistance, so the envelope's worst node of 2.232% would reach 3% only with resistances 34% higher. Leakage is 0.09 mW at the typical corner, 0.14% of the block's power, so even ten times that adds only 0.8 mW, about 1% of the load.
+     - the flat run's worst node and the power tables of ``make flat-power``; no hot solve was made
+   * - W4
+     - Each SRAM and register file is one node of the solver, which might join its pin shapes at no resistance, so that a macro carries grid current across the grid beside the worst nodes.
+     - Measured. The flat analysis sums the current in the vias that land on each macro's supply pins against the macro's own current. At most 0.029 mA passes through any macro (1.1% of its own current, an SRAM of ``u_partition0`` on the envelope), and at most 0.0001 mA through a register file.
+     - the macro table of the flat run (``macros.csv`` of ``make flat-map``)
+   * - W5
+     - The load is averaged over the whole window, while the grid sees any load that lasts longer than about 100 cycles as static.
+     - Measured. The power of each part was taken over stretches of each window, 250 cycles of the virus and 1,000 cycles of the sustained run. The highest stretch is at most 0.4% above the window's mean on the virus and 1.7% in a copy on the sustained run (0.5% for the block). Solved flat, the sustained run's highest stretch reads 2.097% on VDD against the window's 2.088%. Stretches shorter than 250 cycles were not taken.
+     - ``make flat-power-stretches`` (a study, not part of sign-off), and one flat solve of its highest stretch, recorded in the run record Whole-block IR solved flat
+   * - W6
+     - Scan shift is not analysed.
+     - Not covered. Shift runs at a tenth of the functional clock, so its power is expected to lie well below the functional runs'.
+     - none; open
+   * - W7
+     - A net that the simulation names differently from the timer would take a default activity.
+     - Checked. The power step fails when any pin is left without activity from the simulation, and every one of the 556,846 pins has its own.
+     - the activity check of ``make flat-power`` and its self-test
+   * - W8
+     - The bumps at the block's edges may also feed neighbours if the chip's M8 and M9 run on across the west or north edge.
+     - Not covered. The integration notes give each bump's current, which chip integration can set against its own grid.
+     - none; open
+
 The findings of the Murphi models of the ordering protocol are in the Protocol models section of the Conway-VDB specification, and each counterexample there has its own bench case.
