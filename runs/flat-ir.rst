@@ -200,7 +200,7 @@ Each SRAM and register file is one node of the solver. The current in the vias t
 Cross-checks
 ------------
 
-The source currents close on the load over 0.70 V within 0.0011% on every rail and load. On the partition alone, fed at its 360 pins as sign-off feeds it, the same session reads 0.62% on VDD at the virus power where sign-off's run reads 0.43%, with the same worst cell, so this solver errs high against sign-off's. OpenROAD's own drop analysis, given the same session script, read 40% of the supply at the virus load at a hold buffer between two register files, on the flat database and on the top's DEF alone, where sign-off's run of the top reads 0.46% for that cell. Sign-off feeds its sources as pins of the net, where this session gives them as a source file, so the difference lies in how that tool takes the file. It was not resolved, and that tool was not used for the figures.
+The source currents close on the load over 0.70 V within 0.0011% on every rail and load. On the partition alone, fed at its 360 pins as sign-off feeds it, the same session reads 0.62% on VDD at the virus power where sign-off's run reads 0.43%, with the same worst cell, so this solver errs high against sign-off's. OpenROAD's own drop analysis, given the same session script, read 40% of the supply at the virus load at a hold buffer between two register files, on the flat database and on the top's DEF alone, where sign-off's run of the top reads 0.46% for that cell, and it put 143,501 of the top's cells more than 3% down, as if few sources had joined the grid. Sign-off feeds its sources as pins of the net, where this session gives them as a source file, so the difference lies in how that tool takes the file. It was not resolved, and that tool was not used for the figures.
 
 Not covered
 -----------
