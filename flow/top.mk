@@ -87,6 +87,7 @@ $(TOP_ROUTED): $(ECO_START_DONE) $(TOP_NETLIST)
 	mkdir -p $(dir $(TOP_RESULTS))
 	cp -r $(ECO_START_TOP)/results/asap7/vdb_top/base $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_BUILD)/logs/asap7/vdb_top/base $(TOP_BUILD)/reports/asap7/vdb_top/base
 
 $(TOP_PLACED) $(TOP_CTS) $(TOP_GRT): $(TOP_ROUTED)
 
