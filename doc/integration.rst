@@ -80,7 +80,7 @@ The block is fed from bumps on a 50 um grid that starts at (25, 25) from the blo
 
 The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 64.7 mW on the virus run and 71.3 mW on the sustained run (run release-6160e3a).
 
-``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run release-6160e3a, with both levels at their sustained load (the larger at each level) at 1.25 times, the block's worst node is 1.35% on VDD, among the top's own cells in the hub, and 1.43% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.4 to 7.3 mA on the sustained run, and the bumps together carry the block's current to within 0.003%. These figures are estimates, because the SRAM power is a fixed figure a macro.
+``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. Its first section is the block's own figure, a static analysis of the whole block solved flat, with each copy's own grid, cells and activity, on the virus run, the sustained run and their envelope (``vdb_top_ir_flat.csv``, ``vdb_top_ir_flat_copies.csv`` and a map of each rail and load, ``vdb_top_ir_flat_*.png``). On release 1.2's layouts its worst node is 2.23% on VDD and 1.92% on VSS at 1.25 times, on the envelope, at the north edge of ``u_partition1``, 48 um beyond the last row of bumps, and no spot is above 2.5% (run flat-094cd49). The report lists what the analysis leaves out. The sections after it give each level's sign-off runs and the earlier map that adds the two levels. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run release-6160e3a, with both levels at their sustained load (the larger at each level) at 1.25 times, the block's worst node is 1.35% on VDD, among the top's own cells in the hub, and 1.43% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.4 to 7.3 mA on the sustained run, and the bumps together carry the block's current to within 0.003%. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------
@@ -131,8 +131,8 @@ The views below come from run release-6160e3a, the ``make signoff`` of release 1
    * - ``manifest.txt``
      - every file of the folder with its size and SHA-256, and the commit and run that wrote them
      - release-6160e3a
-   * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``
-     - the IR report with its tables and the whole block's drop maps, from ``make ir-report``
+   * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``, ``vdb_top_ir_flat_*.png``
+     - the IR report with its tables and the whole block's drop maps, from ``make ir-report``, with the flat analysis
      - release-6160e3a
 
 Manifest

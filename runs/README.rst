@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
-The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged. Release 1.2 changes the retry start (see retry-rules and eco-retry-start): runs record-a3bb3ab and release-6160e3a patch the routed layouts of release 1.1 with it and keep the bench unchanged.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged. Release 1.2 changes the retry start (see retry-rules and eco-retry-start): runs record-a3bb3ab and release-6160e3a patch the routed layouts of release 1.1 with it and keep the bench unchanged. Run flat-094cd49 analyses those layouts with the whole block solved flat (see flat-ir) and changes nothing in them.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +437,14 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - release-1.2, eco-retry-start
+   * - flat-094cd49
+     - 094cd49
+     - block
+     - whole-block static IR solved flat on the layouts of record-a3bb3ab (release 1.2's): flat DEF and its check, netlist simulation of the whole block with each copy's activity, per-instance power, six grid solves (virus, sustained, envelope; both rails), maps and checks with their self-tests: 2.232% on VDD and 1.921% on VSS at 1.25 times on the envelope, no spot above 2.5%, 138 checks passing; 3.5 minutes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,380 / 170,583
+     - flat-ir
