@@ -46,6 +46,20 @@ $(FLAT_POWER_DIR)/%/window.txt: $(FLAT_POWER_SIM_DIR)/vdb_top.v $(FLAT_POWER_SIM
 	$(FLAT_POWER_TABLE) window --log $(dir $@)full.log --workload $* > $@.new
 	mv $@.new $@
 
+# The random-order run prints no power window. Its stream of 10,000 edges in 10,000 cycles follows
+# a fill of about 1,400 cycles and ends about 200 cycles before the run's 11,700, so the window is
+# taken from clock edge 3,188 to 9,564 (3.0 to 9.0 us), well inside the stream. The full run must
+# still pass and print that stream's line.
+FLAT_RANDOM_WINDOW_PS = 2999908 8999724
+$(FLAT_POWER_DIR)/sustained_random/window.txt: $(FLAT_POWER_SIM_DIR)/vdb_top.v $(FLAT_POWER_SIM_DIR)/vdb_partition.v tb/vdb_tb.sv
+	mkdir -p $(dir $@)
+	$(FLAT_POWER_POPPY) $(FLAT_POWER_SIM_FILES) --top vdb_tb +test=sustained_random +period_ns=$(FLAT_POWER_PERIOD_NS) \
+	  > $(dir $@)full.log 2>&1 || { echo "FAIL bench sustained_random: the netlist run failed"; exit 1; }
+	grep -qx 'BENCH PASS' $(dir $@)full.log || { echo "FAIL bench sustained_random: no pass line"; exit 1; }
+	grep -q '^sustained_random: 10000 edges in 10000 cycles' $(dir $@)full.log \
+	  || { echo "FAIL bench sustained_random: the stream took more than 10,000 cycles"; exit 1; }
+	echo "$(FLAT_RANDOM_WINDOW_PS)" > $@
+
 # $(call flat_windowed_run,TEST) counts activity from the window's start in window.txt ($<) and
 # stops at its end, since the simulator has no end time for its counts. Its status file must say so.
 define flat_windowed_run
