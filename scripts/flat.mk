@@ -86,3 +86,9 @@ flat-grid-selftest: flat-ir-sources flat-layout-selftest
 	  > $(FLAT_GRID_SELFTEST)/no_power.out 2>&1 && { echo "grid selftest: the table without a copy passed"; exit 1; } || true
 	grep -E '^FAIL power: [0-9]+ cells without power, such as \{?u_partition2/' $(FLAT_GRID_SELFTEST)/no_power/VDD.log
 	@echo "grid selftest: every bad input failed as expected"
+
+# A study beside the analysis: the random-order run, whose window the project chose (see
+# flat_power.mk), solved and mapped on its own
+.PHONY: flat-ir-random
+flat-ir-random: flat-ir-sources $(FLAT_LAYOUT_DEF) $(call FLAT_POWER_FILE,sustained_random)
+	$(MAKE) flat-ir-grids flat-map FLAT_WORKLOADS=sustained_random FLAT_MAP_BUILD=$(FLAT_BUILD)/map-random
