@@ -378,8 +378,8 @@ Release 1.3 adds a static IR analysis of the whole block solved flat (the specif
      - check or run
    * - W1
      - The virus and the sustained run are not the heaviest load in use. A random-order stream looks up both endpoints of every edge, about 0.5 lookups a cycle in each partition against the sustained run's 0.26, which the review put at about 10% more block power, most of it in the hub and the spine. The bench's random-order run has no power window, and the fill phases lie outside every window.
-     - Partly covered. The flat analysis also solves an envelope in which every instance draws the higher of its two powers (78.8 mW against 64.9 and 71.5 mW), a bound on any mix of the two runs. A heavier workload than both is not simulated, since the locked bench gives no power window for it, and is listed as open.
-     - the envelope rows of the flat run (``make flat-ir``); the random-order and fill loads are open
+     - Partly covered. The flat analysis also solves an envelope in which every instance draws the higher of its two powers (78.8 mW against 64.9 and 71.5 mW), a bound on any mix of the two runs. A study takes the random-order run over a window inside its stream, which the bench does not mark: 79.2 mW, with the hub and the spine up to 0.12 points above the envelope and the block's worst node 2.125% against the envelope's 2.232%. The fill phases are not taken.
+     - the envelope rows of the flat run (``make flat-ir``) and the study ``make flat-ir-random`` (run record Whole-block IR solved flat); the fill phases are open
    * - W2
      - Glitch power is missing, because the netlist simulation has no cell delays. The review put it at 2% to 5% of the block, most of it in the hash trees and the key compares.
      - Not covered. The omission is now in the specification's list, and the figure leaves 0.77 points of the 3% limit at 1.25 times for it and for the other omissions.

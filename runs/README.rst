@@ -448,3 +448,14 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - not run
      - 20,380 / 170,583
      - flat-ir
+   * - flat-ececefd
+     - ececefd
+     - block
+     - study: the random-order run solved flat on the same layouts, over a window inside its stream chosen by the project: 79.2 mW, worst 2.125% on VDD and 1.814% on VSS at 1.25 times, the hub and the spine up to 0.12 points above the envelope of flat-094cd49
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,380 / 170,583
+     - flat-ir

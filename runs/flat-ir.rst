@@ -197,6 +197,47 @@ Macros and stretches
 
 Each SRAM and register file is one node of the solver. The current in the vias that land on a macro's supply pins exceeds the macro's own current by at most 0.029 mA (1.1%, an SRAM of ``u_partition0`` on the envelope), and by 0.0001 mA for a register file, so no macro carries a real share of the grid's current. Taken over stretches of 250 cycles (virus) and 1,000 cycles (sustained), the power of a copy is at most 1.7% above its window's mean, and the sustained run's highest stretch reads 2.097% on VDD against the window's 2.088% (``make flat-power-stretches`` and one solve of its stretch 9).
 
+Random-order run
+----------------
+
+The review's first finding was that a random-order stream loads the block more than either run, since every edge sends two lookups. The bench's random-order run prints no power window, so a study (``make flat-ir-random``, run flat-ececefd on the same layouts) takes the window from 3.0 to 9.0 us, inside its stream of 10,000 edges in 10,000 cycles, which follows a fill of about 1,400 cycles and ends about 200 cycles before the run's last. The full netlist run passed. The block draws 79.23 mW there, the top's own cells 22.56 mW and the copies 14.08 to 14.34 mW, more than on either run and, for the block, slightly more than the envelope's 78.76 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - random-order VDD
+     - random-order VSS
+     - envelope VDD
+     - envelope VSS
+   * - hub
+     - 1.981
+     - 1.706
+     - 1.963
+     - 1.691
+   * - spine
+     - 1.033
+     - 1.101
+     - 0.931
+     - 0.978
+   * - ``u_partition0``
+     - 1.949
+     - 1.814
+     - 2.035
+     - 1.921
+   * - ``u_partition1``
+     - 2.125
+     - 1.799
+     - 2.232
+     - 1.913
+   * - block
+     - 2.125
+     - 1.814
+     - 2.232
+     - 1.921
+
+The hub and the spine read up to 0.12 points above the envelope, because the random-order stream keeps the dispatch queues, the spine stages and the response paths busier than either run. The copies read below it, since the envelope takes every instance of a copy at its own higher run. The block's figure therefore stands on the envelope. The fill phases, in which every key is new, were not taken.
+
 Cross-checks
 ------------
 
@@ -205,4 +246,4 @@ The source currents close on the load over 0.70 V within 0.0011% on every rail a
 Not covered
 -----------
 
-Glitch power, heavier workloads than the envelope (a random-order stream, the fill phases), temperature, scan shift and the bumps' own resistance are not in the figure (the design review's rows W1 to W8 give each with its size). The figure leaves 0.77 points of the limit for them.
+Glitch power, the fill phases, temperature, scan shift and the bumps' own resistance are not in the figure (the design review's rows W1 to W8 give each with its size). The figure leaves 0.77 points of the limit for them.
