@@ -120,7 +120,6 @@ def main():
         abstract = read_abstract(args.lef)
         sources = read_sources(args.config)
         sites = bump_sites(placement, sources)
-        flat = read_flat(args.flat)
         head = commit()
 
         pairs = {workload: (runs["partition"][workload], runs["top"][workload]) for workload in ("virus", "sustained")}
@@ -140,6 +139,8 @@ def main():
                                      f"P/V is {bumps['expected'] * 1000:.3f} mA ({bumps['error'] * 100:+.4f}%, "
                                      f"tolerance {CLOSURE_TOLERANCE * 100:g}%)")
                 results[key, rail] = composed
+        # The flat analysis is read after the levels' runs, so that a fault in those is named first.
+        flat = read_flat(args.flat)
     except InputError as error:
         print(f"FAIL ir report: {error}")
         print(f"no report written to {args.out}")
