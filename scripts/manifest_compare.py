@@ -34,13 +34,15 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--labels", nargs=2, default=["before", "after"])
+    parser.add_argument("--allow-new", action="store_true", help="list views of the second manifest alone as new")
     args = parser.parse_args()
 
     _, before = read_manifest(args.before)
     _, after = read_manifest(args.after)
-    only = sorted(set(before) ^ set(after))
-    if only:
-        sys.exit(f"manifest_compare: views in one manifest only: {' '.join(only)}")
+    gone = sorted(set(before) - set(after))
+    added = sorted(set(after) - set(before))
+    if gone or (added and not args.allow_new):
+        sys.exit(f"manifest_compare: views in one manifest only: {' '.join(gone + added)}")
 
     print(".. list-table::")
     print("   :header-rows: 1")
@@ -49,14 +51,19 @@ def main():
     print(f"     - SHA-256 in {args.labels[0]}")
     print(f"     - SHA-256 in {args.labels[1]}")
     print("     - state")
-    for view in sorted(before):
-        state = "unchanged" if before[view] == after[view] else "changed"
-        print(f"   * - ``{view}``")
-        print(f"     - ``{before[view]}``")
+    for view in sorted(after):
+        if view in before:
+            state = "unchanged" if before[view] == after[view] else "changed"
+            print(f"   * - ``{view}``")
+            print(f"     - ``{before[view]}``")
+        else:
+            state = "new"
+            print(f"   * - ``{view}``")
+            print("     - none")
         print(f"     - ``{after[view]}``")
         print(f"     - {state}")
     changed = sum(before[view] != after[view] for view in before)
-    print(f"\n{changed} of {len(before)} views changed.", file=sys.stderr)
+    print(f"\n{changed} of {len(before)} views changed, {len(added)} new.", file=sys.stderr)
 
 
 if __name__ == "__main__":
