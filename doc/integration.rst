@@ -78,16 +78,16 @@ Power
 
 The block is fed from bumps on a 50 um grid that starts at (25, 25) from the block's south-west corner, with VDD and VSS alternating as a checkerboard. Each bump lands on an M9 pad of the block's grid. Over this outline that gives 52 bumps (26 VDD, 26 VSS), since the 8 sites over the notch are the PHY's.
 
-The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 64.7 mW on the virus run and 71.3 mW on the sustained run (run release-6160e3a).
+The IR budget is 3% of the supply at 1.25 times the block's power-virus load, split between the block's top level (2%) and its partitions (1%). Sign-off takes the virus and the sustained run at both levels, and the IR report takes each level at the larger of the two. The block draws about 64.7 mW on the virus run and 71.3 mW on the sustained run (runs release-6160e3a and release-48bdc0f).
 
-``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. Its first section is the block's own figure, a static analysis of the whole block solved flat, with each copy's own grid, cells and activity, on the virus run, the sustained run and their envelope (``vdb_top_ir_flat.csv``, ``vdb_top_ir_flat_copies.csv`` and a map of each rail and load, ``vdb_top_ir_flat_*.png``). On release 1.2's layouts its worst node is 2.23% on VDD and 1.92% on VSS at 1.25 times, on the envelope, at the north edge of ``u_partition1``, 48 um beyond the last row of bumps, and no spot is above 2.5% (run flat-094cd49). The report lists what the analysis leaves out. The sections after it give each level's sign-off runs and the earlier map that adds the two levels. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run release-6160e3a, with both levels at their sustained load (the larger at each level) at 1.25 times, the block's worst node is 1.35% on VDD, among the top's own cells in the hub, and 1.43% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.4 to 7.3 mA on the sustained run, and the bumps together carry the block's current to within 0.003%. These figures are estimates, because the SRAM power is a fixed figure a macro.
+``make ir-report`` (part of ``make top-handoff``) writes the IR report into the hand-off folder: ``vdb_top_ir.rst`` with maps of both supplies, and the tables ``vdb_top_ir_levels.csv``, ``vdb_top_ir_copies.csv``, ``vdb_top_ir_bumps.csv`` and ``vdb_top_ir_spots.csv``. Its first section is the block's own figure, a static analysis of the whole block solved flat, with each copy's own grid, cells and activity, on the virus run, the sustained run and their envelope (``vdb_top_ir_flat.csv``, ``vdb_top_ir_flat_copies.csv`` and a map of each rail and load, ``vdb_top_ir_flat_*.png``). On release 1.2's layouts its worst node is 2.23% on VDD and 1.92% on VSS at 1.25 times, on the envelope, at the north edge of ``u_partition1``, 48 um beyond the last row of bumps, and no spot is above 2.5% (run flat-094cd49, and the same in run release-48bdc0f). The report lists what the analysis leaves out. The sections after it give each level's sign-off runs and the earlier map that adds the two levels. It gives the worst drop of each level and of each partition copy on both supplies under both workloads, and how the budget is split between the levels. It lists every bump site with its supply, or as the PHY's, with the current each bump delivers. Its maps show the whole block, each copy carrying its own drop on top of the top's drop at its pins. In run release-6160e3a, with both levels at their sustained load (the larger at each level) at 1.25 times, the block's worst node is 1.35% on VDD, among the top's own cells in the hub, and 1.43% on VSS, in ``u_partition0``, and no spot is above 2.5%. Each bump delivers 0.4 to 7.3 mA on the sustained run, and the bumps together carry the block's current to within 0.003%. These figures are estimates, because the SRAM power is a fixed figure a macro.
 
 Hand-off views
 --------------
 
 The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``. ``make partition`` writes the partition's functional views to ``build/partition/views``, and ``make partition-shift-views`` adds the partition's shift models beside them. ``make top-handoff`` builds those first when they are missing or older than their inputs.
 
-The views below come from run release-6160e3a, the ``make signoff`` of release 1.2 (commit 6160e3a) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``6160e3a``. The release run rebuilt the layouts of run record-a3bb3ab byte for byte in their final DEFs. The views of release 1.1 (run release-c0cf6a0) and release 1.0 (run release-27b670c) are built the same way from their commits c0cf6a0 and 27b670c. The ECO notice below says which views release 1.2 changed.
+The views below come from run release-48bdc0f, the ``make signoff`` of release 1.3 (commit 48bdc0f) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``48bdc0f``. The release run rebuilt release 1.2's layouts byte for byte in their final DEFs. The views of release 1.2 (run release-6160e3a), release 1.1 (run release-c0cf6a0) and release 1.0 (run release-27b670c) are built the same way from their commits 6160e3a, c0cf6a0 and 27b670c. The section Release 1.3 against release 1.2 below says which views changed, and the ECO notice which views release 1.2 changed.
 
 .. list-table::
    :header-rows: 1
@@ -97,48 +97,48 @@ The views below come from run release-6160e3a, the ``make signoff`` of release 1
      - run
    * - ``vdb_top.gds``
      - the merged layout of the top and its four partitions
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top.def``
      - the routed top with the partitions as placed macros, with the L as its die area
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top.lef``
      - the block's abstract, with its pins, the L on the layer OVERLAP and every obstruction cut to the L
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_overlap.lef``
      - the technology LEF addition that defines OVERLAP
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
      - functional timing models of the block
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top_shift_slow.lib``, ``vdb_top_shift_typical.lib``, ``vdb_top_shift_fast.lib``
      - scan shift timing models of the block
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top.v``, ``vdb_partition.v``
      - the top's netlist without physical-only cells, and the partition's
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
      - the top's own extracted wires (the partitions' are in their views)
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
      - the constraints of each mode
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
      - the scan chains of each level, flop by flop
-     - release-6160e3a
+     - release-48bdc0f
    * - ``manifest.txt``
      - every file of the folder with its size and SHA-256, and the commit and run that wrote them
-     - release-6160e3a
+     - release-48bdc0f
    * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``, ``vdb_top_ir_flat_*.png``
      - the IR report with its tables and the whole block's drop maps, from ``make ir-report``, with the flat analysis
-     - release-6160e3a
+     - release-48bdc0f
 
 Manifest
 ~~~~~~~~
 
-``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-6160e3a names commit 6160e3afda2b15a88c83895289e6fcb86b391245, not dirty, and lists 27 files.
+``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-48bdc0f names commit 48bdc0f6dfd6eab17de40639a4de1bf44c5e4140, not dirty, and lists 35 files.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ Timing models
 
 Each model is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast model would take the slow delays and hide hold misses at the top. Each mode's SDC is read without its ``set_driving_cell`` lines, which the model would otherwise count into every arc. The block's shift models are written with the partition's shift models of the same corner loaded for the four copies. The models carry the paths between ``clk`` and ``axil_clk`` inside the block.
 
-Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-6160e3a.
+Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-6160e3a, whose models run release-48bdc0f wrote again byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,168 @@ Of the 13 views that changed:
 - ``vdb_partition_scan.csv`` and ``vdb_top_scan.csv`` differ only in their first line, which names the commit. Every chain is flop for flop as in release 1.1.
 - ``vdb_top_ir.rst`` names the new commit, and its bump balance moved in the fourth decimal. Every drop it reports is as in release 1.1. The two maps, drawn from those runs, changed as images.
 
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 adds the whole block's IR solved flat to the hand-off's IR report and changes nothing else: the RTL, the constraints, the flow and both layouts are release 1.2's, and the final DEFs of both levels are byte for byte those of run release-6160e3a. The table compares each hand-off view of run release-6160e3a with that of run release-48bdc0f. It is written by ``scripts/manifest_compare.py --allow-new`` from the two manifests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SHA-256 in release 1.2 (release-6160e3a)
+     - SHA-256 in release 1.3 (release-48bdc0f)
+     - state
+   * - ``vdb_overlap.lef``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - unchanged
+   * - ``vdb_partition.v``
+     - ``a6c7236a1b420511433f7232a29ce7df9805c91f9d258f4a61190b008b94872a``
+     - ``a6c7236a1b420511433f7232a29ce7df9805c91f9d258f4a61190b008b94872a``
+     - unchanged
+   * - ``vdb_partition_scan.csv``
+     - ``eeb36cc5940a2daeb9cdcec757b8f88dbfc98e008d7793a275091c27523d8de6``
+     - ``767063c4468031ab027ceefcd3b49b75fe9b6f4df1016c5e50495ac4cd5f54fc``
+     - changed
+   * - ``vdb_top.def``
+     - ``423a607d502b52495f0062e04d507f0a8a28d7800eb7c502b6432715a913abe7``
+     - ``423a607d502b52495f0062e04d507f0a8a28d7800eb7c502b6432715a913abe7``
+     - unchanged
+   * - ``vdb_top.gds``
+     - ``aff6efe7e370fbaa98033422946fd3da5badb6877bae6a081451aa9965e54467``
+     - ``30ce9966af86357a75a9713ba8da2683c39abb103723089358ec8c9fc584e472``
+     - changed
+   * - ``vdb_top.lef``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - unchanged
+   * - ``vdb_top.v``
+     - ``39f786191b4fb06adae04ca694a5d0bfc47df591e7d1504d35302c5ac7752ef3``
+     - ``39f786191b4fb06adae04ca694a5d0bfc47df591e7d1504d35302c5ac7752ef3``
+     - unchanged
+   * - ``vdb_top_fast.lib``
+     - ``a52ca1e4a1a84fcd82316803b7167b48f9f4eb8417c063ce0907125063841826``
+     - ``a52ca1e4a1a84fcd82316803b7167b48f9f4eb8417c063ce0907125063841826``
+     - unchanged
+   * - ``vdb_top_fast.spef``
+     - ``e7a084ab43ce4de44ad1ea5a14fd89cf58f14ead8265db9654c9f5831ab15d25``
+     - ``e7a084ab43ce4de44ad1ea5a14fd89cf58f14ead8265db9654c9f5831ab15d25``
+     - unchanged
+   * - ``vdb_top_func.sdc``
+     - ``49ba7f5322248e7c106d6737030830f7305eab38d582f1a69488bc19b57efec3``
+     - ``49ba7f5322248e7c106d6737030830f7305eab38d582f1a69488bc19b57efec3``
+     - unchanged
+   * - ``vdb_top_ir.rst``
+     - ``02a15834aeb85cfbbc9e7e99104cbddfd6a4f19f156c4f66bfd86cd19c8c522b``
+     - ``7a419b6b118b55f399a56efac16dd195bd1d8f42a75f8b6cda27e6cbef0172ff``
+     - changed
+   * - ``vdb_top_ir_VDD.png``
+     - ``f62922b18920d1c628f1cedcc3a0bcfc270facd9895a3033aa97e4c6a0677d78``
+     - ``f62922b18920d1c628f1cedcc3a0bcfc270facd9895a3033aa97e4c6a0677d78``
+     - unchanged
+   * - ``vdb_top_ir_VSS.png``
+     - ``fb7947054a59eef3740b072dfcdc3b31ad8e41de14fc323df4c62345e0515b04``
+     - ``fb7947054a59eef3740b072dfcdc3b31ad8e41de14fc323df4c62345e0515b04``
+     - unchanged
+   * - ``vdb_top_ir_bumps.csv``
+     - ``a34461316dc76a65a2ea992467603a9d2d375d5d6159b78cc25778347c35167c``
+     - ``a34461316dc76a65a2ea992467603a9d2d375d5d6159b78cc25778347c35167c``
+     - unchanged
+   * - ``vdb_top_ir_copies.csv``
+     - ``d7ab6e166e0588349641bdf07e10d4dfd15f3fc050837a43bf9755179657f47c``
+     - ``d7ab6e166e0588349641bdf07e10d4dfd15f3fc050837a43bf9755179657f47c``
+     - unchanged
+   * - ``vdb_top_ir_flat.csv``
+     - none
+     - ``c6bf55f8853a1f8038fc4fbbb12e2604eadc21554846fe59ae5772907519915f``
+     - new
+   * - ``vdb_top_ir_flat_copies.csv``
+     - none
+     - ``a89bd7bd55816aaead0a649e29c4e30ef4296ac33bf664c9048a400444c4f68c``
+     - new
+   * - ``vdb_top_ir_flat_envelope_VDD.png``
+     - none
+     - ``26aa7b316d6e2ef12ca3d08a0aaf9a9080b55c4e82a74f85cdb85d8d36c347e9``
+     - new
+   * - ``vdb_top_ir_flat_envelope_VSS.png``
+     - none
+     - ``ee0a08cda399a3eb95baca3e28b90b6171ed71b0291390dfd3dee37752ec2278``
+     - new
+   * - ``vdb_top_ir_flat_sustained_VDD.png``
+     - none
+     - ``fa8e8259ad85df3a13ac9fe02fd862e0b867162f0bad1860850aed51efba29d1``
+     - new
+   * - ``vdb_top_ir_flat_sustained_VSS.png``
+     - none
+     - ``8a76106a3dd2804aadad49e493e01dee85e244af7489a715bad420f5756086a8``
+     - new
+   * - ``vdb_top_ir_flat_virus_VDD.png``
+     - none
+     - ``bae53cffaad846746e05ff0eb7f402f59e9083f48f4b5f91c538c90f200301a9``
+     - new
+   * - ``vdb_top_ir_flat_virus_VSS.png``
+     - none
+     - ``e890d9c5385311ec68f4c0d1283c5185ef04a7fb3a5a2b2472608280417e18ec``
+     - new
+   * - ``vdb_top_ir_levels.csv``
+     - ``d4c6102b711d8b4328d513ab441aef558ee460304daa3ea3b5081699e9793391``
+     - ``d4c6102b711d8b4328d513ab441aef558ee460304daa3ea3b5081699e9793391``
+     - unchanged
+   * - ``vdb_top_ir_spots.csv``
+     - ``71ee61e32938870301c59f994a537a4ddaf839ed22089b2e21cdba35203ee25b``
+     - ``71ee61e32938870301c59f994a537a4ddaf839ed22089b2e21cdba35203ee25b``
+     - unchanged
+   * - ``vdb_top_pins.csv``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - unchanged
+   * - ``vdb_top_scan.csv``
+     - ``d1fe019688f823722244b8863d39d8fd73b74e76b54a56f254f90b6916d4583b``
+     - ``a371698b55ce7a0c23ba03d7336690b7d350906337df419c2d7e8240a3ce4428``
+     - changed
+   * - ``vdb_top_shift.sdc``
+     - ``be46c045d283f0ce70e4ad4c9526ca5cfaa5f3be54b5b3cff1e8f335cc8ee1fd``
+     - ``be46c045d283f0ce70e4ad4c9526ca5cfaa5f3be54b5b3cff1e8f335cc8ee1fd``
+     - unchanged
+   * - ``vdb_top_shift_fast.lib``
+     - ``54100a65057066619e5ab3557f0abf853ffc4432e90fd05a7addcd7a70db65c6``
+     - ``54100a65057066619e5ab3557f0abf853ffc4432e90fd05a7addcd7a70db65c6``
+     - unchanged
+   * - ``vdb_top_shift_slow.lib``
+     - ``53bdb9e8078d527df637ac703ca8c0c0445b21364be97027dc2fe9d007fd22e1``
+     - ``53bdb9e8078d527df637ac703ca8c0c0445b21364be97027dc2fe9d007fd22e1``
+     - unchanged
+   * - ``vdb_top_shift_typical.lib``
+     - ``29ea374bcbd3c3e7d4a1813c2448faf1ed743f039f6891704d33b99e54ca9b4f``
+     - ``29ea374bcbd3c3e7d4a1813c2448faf1ed743f039f6891704d33b99e54ca9b4f``
+     - unchanged
+   * - ``vdb_top_slow.lib``
+     - ``ac944b0075fb55a082114c4ba1efeae64d01c26e36a778d4eb521679e8ab74a3``
+     - ``ac944b0075fb55a082114c4ba1efeae64d01c26e36a778d4eb521679e8ab74a3``
+     - unchanged
+   * - ``vdb_top_slow.spef``
+     - ``41404c6848756a65251a046a332809e3d09ee53edd05190ab4542d37d9320d33``
+     - ``41404c6848756a65251a046a332809e3d09ee53edd05190ab4542d37d9320d33``
+     - unchanged
+   * - ``vdb_top_typical.lib``
+     - ``312f90529e75b8705425aa989c8bc8ab4b0f9deacb27ab38d56dfae42e108c20``
+     - ``312f90529e75b8705425aa989c8bc8ab4b0f9deacb27ab38d56dfae42e108c20``
+     - unchanged
+   * - ``vdb_top_typical.spef``
+     - ``1b70c67fa791db73f3b50d9c39d2d79378baad0018f5a645cdb70b31639b6499``
+     - ``1b70c67fa791db73f3b50d9c39d2d79378baad0018f5a645cdb70b31639b6499``
+     - unchanged
+
+Of the four views that changed:
+
+- ``vdb_top.gds`` differs in 1,812 bytes, the time stamps that the GDS merge writes into its records. KLayout's comparison of the two layouts finds them equal.
+- ``vdb_partition_scan.csv`` and ``vdb_top_scan.csv`` differ only in their first line, which names the commit.
+- ``vdb_top_ir.rst`` names the new commit and begins with the flat analysis. Its other sections report the same drops as in release 1.2.
+
+The eight new views are the flat analysis's tables and its maps of each rail on the virus run, the sustained run and their envelope. Chip integration needs to take none of the changed views again for the layout or timing.
+
 Status
 ------
 
-Release 1.2 is commit 6160e3a. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, and ``signoff run --release`` passing at each level (run release-6160e3a). Release 1.1 is commit c0cf6a0 (run release-c0cf6a0) and release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.
+Release 1.3 is commit 48bdc0f. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, the whole block's IR solved flat among them, and ``signoff run --release`` passing at each level (run release-48bdc0f). Release 1.2 is commit 6160e3a (run release-6160e3a), release 1.1 is commit c0cf6a0 (run release-c0cf6a0) and release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.

@@ -459,3 +459,25 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - not run
      - 20,380 / 170,583
      - flat-ir
+   * - release-90bd56d
+     - 90bd56d
+     - both
+     - first release 1.3 attempt: SIGNOFF PASS at both levels, then stopped in the IR report's self-test, which read the flat analysis before the bad level runs and named the wrong fault; fixed in 48bdc0f
+     - +70.5 / +23.2
+     - 0
+     - +9.3 / +8.9
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - release-1.3
+   * - release-48bdc0f
+     - 48bdc0f
+     - both
+     - release 1.3: one make signoff from a fresh clone with an empty build folder, lock and record compared: the start rebuilt from c0cf6a0 and checked, the ECO of release 1.2, SIGNOFF PASS at both levels (30 checks each), every figure as in release-6160e3a, the final DEFs byte for byte release 1.2's, sustained runs, own checks with the whole block's IR solved flat (the same as flat-094cd49) and its self-tests, hand-off with its self-test; then signoff run --release passing at each level; 89 minutes, then 11 and 41 minutes
+     - +70.5 / +23.2
+     - 0
+     - +9.3 / +8.9
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - release-1.3, flat-ir

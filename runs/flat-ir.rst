@@ -1,7 +1,7 @@
 Whole-block IR solved flat
 ==========================
 
-Sign-off judges the IR drop of each level on its own, and the whole-block map (run record Whole-block IR map) adds the two levels at each copy's pins. This record gives the first static analysis of the whole block solved flat, with each copy's own grid, cells and activity, as the specification's section Whole-block analysis describes it. Its figures come from run flat-094cd49: ``make flat-ir flat-ir-selftest`` at commit 094cd49 on the layouts of run record-a3bb3ab, which are release 1.2's byte for byte. Every figure is at 1.25 times the load, in % of 0.70 V, and every figure is an estimate, because the SRAMs count at 1.8 mW and 0.9 mW a macro.
+Sign-off judges the IR drop of each level on its own, and the whole-block map (run record Whole-block IR map) adds the two levels at each copy's pins. This record gives the first static analysis of the whole block solved flat, with each copy's own grid, cells and activity, as the specification's section Whole-block analysis describes it. Its figures come from run flat-094cd49: ``make flat-ir flat-ir-selftest`` at commit 094cd49 on the layouts of run record-a3bb3ab, which are release 1.2's byte for byte. Run release-48bdc0f, the ``make signoff`` of release 1.3, wrote the same tables and maps again, byte for byte. Every figure is at 1.25 times the load, in % of 0.70 V, and every figure is an estimate, because the SRAMs count at 1.8 mW and 0.9 mW a macro.
 
 What was run
 ------------
