@@ -409,4 +409,50 @@ Release 1.3 adds a static IR analysis of the whole block solved flat (the specif
      - Not covered. The integration notes give each bump's current, which chip integration can set against its own grid.
      - none; open
 
+Review of the spare cells
+-------------------------
+
+Release 1.4 adds spare-cell clusters to both levels (the specification's section Spare cells). Before the ECO stage was run, the first form of that section was reviewed from the requirements, the specification's Floorplan, Scan, Clocking, Timing budgets and Power sections, the placement pictures and the routed DEFs of release 1.3, for ways in which the spares would fail the fixes that this block is likely to need. The review stopped at five serious findings, commonest first, and added three minor ones. Figures in the finding column are the review's own, from the DEFs, the LEF and the Liberty files, with cluster places it reconstructed from the plan. Each row gives what was done and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - finding
+     - outcome
+     - check or run
+   * - S1
+     - A changed AXI4-Lite register bit needs more hold delay than a cluster held. The bits cross between ``axil_clk`` and ``clk``, and 19 of the 32 ``s_axil_rdata`` flops and 19 of the 32 ``u_retire.next_id`` flops already carry 1 to 12 hold cells. One ``HB4xp67`` gives 34 to 41 ps at the fast corner. A hold shift at a partition's pins touches a whole bus.
+     - Partly fixed. Each cluster now holds two ``HB4xp67``, and the AXI4-Lite registers have a cluster of their own and one beside the ``s_axil`` ports. A cluster stands beside each partition's clock delay buffer, so that a shift at a partition's pins can be made on its clock. No smaller hold buffers were added.
+     - the plan's cluster list (``plan.csv`` of ``make top-spares``) and the spare check (``make spares-check``)
+   * - S2
+     - A changed compare bit needs one gate in each of the 16 entries of the stash or the pending table, and an OR input in each. The stash lies between two SRAMs that block M1 to M4, and the pending table had no cluster of its own. Reach round the SRAMs is longer than x plus y.
+     - Partly fixed. The pending table has its own cluster, beside the two at the stash. The specification now states that a compare bit changed in every entry needs the base layers. Reach is still counted in x plus y.
+     - the spare check's reach figure; routed reach round the SRAMs is open
+   * - S3
+     - The spine round the notch has no register clock leaf east of x 363 um, so a spare flop there has no clock within reach, and a missed spine stage is 151 + 52 flops and a deeper response buffer.
+     - Stated. The specification says that a missed stage needs the base layers. Lane 1's two stages have clusters of their own, and no spare leaf buffers were added along the hop.
+     - none; open
+   * - S4
+     - The spares are too weak and too slow for the top's tightest paths, long spine and port wires repeated with SLVT ``INVx4`` to ``INVx11`` and ``BUFx12f`` cells (13.9 to 22 ps of setup slack), while the strongest spare was an LVT ``BUFx4``. The SLVT share (6.4% at the top against 25%) gave no reason to leave SLVT out.
+     - Fixed. Each top cluster holds one SLVT ``BUFx12f``, which adds about 0.12 points to the top's SLVT share.
+     - the SLVT share in sign-off's report and ``make targets``
+   * - S5
+     - The top's clusters broke the 2% bound: a 28 um aim needed about 71 clusters, 2.44% of its area. Some clusters have no register leaf within 40 um, so their flop can't be clocked on short metal.
+     - Partly fixed. The top aims at 38 um with a reach of 45 um, and its area share is within 2%. Every cluster keeps its flop, and the distance to a clock leaf is not checked.
+     - the spare check's area share and worst distance at each level (``make spares-check``); leaf distance open
+   * - S6
+     - Release 1.2's fix added two signals to an OR gate, so one OR2 would not have made it.
+     - Fixed in the specification: a NOR2, an inverter and a NAND2 of one cluster make it.
+     - none needed
+   * - S7
+     - The cluster's row length and area were understated.
+     - Fixed from the LEF sizes.
+     - the spare check's area figures
+   * - S8
+     - A spare flop taken into use stays off every chain, so its cone goes untested in capture.
+     - Fixed in the specification: the fix takes the flop into a chain of its clock by metal, and the scan description, the chain lengths and the shift simulation are renewed.
+     - ``make check-scan-partition`` and ``make check-scan-top`` on the patched layout
+
 The findings of the Murphi models of the ordering protocol are in the Protocol models section of the Conway-VDB specification, and each counterexample there has its own bench case.
