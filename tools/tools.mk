@@ -45,3 +45,6 @@ PARTITION_ECO_SCRIPT = $(ROOT)/tools/partition_eco.tcl
 # The stock flow with the router of our choice; the netlist always comes from synthesis above.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+
+# spare-cell ECO of both routed levels
+SPARE_ECO_SCRIPT = $(ROOT)/tools/spare_eco.tcl
