@@ -22,6 +22,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include flow/eco.mk
+include flow/spares.mk
 include flow/partition.mk
 include flow/top.mk
 include signoff/signoff.mk
@@ -36,6 +37,7 @@ include tools/flat_ir.mk
 include scripts/flat.mk
 include scripts/flat/layout.mk
 include scripts/flat/map.mk
+include scripts/spares/spares.mk
 
 # reference model and document checks
 pytest:
@@ -46,7 +48,7 @@ docs:
 
 # the checks run on every landing
 ci: docs pytest bench unit-tests size-table-selftest power-table-selftest ci-signoff-function ci-partition-place ci-floorplan ci-equiv equiv-selftest ci-signoff-early \
-  flat-ir-selftest
+  flat-ir-selftest spares-check-selftest
 
 clean:
 	rm -rf $(BUILD)/*

@@ -44,7 +44,7 @@ endef
 
 .PHONY: partition partition-synth partition-floorplan partition-place partition-report partition-early \
   ci-partition-place partition-cts partition-grt partition-route partition-finish partition-views \
-  partition-shift-views partition-sram-power partition-implement partition-eco
+  partition-shift-views partition-sram-power partition-implement partition-eco partition-spares
 
 partition: partition-views partition-sram-power
 
@@ -126,12 +126,16 @@ $(PARTITION_ROUTED): $(ECO_START_DONE) $(PARTITION_NETLIST) $(STAMPS)/partition_
 	  ECO_NETLIST=$(PARTITION_ECO_NETLIST) ECO_REPORT=$(PARTITION_BUILD)/eco_report.txt
 	cat $(PARTITION_BUILD)/eco_report.txt
 
-# final database, DEF and GDS, and the figures on extracted parasitics
-partition-finish: $(PARTITION_FINAL_GDS)
+# Release 1.3's final database is the start of the spare-cell stage, which writes the final
+# database, DEF and GDS again. The figures come from extracted parasitics.
+partition-finish partition-spares: $(PARTITION_FINAL_GDS)
 
-$(PARTITION_FINAL_GDS): $(PARTITION_ROUTED)
+$(PARTITION_SPARE_START_DEF): $(PARTITION_ROUTED)
 	$(PARTITION_FLOW) do-finish
-	$(PARTITION_FLOW) do-gds
+	$(call spare_start,$(PARTITION_RESULTS),$(PARTITION_RESULTS),$@)
+
+$(PARTITION_FINAL_GDS): $(PARTITION_SPARE_START_DEF) $(STAMPS)/spares.sha
+	$(call spare_stage,$(PARTITION_FLOW),$(PARTITION_SPARE_START_DEF),$(PARTITION_SPARES),$(PARTITION_SPARE_PLAN))
 	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_FINAL_DEF)
 	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL_GDS)
 	$(call partition_report,6_final,6_final.sdc,final_report.txt,)

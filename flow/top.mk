@@ -54,7 +54,7 @@ TOP_DEF=$(TOP_BUILD)/$(1) TOP_IMAGE=$(TOP_BUILD)/$(2) \
 endef
 
 .PHONY: top top-synth top-floorplan top-place top-report top-cts top-grt top-route top-finish \
-  top-regfile-power top-early top-sources
+  top-regfile-power top-early top-sources top-spares
 
 top: top-report top-finish top-regfile-power
 
@@ -99,10 +99,14 @@ top-report: $(TOP_PLACED)
 
 top-finish: $(TOP_FINAL_GDS)
 
-$(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS)
-	$(TOP_FLOW) do-gds
-	cp $(ECO_START_TOP)/vdb_top_final.def $(TOP_FINAL_DEF)
-	cmp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
+# The spare-cell stage starts from the kept top's final database, whose DEF must be release 1.3's.
+top-spares: $(TOP_FINAL_GDS)
+
+$(TOP_FINAL_GDS): $(TOP_ROUTED) $(PARTITION_GDS) $(PARTITION_LEF) $(PARTITION_LIB) $(STAMPS)/spares.sha
+	cmp $(ECO_START_TOP)/results/asap7/vdb_top/base/6_final.def $(ECO_START_TOP)/vdb_top_final.def
+	$(call spare_start,$(ECO_START_TOP)/results/asap7/vdb_top/base,$(TOP_RESULTS),$(TOP_SPARE_START_DEF))
+	$(call spare_stage,$(TOP_FLOW),$(TOP_SPARE_START_DEF),$(TOP_SPARES),$(TOP_SPARE_PLAN))
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
 	$(call top_report,6_final,final_report.txt,vdb_top_final_report.def)
 	$(call top_picture,vdb_top_final.def,vdb_top_final.png)
@@ -210,7 +214,8 @@ TOP_HANDOFF_VIEWS = vdb_top.gds vdb_top.def vdb_top.lef vdb_overlap.lef vdb_top.
   $(foreach corner,$(TOP_HANDOFF_CORNERS),vdb_top_$(corner).lib vdb_top_shift_$(corner).lib vdb_top_$(corner).spef) \
   vdb_top_ir.rst vdb_top_ir_levels.csv vdb_top_ir_copies.csv vdb_top_ir_bumps.csv vdb_top_ir_spots.csv \
   vdb_top_ir_VDD.png vdb_top_ir_VSS.png vdb_top_ir_flat.csv vdb_top_ir_flat_copies.csv \
-  $(foreach workload,virus sustained envelope,vdb_top_ir_flat_$(workload)_VDD.png vdb_top_ir_flat_$(workload)_VSS.png)
+  $(foreach workload,virus sustained envelope,vdb_top_ir_flat_$(workload)_VDD.png vdb_top_ir_flat_$(workload)_VSS.png) \
+  vdb_spares.csv
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: top-handoff top-handoff-scan top-handoff-outline top-handoff-selftest
@@ -238,7 +243,7 @@ $(call handoff_scan,$(TOP_HANDOFF)/vdb_top_scan.csv,$(HANDOFF_SCAN_WORK)/vdb_top
 endef
 
 top-handoff: TOOL_THREADS = $(TOP_THREADS)
-top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) $(PARTITION_SHIFT_VIEW_FILES) ir-report flow/top/handoff.tcl \
+top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) $(PARTITION_SHIFT_VIEW_FILES) ir-report $(SPARES_LIST) flow/top/handoff.tcl \
   flow/views/shift_model.tcl flow/top/pin_order.py flow/top/handoff_outline.py flow/top/vdb_overlap.lef \
   scripts/scan_chains.py scripts/scan_handoff.py scripts/check_handoff_outline.py scripts/read_handoff_outline.tcl \
   scripts/read_handoff_outline.py scripts/handoff_manifest.py
@@ -270,6 +275,7 @@ top-handoff: $(TOP_FINAL_GDS) $(PARTITION_VIEW_FILES) $(PARTITION_SHIFT_VIEW_FIL
 	python3 flow/top/handoff_outline.py lef $(TOP_HANDOFF)/work/vdb_top_abstract.lef $(TOP_HANDOFF)/vdb_top.lef \
 	  --notch $(TOP_HANDOFF_NOTCH)
 	cp flow/top/vdb_overlap.lef $(TOP_HANDOFF)
+	cp $(SPARES_LIST) $(TOP_HANDOFF)/vdb_spares.csv
 	python3 flow/top/pin_order.py $(TOP_FINAL_DEF) $(TOP_HANDOFF)/vdb_top_pins.csv
 	$(top_handoff_scan)
 	$(top_handoff_outline)

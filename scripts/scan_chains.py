@@ -11,6 +11,7 @@ PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING_CELL = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE_PREFIX = "eco_spare_"
 
 
 def strip_name(token):
@@ -215,8 +216,9 @@ def clock_port(module, net):
 def stitched_lengths(module, clock_chains):
     """Chain lengths that the stitching rule gives: each clock's flops in equal shares."""
     counts = defaultdict(int)
-    for cell, pins in module.instances.values():
-        if SCAN_FLOP.match(cell):
+    for name, (cell, pins) in module.instances.items():
+        # spare flops stand outside the chains, with their clock tied low
+        if SCAN_FLOP.match(cell) and not strip_name(name).startswith(SPARE_PREFIX):
             counts[clock_port(module, pins["CLK"])] += 1
     lengths = []
     for clock, chains in clock_chains:

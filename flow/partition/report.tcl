@@ -84,7 +84,24 @@ close $report
 
 # The run fails on an unclocked or untimed end, a floating supply or an illegal macro.
 set setup_file $::env(PARTITION_BUILD)/check_setup.txt
-check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $setup_file
+check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $setup_file.all
+
+# The spare flops' clocks are tied low, so their clock pins are the one listed gap that stands.
+set handle [open $setup_file.all]
+set lines [split [string trimright [read $handle]] \n]
+close $handle
+set spare_clocks [lsearch -all -regexp $lines {^\s+eco_spare_c\d+_flop_\d+/CLK$}]
+set kept [lsearch -all -inline -not -regexp $lines {^\s+eco_spare_c\d+_flop_\d+/CLK$}]
+set header "Warning: There are [llength $spare_clocks] unclocked register/latch pins."
+if {[llength $spare_clocks] > 0 && [lindex $kept 0] eq $header} {
+  set kept [lrange $kept 1 end]
+}
+set handle [open $setup_file w]
+if {[llength $kept] > 0 && [lindex $kept 0] ne ""} {
+  puts $handle [join $kept \n]
+}
+close $handle
+puts "spare flops with their clock tied low: [llength $spare_clocks]"
 if {[file size $setup_file] > 0} {
   utl::error FLW 9010 "check_setup found gaps, listed in $setup_file."
 }
