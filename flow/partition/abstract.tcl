@@ -26,11 +26,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Mean latency of the registers at this corner, late, for the top's tree: the model's clock tree
-# paths give only the earliest and the latest register, SRAMs included.
+# paths give only the earliest and the latest register, SRAMs included. The spare flops' clocks
+# are tied low.
 set total 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_memory]} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [string match eco_spare_* [get_full_name $cell]]} {
     continue
   }
   set total [expr {$total + [get_property $pin arrival_max_rise]}]
