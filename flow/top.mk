@@ -401,7 +401,7 @@ UNIT_PICTURE_PARTITION_LEFS = $(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fak
 UNIT_PICTURE_TOP_LEFS = $(ASAP7_LEFS) $(REGFILE_LEF) $(PARTITION_LEF)
 UNIT_PICTURE_STRIP = $(shell sed -n 's/^export STRAP_STRIP_WIDTH = //p' flow/partition/config.mk)
 
-.PHONY: unit-pictures
+.PHONY: unit-pictures spare-pictures
 
 unit-pictures: scripts/unit_picture.py
 	@for layout in $(PARTITION_FINAL_DEF) $(TOP_FINAL_DEF) $(PARTITION_LEF); do \
@@ -414,3 +414,11 @@ unit-pictures: scripts/unit_picture.py
 	$(foreach kind,placement clock,\
 	  $(UNIT_PICTURE) $(kind) $(TOP_FINAL_DEF) $(UNIT_PICTURES)/$(kind)_top.png \
 	  --lef $(UNIT_PICTURE_TOP_LEFS) --level-two g_lane --legend 0.3 --width 2600 --height 900 &&) true
+
+# Each level's placement with its spare clusters marked (generated, committed)
+spare-pictures: scripts/unit_picture.py $(PARTITION_FINAL_DEF) $(TOP_FINAL_DEF)
+	mkdir -p $(UNIT_PICTURES)
+	$(UNIT_PICTURE) spares $(PARTITION_FINAL_DEF) $(UNIT_PICTURES)/spares_partition.png \
+	  --lef $(UNIT_PICTURE_PARTITION_LEFS) --strip-width $(UNIT_PICTURE_STRIP) --width 1900 --height 800
+	$(UNIT_PICTURE) spares $(TOP_FINAL_DEF) $(UNIT_PICTURES)/spares_top.png \
+	  --lef $(UNIT_PICTURE_TOP_LEFS) --legend 0.3 --width 2600 --height 900

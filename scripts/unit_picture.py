@@ -24,6 +24,7 @@ LAYOUT_NAMES = re.compile(
     r"|place|sram_clock|regfile_clock|axil_clock_delay|u_partition\d+_clock_delay|ANTENNA)")
 DELAY_NAMES = re.compile(r".*clock_delay")
 FILL_NAMES = re.compile(r"^(FILLER|TAP|PHY|WELL|DECAP)")
+SPARE_NAME = re.compile(r"^eco_spare_(c\d+)_")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -304,6 +305,49 @@ def placement(args, design):
     picture.show(args.image, args.width, args.height, args.legend * (design["die"][2] - design["die"][0]))
 
 
+def spares(args, design):
+    picture = Picture(design, args)
+    picture.sizes = sizes = args.sizes
+    cells = picture.layer(0xc8c8c8)
+    spare_cells = picture.layer(0xd62728)
+    cluster_frames = picture.layer(0xd62728, fill=False, width=2)
+    clusters = collections.defaultdict(list)
+    other = 0
+    for name, (master, *_rest) in design["components"].items():
+        if master not in sizes or sizes[master][1] > 1.0 or FILL_NAMES.match(master):
+            continue
+        box = cell_box(design, sizes, name)
+        match = SPARE_NAME.match(re.sub(r"\\", "", name))
+        if match:
+            spare_cells.insert(box)
+            clusters[match.group(1)].append(box)
+        else:
+            cells.insert(box)
+            other += 1
+    margin = round(1.5 * design["dbu"])
+    for boxes in clusters.values():
+        frame = db.Box()
+        for box in boxes:
+            frame += box
+        cluster_frames.insert(frame.enlarged(margin, margin))
+
+    macros, blockage, strip, pins, labels = draw_frame(picture, design, args)
+    text = picture.layer(OUTLINE_COLOR, width=1)
+    macro_labels(picture, labels, text)
+    spare_count = sum(len(boxes) for boxes in clusters.values())
+    entries = [(cells, "standard cell (%d)" % other),
+               (spare_cells, "spare or tie cell (%d)" % spare_count),
+               (cluster_frames, "cluster, framed 1.5 um wide (%d)" % len(clusters)),
+               (macros, "macro"), (pins, "signal pin")]
+    if design["blockages"]:
+        entries.append((blockage, "placement blockage"))
+    if strip is not None:
+        entries.append((strip, "strap strip %.2f um" % args.strip_width))
+    entries.append((None, "fill and tap cells not shown"))
+    legend(picture, entries, text, text_scale(design))
+    picture.show(args.image, args.width, args.height, args.legend * (design["die"][2] - design["die"][0]))
+
+
 def clock_levels(design, outputs):
     drivers, sinks_of = {}, {}
     for name, (connections, clock, _) in design["nets"].items():
@@ -399,7 +443,7 @@ def clock(args, design):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["placement", "clock"])
+    parser.add_argument("kind", choices=["placement", "clock", "spares"])
     parser.add_argument("def_file")
     parser.add_argument("image")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -415,6 +459,8 @@ def main():
     design = read_def(args.def_file)
     if args.kind == "placement":
         placement(args, design)
+    elif args.kind == "spares":
+        spares(args, design)
     else:
         clock(args, design)
 
