@@ -17,4 +17,4 @@ $(SPARES_LIST): $(PARTITION_FINAL_DEF) $(TOP_FINAL_DEF) scripts/spares/check_spa
 
 # Each bad case in tests/cases/spares must fail with its own message.
 spares-check-selftest:
-	scripts/spares/selftest.sh
+	FLOW_HOME=$(FLOW_HOME) scripts/spares/selftest.sh
