@@ -32,6 +32,7 @@ flat-layout-check: $(FLAT_DEF)
 # u_partition2 removed together with their M1-M2 via arrays, whose M1 enclosure would otherwise
 # stand in for the rail.
 FLAT_SELFTEST = $(FLAT_LAYOUT_BUILD)/selftest
+FLAT_PARTITION_CELLS = awk '/^COMPONENTS/ { print $$2; exit }' $(PARTITION_FINAL_DEF)
 flat-layout-selftest: $(FLAT_DEF)
 	rm -rf $(FLAT_SELFTEST) $(FLAT_LAYOUT_BUILD)/bad
 	mkdir -p $(FLAT_SELFTEST) $(FLAT_LAYOUT_BUILD)/bad
@@ -39,14 +40,15 @@ flat-layout-selftest: $(FLAT_DEF)
 	$(FLATTEN) --test-orient u_partition1=FS --out $(FLAT_SELFTEST)/mirrored.def
 	$(FLAT_CHECK) --flat $(FLAT_SELFTEST)/mirrored.def > $(FLAT_SELFTEST)/mirrored.log; \
 	  if [ $$? -eq 0 ]; then echo "flat selftest: the mirrored copy passed"; exit 1; fi
-	grep -F 'FAIL u_partition1 cells in place: 0 of 66857' $(FLAT_SELFTEST)/mirrored.log
+	grep -F "FAIL u_partition1 cells in place: 0 of $$($(FLAT_PARTITION_CELLS)) " $(FLAT_SELFTEST)/mirrored.log
 	grep -F 'FAIL u_partition1 VDD pins' $(FLAT_SELFTEST)/mirrored.log
 	grep -F 'FAIL u_partition1 VSS landing vias: 0 of 360' $(FLAT_SELFTEST)/mirrored.log
 
 	$(FLATTEN) --test-drop-cells u_partition2=25 --out $(FLAT_SELFTEST)/missing_cells.def
 	$(FLAT_CHECK) --flat $(FLAT_SELFTEST)/missing_cells.def > $(FLAT_SELFTEST)/missing_cells.log; \
 	  if [ $$? -eq 0 ]; then echo "flat selftest: the copy without 25 cells passed"; exit 1; fi
-	grep -F 'FAIL u_partition2 cells: 66832 of 66857 present' $(FLAT_SELFTEST)/missing_cells.log
+	cells=$$($(FLAT_PARTITION_CELLS)); \
+	  grep -F "FAIL u_partition2 cells: $$((cells - 25)) of $$cells present" $(FLAT_SELFTEST)/missing_cells.log
 	tail -n 1 $(FLAT_SELFTEST)/missing_cells.log | grep -E '^[0-9]+ passed, 1 failed$$'
 
 	$(FLATTEN) --test-drop-pins u_partition3 --out $(FLAT_SELFTEST)/missing_pins.def
