@@ -55,6 +55,7 @@ def read_def(path):
     rows = []
     components = []
     pins = []
+    clock_wiring = []
     section = None
     pending = ""
     with open(path) as handle:
@@ -71,7 +72,7 @@ def read_def(path):
                 elif words[0] == "ROW":
                     rows.append({"x": int(words[3]), "y": int(words[4]), "orient": words[5],
                                  "count": int(words[7]), "step": int(words[11])})
-                elif words[0] in ("COMPONENTS", "PINS"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) == 2 and words[1] == section:
@@ -81,6 +82,10 @@ def read_def(path):
             if not pending.rstrip().endswith(";"):
                 continue
             statement, pending = pending.split(), ""
+            if section == "NETS":
+                if "USE" in statement and statement[statement.index("USE") + 1] == "CLOCK":
+                    clock_wiring.extend(wire_boxes(statement))
+                continue
             if section == "COMPONENTS":
                 if statement[0] != "-":
                     raise PlanError(f"{path}: component line not read: {' '.join(statement)[:80]}")
@@ -98,13 +103,42 @@ def read_def(path):
                     pins.append({"name": statement[1], "x": int(statement[at + 2]), "y": int(statement[at + 3])})
     if die is None or units is None or not rows or not components:
         raise PlanError(f"{path}: die, units, rows or components missing")
-    return units, die, rows, components, pins
+    return units, die, rows, components, pins, clock_wiring
+
+
+# Boxes of a routed net's wires on the layers that the tie nets use. A point is ( x y ) or
+# ( x y extension ), * repeats the coordinate before it, and a wire runs between two points.
+def wire_boxes(statement, layers=("M2", "M3")):
+    boxes = []
+    layer = None
+    last = None
+    position = 0
+    while position < len(statement):
+        word = statement[position]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+            layer = statement[position + 1]
+            last = None
+            position += 2
+        elif word == "RECT":
+            position = statement.index(")", position) + 1
+        elif word == "(" and layer is not None:
+            end = statement.index(")", position)
+            values = statement[position + 1:end]
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if layer in layers and last is not None:
+                boxes.append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
+            last = (x, y)
+            position = end + 1
+        else:
+            position += 1
+    return boxes
 
 
 # free sites: runs held by fill and decap cells alone
 
 class Rows:
-    def __init__(self, rows, components, macros, keep_out):
+    def __init__(self, rows, components, macros, keep_out, clock_wiring, clearance):
         self.step = rows[0]["step"]
         self.orient = {}
         self.free = defaultdict(list)
@@ -147,6 +181,23 @@ class Rows:
             clipped = [[start + -(-max(0, left - start) // self.step) * self.step, min(end, right)]
                        for start, end in self.free[y]]
             self.free[y] = [run for run in clipped if run[1] > run[0]]
+        # Sites under and beside the clock wiring stay free, so that no tie net or spare pin adds
+        # capacitance to a clock net.
+        for x_low, y_low, x_high, y_high in clock_wiring:
+            x_low, y_low, x_high, y_high = x_low - clearance, y_low - clearance, x_high + clearance, y_high + clearance
+            for y in self.free:
+                if y + height <= y_low or y >= y_high:
+                    continue
+                runs = []
+                for start, end in self.free[y]:
+                    if end <= x_low or start >= x_high:
+                        runs.append([start, end])
+                        continue
+                    if x_low > start:
+                        runs.append([start, start + (x_low - start) // self.step * self.step])
+                    if x_high < end:
+                        runs.append([start + -(-(x_high - start) // self.step) * self.step, end])
+                self.free[y] = [run for run in runs if run[1] > run[0]]
         self.ys = sorted(self.free)
 
     def has_room(self, width, aim_x, aim_y, window):
@@ -184,6 +235,18 @@ class Rows:
         pieces = [piece for piece in ([run[0], x], [x + width, run[1]]) if piece[1] > piece[0]]
         runs[at:at + 1] = pieces
         return x, y, self.orient[y]
+
+
+def box_of(cell, height):
+    return (cell["x"], cell["y"], cell["x"] + cell["width"], cell["y"] + height)
+
+
+def joined(first, second):
+    return (min(first[0], second[0]), min(first[1], second[1]), max(first[2], second[2]), max(first[3], second[3]))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 # anchors
@@ -270,6 +333,7 @@ def main():
     parser.add_argument("--share", type=float, default=1.2, help="percent of the standard-cell area")
     parser.add_argument("--max-tie-loads", type=int, default=8)
     parser.add_argument("--window", type=float, default=2.0, help="um, x plus y, first searched round the aim for sites")
+    parser.add_argument("--clock-clearance", type=float, default=0.3, help="um kept free around clock wires on M2 and M3")
     parser.add_argument("--edge-margin", type=float, default=4.0, help="um from the die edge kept free of spares")
     parser.add_argument("--port-inset", type=float, default=8.0, help="um from the die edge")
     parser.add_argument("--plan", required=True)
@@ -277,7 +341,7 @@ def main():
     parser.add_argument("--ties", required=True)
     arguments = parser.parse_args()
 
-    units, die, rows, components, pins = read_def(arguments.def_path)
+    units, die, rows, components, pins, clock_wiring = read_def(arguments.def_path)
     macros = read_lef(arguments.lef, units)
     with open(arguments.recipe) as handle:
         recipe = list(csv.DictReader(handle))
@@ -285,7 +349,8 @@ def main():
         if entry["cell"] not in macros:
             raise PlanError(f"recipe cell {entry['cell']} is in no LEF")
     margin = round(arguments.edge_margin * units)
-    free = Rows(rows, components, macros, (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin))
+    free = Rows(rows, components, macros, (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin),
+                clock_wiring, round(arguments.clock_clearance * units))
 
     cells = []
     area = 0
@@ -354,11 +419,17 @@ def main():
             break
         add_cluster(f"farthest cell {cells[worst]['name']} at {distance[worst] / units:.1f} um", cells[worst]["centre"])
 
-    # tie nets: each input to the nearest tie cell of its cluster with room
+    # Tie nets: each input goes to the nearest tie cell of its cluster with room whose net then
+    # spans no clock wire, so that the tie net need not cross one, and else to the nearest with room.
     ties = []
+    crossing = 0
     for cluster in clusters:
         tie_cells = [cell for cell in cluster["cells"] if cell["role"] == "tie"]
         loads = {cell["instance"]: 0 for cell in tie_cells}
+        spans = {cell["instance"]: box_of(cell, free.height) for cell in tie_cells}
+        centre = cluster["centre"]
+        nearby = [box for box in clock_wiring
+                  if abs((box[0] + box[2]) / 2 - centre[0]) + abs((box[1] + box[3]) / 2 - centre[1]) < 40 * units]
         for cell in cluster["cells"]:
             if cell["role"] == "tie":
                 continue
@@ -366,8 +437,14 @@ def main():
                 open_ties = [tie for tie in tie_cells if loads[tie["instance"]] < arguments.max_tie_loads]
                 if not open_ties:
                     raise PlanError(f"{cluster['cluster']}: more inputs than its tie cells may carry")
-                tie = min(open_ties, key=lambda t: abs(t["x"] - cell["x"]) + abs(t["y"] - cell["y"]))
+                distance_to = lambda t: abs(t["x"] - cell["x"]) + abs(t["y"] - cell["y"])
+                clear = [tie for tie in open_ties
+                         if not any(overlaps(joined(spans[tie["instance"]], box_of(cell, free.height)), box)
+                                    for box in nearby)]
+                tie = min(clear or open_ties, key=distance_to)
+                crossing += not clear
                 loads[tie["instance"]] += 1
+                spans[tie["instance"]] = joined(spans[tie["instance"]], box_of(cell, free.height))
                 ties.append({"net": tie["instance"] + "_net", "tie": tie["instance"],
                              "instance": cell["instance"], "pin": pin})
         for tie in tie_cells:
@@ -400,6 +477,7 @@ def main():
           f"({100 * spare_area / area:.2f}%)")
     worst = max(range(len(cells)), key=distance.__getitem__)
     print(f"worst distance {distance[worst] / units:.1f} um, cell {cells[worst]['name']}")
+    print(f"tied inputs whose tie net spans a clock wire: {crossing}")
     spread = max(abs(cell["x"] + cell["width"] / 2 - cluster["centre"][0]) +
                  abs(cell["y"] + free.height / 2 - cluster["centre"][1])
                  for cluster in clusters for cell in cluster["cells"])
