@@ -436,7 +436,7 @@ Release 1.4 adds spare-cell clusters to both levels (the specification's section
      - none; open
    * - S4
      - The spares are too weak and too slow for the top's tightest paths, long spine and port wires repeated with SLVT ``INVx4`` to ``INVx11`` and ``BUFx12f`` cells (13.9 to 22 ps of setup slack), while the strongest spare was an LVT ``BUFx4``. The SLVT share (6.4% at the top against 25%) gave no reason to leave SLVT out.
-     - Fixed. Each top cluster holds one SLVT ``BUFx12f``, which adds about 0.12 points to the top's SLVT share.
+     - Fixed. Each top cluster holds one SLVT ``BUFx12f``. The top's 50 of them are 0.13% of its instances, and with the other spares in LVT and RVT its SLVT share went from 6.4% to 6.3% (run release-34d8e28).
      - the SLVT share in sign-off's report and ``make targets``
    * - S5
      - The top's clusters broke the 2% bound: a 28 um aim needed about 71 clusters, 2.44% of its area. Some clusters have no register leaf within 40 um, so their flop can't be clocked on short metal.

@@ -87,7 +87,7 @@ Hand-off views
 
 The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``. ``make partition`` writes the partition's functional views to ``build/partition/views``, and ``make partition-shift-views`` adds the partition's shift models beside them. ``make top-handoff`` builds those first when they are missing or older than their inputs.
 
-The views below come from run release-48bdc0f, the ``make signoff`` of release 1.3 (commit 48bdc0f) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``48bdc0f``. The release run rebuilt release 1.2's layouts byte for byte in their final DEFs. The views of release 1.2 (run release-6160e3a), release 1.1 (run release-c0cf6a0) and release 1.0 (run release-27b670c) are built the same way from their commits 6160e3a, c0cf6a0 and 27b670c. The section Release 1.3 against release 1.2 below says which views changed, and the ECO notice which views release 1.2 changed.
+The views below come from run release-34d8e28, the ``make signoff`` of release 1.4 (commit 34d8e28) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``34d8e28``. The views of release 1.3 (run release-48bdc0f), release 1.2 (run release-6160e3a), release 1.1 (run release-c0cf6a0) and release 1.0 (run release-27b670c) are built the same way from their commits 48bdc0f, 6160e3a, c0cf6a0 and 27b670c. The sections Release 1.4 against release 1.3 and Release 1.3 against release 1.2 below say which views changed, and the ECO notice which views release 1.2 changed.
 
 .. list-table::
    :header-rows: 1
@@ -97,48 +97,51 @@ The views below come from run release-48bdc0f, the ``make signoff`` of release 1
      - run
    * - ``vdb_top.gds``
      - the merged layout of the top and its four partitions
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top.def``
      - the routed top with the partitions as placed macros, with the L as its die area
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top.lef``
      - the block's abstract, with its pins, the L on the layer OVERLAP and every obstruction cut to the L
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_overlap.lef``
      - the technology LEF addition that defines OVERLAP
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
      - functional timing models of the block
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top_shift_slow.lib``, ``vdb_top_shift_typical.lib``, ``vdb_top_shift_fast.lib``
      - scan shift timing models of the block
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top.v``, ``vdb_partition.v``
      - the top's netlist without physical-only cells, and the partition's
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
      - the top's own extracted wires (the partitions' are in their views)
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
      - the constraints of each mode
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
      - the scan chains of each level, flop by flop
-     - release-48bdc0f
+     - release-34d8e28
    * - ``manifest.txt``
      - every file of the folder with its size and SHA-256, and the commit and run that wrote them
-     - release-48bdc0f
+     - release-34d8e28
    * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``, ``vdb_top_ir_flat_*.png``
      - the IR report with its tables and the whole block's drop maps, from ``make ir-report``, with the flat analysis
-     - release-48bdc0f
+     - release-34d8e28
+   * - ``vdb_spares.csv``
+     - every spare and tie cell of both levels, in its level's and the block's frame, with its tie nets
+     - release-34d8e28
 
 Manifest
 ~~~~~~~~
 
-``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-48bdc0f names commit 48bdc0f6dfd6eab17de40639a4de1bf44c5e4140, not dirty, and lists 35 files.
+``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-34d8e28 names commit 34d8e28478e5e1fbf46eb20a548c8dd251c62ac1 as dirty, because that run renewed runs/signoff.csv in its clone before the hand-off, and lists 36 files. The scan descriptions name the commit ``34d8e28-dirty`` for the same reason.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -166,7 +169,7 @@ Timing models
 
 Each model is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast model would take the slow delays and hide hold misses at the top. Each mode's SDC is read without its ``set_driving_cell`` lines, which the model would otherwise count into every arc. The block's shift models are written with the partition's shift models of the same corner loaded for the four copies. The models carry the paths between ``clk`` and ``axil_clk`` inside the block.
 
-Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-6160e3a, whose models run release-48bdc0f wrote again byte for byte.
+Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-34d8e28.
 
 .. list-table::
    :header-rows: 1
@@ -179,35 +182,35 @@ Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` 
      - FF setup
      - FF hold
    * - ``vdb_top`` functional
-     - 13.4
+     - 14.1
      - -18.1
-     - 162.5
+     - 163.4
      - -8.0
-     - 235.8
-     - -0.8
+     - 234.6
+     - -0.9
    * - ``vdb_top`` shift
-     - 5,449.2
+     - 5,449.1
      - -18.1
-     - 5,602.0
+     - 5,597.4
      - -8.0
-     - 5,678.5
-     - -0.8
+     - 5,683.0
+     - -0.9
    * - ``vdb_partition`` functional
      - 49.8
-     - 26.0
+     - 26.8
      - 199.2
      - 11.8
-     - 233.5
-     - 1.6
+     - 233.8
+     - 1.9
    * - ``vdb_partition`` shift
-     - 3,748.8
-     - 26.0
+     - 3,746.3
+     - 26.8
      - 3,822.8
      - 11.8
-     - 3,857.1
-     - 1.6
+     - 3,857.4
+     - 1.9
 
-The block's hold figures are the same in both modes. The misses are on four ``s_axil_wdata`` inputs into ``u_axil_slave.write_data``: bits 7, 9, 2 and 28 at SS (18.1, 17.4, 13.4 and 2.9 ps), bits 7, 9 and 2 at TC (8.0, 6.8 and 6.8 ps) and bits 7 and 2 at FF (0.8 and 0.6 ps). Each path is the port's input buffer and one gate. It is timed from a minimum input delay of zero at the mean arrival of ``axil_clk`` at the ports (493.1 ps at SS) against flops whose clock arrives 75 ps later (567.8 ps), and without the SDC's driving cell, so these are not sign-off figures. In release 1.0 the worst was 6.3 ps at SS on bit 8. The models carry such paths as hold arcs of the ports, which the chip's timing checks against the real arrival.
+The block's hold figures are the same in both modes. The misses are on four ``s_axil_wdata`` inputs into ``u_axil_slave.write_data``: bits 7, 9, 2 and 28 at SS (18.1, 17.4, 13.4 and 2.9 ps), bits 7, 9 and 2 at TC (8.0, 6.8 and 6.8 ps) and bits 7 and 2 at FF (0.8 and 0.6 ps), as release 1.3's models give them. Release 1.4's ask 0.9 ps on bit 7 at FF, about 0.01 ps more, and 0.015 ps more at SS, which still rounds to 18.1 ps (see Release 1.4 against release 1.3). Each path is the port's input buffer and one gate. It is timed from a minimum input delay of zero at the mean arrival of ``axil_clk`` at the ports (493.1 ps at SS) against flops whose clock arrives 75 ps later (567.8 ps), and without the SDC's driving cell, so these are not sign-off figures. In release 1.0 the worst was 6.3 ps at SS on bit 8. The models carry such paths as hold arcs of the ports, which the chip's timing checks against the real arrival.
 
 The partition's shift constraints set no case on ``scan_en``, so its shift models keep the paths through both inputs of every scan flop. The block's shift constraints tie ``scan_en`` high, but a tie cannot prune paths inside a model, so the block's shift models are pessimistic on paths through the four copies.
 
@@ -233,6 +236,13 @@ The scan description gives every chain at the ports of its own level, so that te
      - 98 (29 on ``clk`` and 1 on ``axil_clk`` in the top, 68 in the partitions)
      - 449
      - 42,733
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 each level carries clusters of spare cells for metal-only fixes (the Conway-VDB specification, section Spare cells). Every spare cell, tie cell and tie net is named ``eco_spare_`` followed by its cluster, so ``eco_spare_*`` finds them at the top and ``u_partition*/eco_spare_*`` in the copies. Every spare input is tied low through a tie cell of its cluster and every spare output is open. The spare flops' clocks are tied low, so they are on no clock tree and in no scan chain, and the chip's timing tools list their clock pins as unclocked.
+
+``vdb_spares.csv`` lists each spare and tie cell, one row for each placed cell: the partition's cells once for each copy, the top's once. The columns are the level, the instance name at its level, the cluster, the kind of cell as the specification's recipe names it, the cell, its placement point and orientation in its level's frame, the copy, its placement point and orientation in the block's frame (the lower-left corner of the placed cell), and the tie nets of its inputs as ``PIN=NET`` pairs. The file is written by the project's spare check, which fails if a cluster is incomplete, an input floats, an output is connected or a cell is farther from a complete cluster than the specification allows. In run release-34d8e28 the list holds 2,592 partition rows (648 cells in each of four copies) and 1,400 top rows.
 
 ECO notice for release 1.2
 --------------------------
@@ -381,6 +391,172 @@ Of the 13 views that changed:
 - The six timing models differ in the last digits of some arcs, from the partition's new timing views. Their worst slacks are unchanged (setup 13.4, 162.5 and 235.8 ps and hold -18.1, -8.0 and -0.8 ps at SS, TC and FF for the functional model), and so are the arcs of the four ``s_axil_wdata`` inputs that ask for hold. Chip timing should read the new models, and its hold on ``s_axil_wdata`` stays as it was.
 - ``vdb_partition_scan.csv`` and ``vdb_top_scan.csv`` differ only in their first line, which names the commit. Every chain is flop for flop as in release 1.1.
 - ``vdb_top_ir.rst`` names the new commit, and its bump balance moved in the fourth decimal. Every drop it reports is as in release 1.1. The two maps, drawn from those runs, changed as images.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.4 adds spare-cell clusters to both levels (the Conway-VDB specification, section Spare cells), as a scripted ECO on release 1.3's routed layouts. No cell of release 1.3 moved or went, no port, pin, pin order or outline changed, the partition's LEF is release 1.3's byte for byte, and the RTL and constraints are unchanged. The table compares each hand-off view of run release-48bdc0f with that of run release-34d8e28. It is written by ``scripts/manifest_compare.py --allow-new`` from the two manifests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SHA-256 in release 1.3 (release-48bdc0f)
+     - SHA-256 in release 1.4 (release-34d8e28)
+     - state
+   * - ``vdb_overlap.lef``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - unchanged
+   * - ``vdb_partition.v``
+     - ``a6c7236a1b420511433f7232a29ce7df9805c91f9d258f4a61190b008b94872a``
+     - ``07fe271eb5e8562fd12f22cfa564dffb0c13fae3dcbc86c38d3a9de96f930b72``
+     - changed
+   * - ``vdb_partition_scan.csv``
+     - ``767063c4468031ab027ceefcd3b49b75fe9b6f4df1016c5e50495ac4cd5f54fc``
+     - ``53c2341382f0208ecfe466a158b314d9e304427bb0c831c62e981e1db913b4a6``
+     - changed
+   * - ``vdb_spares.csv``
+     - none
+     - ``6ead62a2c7c651b4b5c85a7d9f2a2f9dd7608ab22dd939d3689fc5f1c6c90950``
+     - new
+   * - ``vdb_top.def``
+     - ``423a607d502b52495f0062e04d507f0a8a28d7800eb7c502b6432715a913abe7``
+     - ``2415b287cedd8c1954437f4c5199976223644966752135c96c35d3f091e0e5b3``
+     - changed
+   * - ``vdb_top.gds``
+     - ``30ce9966af86357a75a9713ba8da2683c39abb103723089358ec8c9fc584e472``
+     - ``946713d65751e649373e3a338ac9405ed16114aa10418372dc71c8428bf941ca``
+     - changed
+   * - ``vdb_top.lef``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - unchanged
+   * - ``vdb_top.v``
+     - ``39f786191b4fb06adae04ca694a5d0bfc47df591e7d1504d35302c5ac7752ef3``
+     - ``0623667985eadd358afd7dc8c62623dd6fd3ffe674080142fc1fb8de86eadf4c``
+     - changed
+   * - ``vdb_top_fast.lib``
+     - ``a52ca1e4a1a84fcd82316803b7167b48f9f4eb8417c063ce0907125063841826``
+     - ``414f0d2c979195e9c1e5fc98874f31044edf37b59ba49e9e818675ba72ee0f78``
+     - changed
+   * - ``vdb_top_fast.spef``
+     - ``e7a084ab43ce4de44ad1ea5a14fd89cf58f14ead8265db9654c9f5831ab15d25``
+     - ``f21c4c92832617585b17a60f5889c034afe1ef47519b1e592c8878d059ae326b``
+     - changed
+   * - ``vdb_top_func.sdc``
+     - ``49ba7f5322248e7c106d6737030830f7305eab38d582f1a69488bc19b57efec3``
+     - ``49ba7f5322248e7c106d6737030830f7305eab38d582f1a69488bc19b57efec3``
+     - unchanged
+   * - ``vdb_top_ir.rst``
+     - ``7a419b6b118b55f399a56efac16dd195bd1d8f42a75f8b6cda27e6cbef0172ff``
+     - ``a01e361e344ce070b0f2a56e591c5975bdafc068f774aacec2ae93022ecf59a6``
+     - changed
+   * - ``vdb_top_ir_VDD.png``
+     - ``f62922b18920d1c628f1cedcc3a0bcfc270facd9895a3033aa97e4c6a0677d78``
+     - ``43f0a29ddede9fa9116aad376d413a37a79fb78f08157a01e3b873c2f3ffd1d0``
+     - changed
+   * - ``vdb_top_ir_VSS.png``
+     - ``fb7947054a59eef3740b072dfcdc3b31ad8e41de14fc323df4c62345e0515b04``
+     - ``b09ab2ceb8bb1d1c18895b51ef9fbe55ded069e97e227ac20b16a20a2f62c2ad``
+     - changed
+   * - ``vdb_top_ir_bumps.csv``
+     - ``a34461316dc76a65a2ea992467603a9d2d375d5d6159b78cc25778347c35167c``
+     - ``99fa76b0251eac283c8f2b72861455b56578dddc59cc402975322749a9f332fd``
+     - changed
+   * - ``vdb_top_ir_copies.csv``
+     - ``d7ab6e166e0588349641bdf07e10d4dfd15f3fc050837a43bf9755179657f47c``
+     - ``c37c67564e4acd0ab4dfccd5d9d39ec474f7b45be20fd9b0f45c7987573bfb97``
+     - changed
+   * - ``vdb_top_ir_flat.csv``
+     - ``c6bf55f8853a1f8038fc4fbbb12e2604eadc21554846fe59ae5772907519915f``
+     - ``d918a5f7fb40ebee83f98050315d041811dcbaf510481f20706a53c916243486``
+     - changed
+   * - ``vdb_top_ir_flat_copies.csv``
+     - ``a89bd7bd55816aaead0a649e29c4e30ef4296ac33bf664c9048a400444c4f68c``
+     - ``bd0b175f137d424b1d9dc17e69609a134b821ba2f4a7c518055ca84ccf415f7f``
+     - changed
+   * - ``vdb_top_ir_flat_envelope_VDD.png``
+     - ``26aa7b316d6e2ef12ca3d08a0aaf9a9080b55c4e82a74f85cdb85d8d36c347e9``
+     - ``412ea7ff9a69910753da92659cbb8a1893bc651f447d9b0ff400b9c44ee30788``
+     - changed
+   * - ``vdb_top_ir_flat_envelope_VSS.png``
+     - ``ee0a08cda399a3eb95baca3e28b90b6171ed71b0291390dfd3dee37752ec2278``
+     - ``f3eb9a41e9562ff988997a3ce029666b9159231a28da9e951d01a40ea35e62ed``
+     - changed
+   * - ``vdb_top_ir_flat_sustained_VDD.png``
+     - ``fa8e8259ad85df3a13ac9fe02fd862e0b867162f0bad1860850aed51efba29d1``
+     - ``25e4c4d5145fe3ab5aa6af1146daec76953e7d7d8ea2296dcfe03b3358df3f0b``
+     - changed
+   * - ``vdb_top_ir_flat_sustained_VSS.png``
+     - ``8a76106a3dd2804aadad49e493e01dee85e244af7489a715bad420f5756086a8``
+     - ``9838174680eca6c248392f988cbd496240db07873e622e21830d96ec823e902c``
+     - changed
+   * - ``vdb_top_ir_flat_virus_VDD.png``
+     - ``bae53cffaad846746e05ff0eb7f402f59e9083f48f4b5f91c538c90f200301a9``
+     - ``48365d5321e5640109fae900cbdb4232557c08c5bb674875a7380bf119e3faec``
+     - changed
+   * - ``vdb_top_ir_flat_virus_VSS.png``
+     - ``e890d9c5385311ec68f4c0d1283c5185ef04a7fb3a5a2b2472608280417e18ec``
+     - ``e6134d26809be445013ac49138e51442b8c4cf733b14da0ac3b299aca74636fb``
+     - changed
+   * - ``vdb_top_ir_levels.csv``
+     - ``d4c6102b711d8b4328d513ab441aef558ee460304daa3ea3b5081699e9793391``
+     - ``7b78518fdb37f3f505d84f3838be05ce6bdca5a1c7331fe757405dc98f374f34``
+     - changed
+   * - ``vdb_top_ir_spots.csv``
+     - ``71ee61e32938870301c59f994a537a4ddaf839ed22089b2e21cdba35203ee25b``
+     - ``ea0797928c89b90048c45559c41c840d7d509b6c0c0832bdcd2296a2dd3b65fd``
+     - changed
+   * - ``vdb_top_pins.csv``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - unchanged
+   * - ``vdb_top_scan.csv``
+     - ``a371698b55ce7a0c23ba03d7336690b7d350906337df419c2d7e8240a3ce4428``
+     - ``30f13fa41d70e64c3738f222cddff6e35d493ebf2bbd187fa2e1fa8486aea0a2``
+     - changed
+   * - ``vdb_top_shift.sdc``
+     - ``be46c045d283f0ce70e4ad4c9526ca5cfaa5f3be54b5b3cff1e8f335cc8ee1fd``
+     - ``be46c045d283f0ce70e4ad4c9526ca5cfaa5f3be54b5b3cff1e8f335cc8ee1fd``
+     - unchanged
+   * - ``vdb_top_shift_fast.lib``
+     - ``54100a65057066619e5ab3557f0abf853ffc4432e90fd05a7addcd7a70db65c6``
+     - ``ecc5644a29675024bed0fdad299b69ace82a7d31cae576d62385b9a5099dfa0b``
+     - changed
+   * - ``vdb_top_shift_slow.lib``
+     - ``53bdb9e8078d527df637ac703ca8c0c0445b21364be97027dc2fe9d007fd22e1``
+     - ``178b9b6db12495bed314e3ed1324c140c494c40eb0f41a0190f2996abed29bab``
+     - changed
+   * - ``vdb_top_shift_typical.lib``
+     - ``29ea374bcbd3c3e7d4a1813c2448faf1ed743f039f6891704d33b99e54ca9b4f``
+     - ``03485988f70272220ca14b574e264a9560eb5fa848af75bd7e97ea09f52bce69``
+     - changed
+   * - ``vdb_top_slow.lib``
+     - ``ac944b0075fb55a082114c4ba1efeae64d01c26e36a778d4eb521679e8ab74a3``
+     - ``214586218dc65521bc5e08c92b66c80567513235694cd01c84bd46a571baf6d1``
+     - changed
+   * - ``vdb_top_slow.spef``
+     - ``41404c6848756a65251a046a332809e3d09ee53edd05190ab4542d37d9320d33``
+     - ``cc93aa0353040a89fb44702f4d5e1c912f0e629608a56dec24f7c56e85500c6a``
+     - changed
+   * - ``vdb_top_typical.lib``
+     - ``312f90529e75b8705425aa989c8bc8ab4b0f9deacb27ab38d56dfae42e108c20``
+     - ``7a36bdb3cbf1ff6e3b4f5e8837b53bb6f1369850c784919214091b26ea80adbd``
+     - changed
+   * - ``vdb_top_typical.spef``
+     - ``1b70c67fa791db73f3b50d9c39d2d79378baad0018f5a645cdb70b31639b6499``
+     - ``ae73b4de8aa25f075f1011f6a7ea494957b7e6eb373e79c212a952833eb99c37``
+     - changed
+
+Of the 30 views that changed:
+
+- ``vdb_top.gds``, ``vdb_top.def``, ``vdb_top.v`` and ``vdb_partition.v`` hold the spare and tie cells and the tie nets of both levels, and the fill placed again around them. Chip integration should take all four.
+- The three SPEF files carry the top's tie nets and the few neighbouring wires that the router moved, and the six timing models follow from them and from the partition's new views. Their worst hold requirement is that of ``s_axil_wdata[7]``: 18.1 ps at SS and 8.0 ps at TC as before, and 0.9 ps at FF against 0.8 ps, about 0.01 ps more, because the spares' tie nets add 0.013 fF beside the ``axil_clk`` leaf that clocks it. Chip timing should read the new models.
+- The IR report's flat analysis gives the same worst nodes, 2.232% on VDD and 1.921% on VSS, with its figures by part and copy within 0.001 points. The earlier map of both levels moved by up to 0.016 points at a copy (``u_partition2`` on VDD, 0.999% to 0.983% on the virus run), because it takes the top's drop at a copy's edge from the top's cells beside it, which now include spare cells. The block's worst node of that map is 1.35% on VDD and 1.43% on VSS as before. The images changed with the figures.
+- ``vdb_partition_scan.csv`` and ``vdb_top_scan.csv`` differ only in their first line, which names the commit. Every chain is flop for flop as in release 1.3, and no spare flop is on a chain.
+
+The new view is ``vdb_spares.csv``, the list of every spare and tie cell (see Spare cells above).
 
 Release 1.3 against release 1.2
 -------------------------------
@@ -546,4 +722,4 @@ The eight new views are the flat analysis's tables and its maps of each rail on 
 Status
 ------
 
-Release 1.3 is commit 48bdc0f. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top, the project's own checks passing on the same layouts, the whole block's IR solved flat among them, and ``signoff run --release`` passing at each level (run release-48bdc0f). Release 1.2 is commit 6160e3a (run release-6160e3a), release 1.1 is commit c0cf6a0 (run release-c0cf6a0) and release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.
+Release 1.4 is commit 34d8e28. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top and the record renewed, the project's own checks passing on the same layouts, the spare check and the whole block's IR solved flat among them, and ``signoff run --release`` passing at each level (run release-34d8e28). Release 1.3 is commit 48bdc0f (run release-48bdc0f), release 1.2 is commit 6160e3a (run release-6160e3a), release 1.1 is commit c0cf6a0 (run release-c0cf6a0) and release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.
