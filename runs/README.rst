@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
 
-The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged. Release 1.2 changes the retry start (see retry-rules and eco-retry-start): runs record-a3bb3ab and release-6160e3a patch the routed layouts of release 1.1 with it and keep the bench unchanged. Run flat-094cd49 analyses those layouts with the whole block solved flat (see flat-ir) and changes nothing in them.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged. Release 1.2 changes the retry start (see retry-rules and eco-retry-start): runs record-a3bb3ab and release-6160e3a patch the routed layouts of release 1.1 with it and keep the bench unchanged. Run flat-094cd49 analyses those layouts with the whole block solved flat (see flat-ir) and changes nothing in them. Release 1.4 adds spare cells to them (see spare-cells) and keeps the RTL and the bench.
 
 .. list-table::
    :header-rows: 1
@@ -481,3 +481,25 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - release-1.3, flat-ir
+   * - record-e08a40e
+     - e08a40e
+     - both
+     - first form of the spare-cell stage (23 clusters in the partition, 49 at the top, no clock-wire clearance), whole make signoff with --record: SIGNOFF PASS at both levels, frozen passing against release 1.3, own checks passing after the flat layout self-test's cell counts were made to follow the layout (0059a0f); the block's model then asked 0.9 ps of hold on s_axil_wdata[7] at FF, from a tie net beside an axil_clk leaf, and one net moved up to M6 at the top, so the stage was changed before the release
+     - +70.5 / +23.2
+     - 0
+     - +9.7 / +9.1
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - spare-cells
+   * - release-34d8e28
+     - 34d8e28
+     - both
+     - release 1.4: one make signoff with --record from a fresh clone with an empty build folder, lock compared: the start rebuilt from c0cf6a0 and checked, the ECO of release 1.2, both final DEFs checked against release 1.3's, the spare clusters added to both levels, SIGNOFF PASS at both levels (frozen passing at both), sustained runs, own checks with the spare check and the whole block's IR solved flat (2.232% and 1.921%, as in release 1.3), hand-off with the spare list and its self-test; then signoff run --release passing at each level; 81 minutes, then 11 and 38 minutes
+     - +70.5 / +18.5
+     - 0
+     - +9.7 / +9.1
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - release-1.4, spare-cells
