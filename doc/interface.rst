@@ -27,9 +27,9 @@ Clocks and resets
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles. Either reset can be asserted alone, at any time, and the two can overlap in any way.
 
-A core reset clears every edge in flight and empties the four tables. No output is produced for edges that had not left the block when ``rst_n`` was sampled low. ``s_edge_tready``, ``m_dense_tvalid`` and ``m_vertex_tvalid`` are low from the second rising ``clk`` edge after ``rst_n`` is first sampled low, and stay low until the reset has ended. A beat that is already valid can still be transferred at the first rising edge after ``rst_n`` is sampled low. It carries a correct result, and no beat follows it until the reset has ended. The dense ID counter is loaded with ``BASE_ID`` in the first cycle after ``rst_n`` is released, and the statistics counters restart from zero. ``s_edge_tready`` rises no later than 32 ``clk`` cycles after ``rst_n`` is released. The AXI4-Lite registers keep their values through a core reset, and a write during a core reset is accepted and takes effect when the reset ends.
+A core reset clears every edge in flight and empties the four tables. No output is produced for edges that had not left the block when ``rst_n`` was sampled low. Counting the first rising ``clk`` edge that samples ``rst_n`` low as edge 1, ``s_edge_tready``, ``m_dense_tvalid`` and ``m_vertex_tvalid`` are low from edge 2 on, and a beat that is valid before edge 2 can still be transferred at edge 2. Here and under Partition ports, a signal that is low or rises at edge *n* takes that value at edge *n*. The beat carries a correct result, and no beat follows it until the reset has ended. The dense ID counter is loaded with the value that ``BASE_ID`` holds at edge 3 of the release, counting the first rising ``clk`` edge that samples ``rst_n`` high again as edge 1, and the statistics counters restart from zero. ``s_edge_tready`` rises no later than 32 ``clk`` cycles after ``rst_n`` is released. The AXI4-Lite registers keep their values through a core reset, and a write during a core reset is accepted and changes its register as at any other time.
 
-An AXI4-Lite reset returns ``KICK_LIMIT`` and ``BASE_ID`` to their reset values and drops any AXI4-Lite transaction in progress. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid`` are low from the second rising ``axil_clk`` edge after ``axil_rst_n`` is first sampled low and stay low until it ends. The core keeps running. A chain that starts after the reset uses the reset value of ``KICK_LIMIT``. The register port accepts a transfer no later than 4 ``axil_clk`` cycles after ``axil_rst_n`` is released.
+An AXI4-Lite reset returns ``KICK_LIMIT`` and ``BASE_ID`` to their reset values and drops any AXI4-Lite transaction in progress. Counting the first rising ``axil_clk`` edge that samples ``axil_rst_n`` low as edge 1, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from edge 1 on, and ``s_axil_bvalid`` and ``s_axil_rvalid`` from edge 2 on. Counting the first edge that samples it high again as edge 1, the readies rise again at edge 4, so a transfer offered from the release is accepted at edge 5. The core keeps running. A chain that starts after the reset uses the reset value of ``KICK_LIMIT``.
 
 Edge ingress
 ------------
@@ -76,12 +76,12 @@ The output is fully defined by the sequence of accepted edges, in the order of a
 
 ``m_dense`` carries exactly one beat for each accepted edge, in acceptance order. ``m_vertex`` carries exactly one beat for each new ID, in the order in which the IDs were given. A self-loop with a new ID (source equal to destination) gives one vertex beat. The relative timing of the two streams is free: a vertex beat can leave before or after the dense beat of its edge, and either stream can be held off by its ``tready`` without limit while the other keeps running, as long as the block has room (see throughput).
 
-When the dense ID counter steps from ``0xFFFFFFFF`` to ``0x00000000`` the ``STATUS`` bit ``id_wrapped`` is set. The block goes on issuing IDs, which from then on can repeat IDs given earlier.
+When a retirement carries the dense ID counter past ``0xFFFFFFFF``, the ``STATUS`` bit ``id_wrapped`` is set. The block goes on issuing IDs, which from then on can repeat IDs given earlier.
 
 Throughput
 ----------
 
-With both egress streams always ready and no more than one new vertex for each edge on average, the block accepts one edge every cycle while every partition's table is below half full. An eviction chain holds up only lookups in its own partition. Queues hide a chain of up to about 8 kicks from the other partitions. A longer chain fills them, and from then on an edge that needs that partition stops the ingress until the chain ends.
+With both egress streams always ready and no more than one new vertex for each edge on average, the block accepts one edge every cycle while every partition's table is below half full and the lookups spread evenly over the partitions. A partition answers at most 8 lookups in 9 cycles (10 in 11 for ``u_partition1``), so a longer burst to one partition, for example from repeats of a few recent keys, holds up the ingress once its queues are full. An eviction chain holds up only lookups in its own partition. Queues hide a chain of up to about 8 kicks from the other partitions. A longer chain fills them, and from then on an edge that needs that partition stops the ingress until the chain ends.
 
 A lookup reserves a pending entry when it is admitted, before it is known to hit, and keys that overflowed hold pending entries (see ``OVERFLOWS``). While a lookup waits for a free entry, the partition retries its overflow entries as eviction chains, which frees them once they land in empty rows. Such a wait holds up the ingress like a chain does. Retries take the overflow entries in turn, so each is retried within 16 retries of at most 2 *L* + 5 cycles each at the kick limit *L*. Only a table in which no retry can place an overflow entry makes a partition refuse lookups for good, and the ingress then stops at the first edge that needs it. The engine then stops retrying after 64 retries that placed nothing, so ``KICKS[p]`` stays constant, while ``STATUS[p]`` stays set and ``STASH_LEVEL[p]`` reads 16, the stash size of this build. A core reset is the only way out. Keys are never dropped, and a key that was given an ID keeps it.
 
@@ -154,9 +154,9 @@ AXI4-Lite register port
      - 0
      - carried entries held as overflow in partition ``p`` at the end of a write-back's chain (retries are not counted)
 
-``KICK_LIMIT`` and ``BASE_ID`` are cleared only by ``axil_rst_n``. Every other register is core state: the counters and the ``STATUS`` bits ``[4:0]`` are cleared by ``rst_n`` and set or counted by the core. The counters are 32 bits wide and wrap to zero. ``STATUS[8]`` is 1 while the core is in reset. A write to ``KICK_LIMIT`` takes ``wdata[7:0]`` when ``wstrb[0]`` is 1. A write of zero to it leaves the register unchanged and answers ``SLVERR``. A write to ``BASE_ID`` takes each byte whose ``wstrb`` bit is 1. Writes to other offsets change nothing and answer ``OKAY``. Reads of offsets that the table does not name return zero with ``OKAY``.
+``KICK_LIMIT`` and ``BASE_ID`` are cleared only by ``axil_rst_n``. Every other register is core state: the counters and the ``STATUS`` bits ``[4:0]`` are cleared by ``rst_n`` and set or counted by the core. The counters are 32 bits wide and wrap to zero. ``STATUS[8]`` is 1 from edge 2 of a core reset up to edge 2 of its release, and a read returns it as it stands at some cycle between the acceptance of the read address and the read data. A write to ``KICK_LIMIT`` takes ``wdata[7:0]`` when ``wstrb[0]`` is 1. A write of zero to it leaves the register unchanged and answers ``SLVERR``. A write to ``KICK_LIMIT`` with ``wstrb[0]`` low changes nothing and answers ``OKAY``. A write to ``BASE_ID`` takes each byte whose ``wstrb`` bit is 1. Writes to other offsets change nothing and answer ``OKAY``. Reads of offsets that the table does not name return zero with ``OKAY``. Bits that the table does not name read as zero. A write takes effect at the ``axil_clk`` edge at which its response becomes valid. From edge 3 of a core reset until the counter is loaded at its release, ``NEXT_ID`` reads ``BASE_ID``.
 
-Where a read and a write of one register are in progress together, the read returns either the old or the new value. A read of a counter returns its value at some cycle between the acceptance of the read address and the read data. ``KICK_LIMIT`` is sampled when an eviction chain starts, so a write during a chain applies from the next chain on. ``BASE_ID`` is used only when a core reset ends, so a write while the core runs changes nothing until the next core reset.
+Where a read and a write of one register are in progress together, the read returns either the old or the new value. A read of a counter returns its value at some cycle between the acceptance of the read address and the read data. ``KICK_LIMIT`` is sampled when an eviction chain starts, so a write during a chain applies from the next chain on. ``BASE_ID`` is used only during a core reset and at its release, so a write while the core runs changes nothing until the next core reset.
 
 Scan and test
 -------------
@@ -184,7 +184,7 @@ Partition ports
 
 ``vdb_partition`` is one cuckoo table with four ways. All its ports lie on one long edge. Every functional input and output is registered inside the partition. The three channels use valid with credit return, so the sender keeps a credit count and may send only while it holds a credit. After its reset ends, every receiver returns one credit a cycle for each free entry of its buffer. A receiver in reset returns no credits, ignores the credits it receives and holds every valid low. The partition's reset can end some cycles after the top's, so the top starts returning response credits only after the partition's first ``req_credit`` pulse.
 
-The partition's reset follows ``rst_n`` with fixed delays, counted in rising edges of ``clk``. When edge 1 is the first at which ``rst_n`` is sampled low, every valid and credit output is low from edge 2 on, and valid and credit inputs sampled from edge 2 on are ignored. When edge 1 is the first at which ``rst_n`` is sampled high again, the logic leaves reset at edge 2, inputs are taken from edge 4 on, and ``req_credit`` and ``wb_credit`` rise at edge 5 and stay high while credits are owed: 16 and 4 cycles in a row when nothing is taken meanwhile, and one cycle more for each entry taken before the burst ends. The earliest request that the top can send after a reset therefore arrives at edge 6.
+The partition's reset follows ``rst_n`` with fixed delays, counted in rising edges of ``clk``. When edge 1 is the first at which ``rst_n`` is sampled low, every valid and credit output is low from edge 2 on, and valid and credit inputs sampled from edge 2 on are ignored. When edge 1 is the first at which ``rst_n`` is sampled high again, the logic leaves reset at edge 2, valid and credit inputs sampled up to edge 4 are still ignored and are taken from edge 5 on, and ``req_credit`` and ``wb_credit`` rise at edge 5 and stay high while credits are owed: 16 and 4 cycles in a row when nothing is taken meanwhile, and one cycle more for each entry taken before the burst ends. The earliest request that the top can send after a reset therefore arrives at edge 6.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ The partition's reset follows ``rst_n`` with fixed delays, counted in rising edg
    * - ``rsp_credit``
      - in
      - 1
-     - one response buffer entry freed at the top
+     - one response buffer entry freed at the top (a buffer of at most 31 entries)
    * - ``wb_valid``
      - in
      - 1
