@@ -22,9 +22,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the reorder regfiles have a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The register file has a typical view only. The kit's flops take up to 1.60 times their TT clock to
+# output at SS and down to 0.67 times at FF, so with the 5% of OCV the macro's delays and checks
+# are taken up to 1.69 times the view's at SS and its delays down to 0.63 times at FF. A check
+# keeps the larger end at every corner, and the other end keeps the 10% of a typical-only view.
+# A session that loads both corners takes both ends.
+set macro_corners [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : [info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+set macro_slow [expr {"slow" in $macro_corners ? 1.69 : 1.10}]
+set macro_fast [expr {"fast" in $macro_corners ? 0.63 : 0.90}]
+set_timing_derate -cell_delay -late $macro_slow [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -early $macro_fast [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late $macro_slow [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -early $macro_slow [get_lib_cells */fakeregfile_128x64]
 
 # Sign-off holds scan_en low in this mode. The flow leaves it free, so that placement and
 # hold repair also see the shift paths.

@@ -50,12 +50,20 @@ partition: partition-views partition-sram-power
 
 partition-synth: $(PARTITION_NETLIST)
 
-STAMP_FILES_partition_synth = $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk
+STAMP_FILES_partition_synth = $(PARTITION_RTL) flow/eco.mk tools/synth.tcl tools/tools.mk
 STAMP_FILES_partition_layout = $(PARTITION_SDC) flow/partition/config.mk tools/partition_routed_repair.tcl \
   $(wildcard flow/partition/*.tcl flow/common/*.tcl)
 
+# Synthesis takes the constraints that the layout of release 1.1 was built with, from the clone's
+# history. The functional ECO names its gates after this netlist, and the spare stage checks its
+# start against release 1.3's layout byte for byte, so a netlist mapped to later SRAM derates would
+# stop the chain. Sign-off, the views and the swap stage read PARTITION_SDC.
+PARTITION_SYNTH_SDC = $(PARTITION_BUILD)/synth/vdb_partition_release.sdc
+
 $(PARTITION_NETLIST): $(STAMPS)/partition_synth.sha
-	$(call synthesize,vdb_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION_BUILD)/synth,$(FAKERAM_LIB))
+	mkdir -p $(PARTITION_BUILD)/synth
+	git show $(ECO_START_COMMIT):$(PARTITION_SDC) > $(PARTITION_SYNTH_SDC)
+	$(call synthesize,vdb_partition,$(PARTITION_RTL),$(PARTITION_SYNTH_SDC),$(PARTITION_BUILD)/synth,$(FAKERAM_LIB))
 
 # Floorplan and placement start afresh from the netlist: they take under a minute, and stale
 # stages never survive. Each later stage starts from the database of the one before.
@@ -112,13 +120,13 @@ partition-route partition-eco: $(PARTITION_ROUTED)
 
 PARTITION_ECO_START = $(ECO_START_PARTITION)/work/results/asap7/vdb_partition/base
 PARTITION_ECO_NETLIST = $(PARTITION_RESULTS)/5_eco.v
-STAMP_FILES_partition_eco = $(PARTITION_SDC) flow/partition/config.mk flow/common/scan_netlist.py $(PARTITION_ECO_SCRIPT)
+STAMP_FILES_partition_eco = flow/eco.mk flow/partition/config.mk flow/common/scan_netlist.py $(PARTITION_ECO_SCRIPT)
 
 $(PARTITION_ROUTED): $(ECO_START_DONE) $(PARTITION_NETLIST) $(STAMPS)/partition_eco.sha
 	rm -rf $(PARTITION_BUILD)/work
 	mkdir -p $(PARTITION_RESULTS)
 	cp $(PARTITION_NETLIST) $(PARTITION_RESULTS)/1_2_yosys.v
-	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
+	cp $(PARTITION_SYNTH_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
 	cp $(PARTITION_ECO_START)/6_final.odb $(PARTITION_RESULTS)/5_eco_start.odb
 	cp $(PARTITION_ECO_START)/6_final.sdc $(PARTITION_RESULTS)/5_eco_start.sdc
 	python3 flow/common/scan_netlist.py $(PARTITION_ECO_START)/6_final.v $(PARTITION_NETLIST) $(PARTITION_ECO_NETLIST)
@@ -145,7 +153,9 @@ $(PARTITION_FINAL_GDS): $(PARTITION_SPARE_START_DEF) $(STAMPS)/spares.sha
 # count into every arc.
 partition-views: $(PARTITION_VIEW_FILES)
 
-$(PARTITION_VIEW_FILES) &: $(PARTITION_FINAL_GDS)
+STAMP_FILES_partition_views = $(PARTITION_SDC) flow/partition/abstract.tcl
+
+$(PARTITION_VIEW_FILES) &: $(PARTITION_FINAL_GDS) $(STAMPS)/partition_views.sha
 	mkdir -p $(PARTITION_VIEWS)
 	sed '/set_driving_cell/d' $(PARTITION_SDC) > $(PARTITION_VIEWS)/vdb_partition_views.sdc
 	$(foreach corner,$(PARTITION_VIEW_CORNERS),\

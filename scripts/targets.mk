@@ -148,3 +148,35 @@ targets-selftest: $(TARGETS_TOP_NETLIST)
 	  > $(TARGETS_SELFTEST)/missing.out
 	$(call targets_expect,$(TARGETS_SELFTEST)/missing.out,FAIL input)
 	@echo "targets selftest: every bad input failed as expected"
+
+# Worst paths at the macros, on the netlists and parasitics of the whole sign-off run, for the
+# record of their derates. A report only: sign-off's slack check judges them.
+MACRO_PATHS_SDC_vdb_partition ?= constraints/vdb_partition_func.sdc
+MACRO_PATHS_SDC_vdb_top ?= constraints/vdb_top_func.sdc
+MACRO_PATHS_CELL_vdb_partition = fakeram_256x128
+MACRO_PATHS_CELL_vdb_top = fakeregfile_128x64
+MACRO_PATHS_LIBS_vdb_partition_slow = $(ASAP7_SLOW_LIBS) $(TARGETS_MACRO_LIBS)
+MACRO_PATHS_LIBS_vdb_partition_fast = $(subst _SS_,_FF_,$(ASAP7_SLOW_LIBS)) $(TARGETS_MACRO_LIBS)
+MACRO_PATHS_LIBS_vdb_top_slow = $(MACRO_PATHS_LIBS_vdb_partition_slow) $(PARTITION_VIEWS)/vdb_partition_slow.lib
+MACRO_PATHS_LIBS_vdb_top_fast = $(MACRO_PATHS_LIBS_vdb_partition_fast) $(PARTITION_VIEWS)/vdb_partition_fast.lib
+MACRO_PATHS_RUN ?= $(BUILD)/signoff
+MACRO_PATHS_OUT ?= $(TARGETS_BUILD)/macro_paths
+
+.PHONY: macro-paths
+macro-paths:
+	mkdir -p $(MACRO_PATHS_OUT)
+	@$(foreach level,vdb_partition vdb_top,$(foreach corner,slow fast,\
+	  MACRO_LIBS='$(MACRO_PATHS_LIBS_$(level)_$(corner))' MACRO_NETLIST=$(MACRO_PATHS_RUN)/$(level)/layout/final.v \
+	  MACRO_TOP=$(level) MACRO_SPEF=$(MACRO_PATHS_RUN)/$(level)/parasitics/$(if $(filter slow,$(corner)),SS,FF).spef \
+	  MACRO_SDC=$(MACRO_PATHS_SDC_$(level)) MACRO_CELL=$(MACRO_PATHS_CELL_$(level)) MACRO_CORNER=$(corner) MACRO_MODE=func \
+	  $(TARGETS_TIMER) scripts/targets/macro_paths.tcl > $(MACRO_PATHS_OUT)/$(level)_$(corner).txt 2>&1 \
+	  || { tail -n 5 $(MACRO_PATHS_OUT)/$(level)_$(corner).txt; exit 1; } &&)) true
+	grep -h ' the macros: ' $(MACRO_PATHS_OUT)/*.txt
+
+# Spread of the kit's flop timing from TT to SS and FF, from which the specification derives the
+# derates of the typical-only macros
+.PHONY: corner-spread
+corner-spread:
+	mkdir -p $(BUILD)/targets
+	python3 scripts/corner_spread.py $(foreach flavor,RVT LVT SLVT SRAM,\
+	  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavor)_TT_nldm_220123.lib) | tee $(BUILD)/targets/corner_spread.txt

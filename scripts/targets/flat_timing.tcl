@@ -82,8 +82,9 @@ proc read_parasitics {} {
 
 read_parasitics
 
-# constraints of the mode
+# constraints of the mode, with the SRAM derates of this one corner
 set ::env(SIGNOFF_MODE) $mode
+set ::env(CORNERS) $corner
 set propagated [expr {$::env(TARGETS_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
 
@@ -115,11 +116,11 @@ require_file $::env(TARGETS_SDC)
 source $::env(TARGETS_SDC)
 
 # The partition's SRAMs have a typical view only. The top's SDC derates its own regfiles, so
-# the partition SDC's macro derates are applied here as well.
+# the partition SDC's macro derates, and the lines that set their values, are applied here as well.
 require_file $::env(TARGETS_PARTITION_SDC)
 set sdc [open $::env(TARGETS_PARTITION_SDC)]
 foreach line [split [read $sdc] \n] {
-  if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+  if {[regexp {^\s*(set macro_\w+ |set_timing_derate\s.*get_lib_cells)} $line]} {
     puts "partition derate: [string trim $line]"
     eval $line
   }
