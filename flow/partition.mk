@@ -27,6 +27,7 @@ PARTITION_CTS = $(PARTITION_IMPLEMENT_RESULTS)/4_cts.odb
 PARTITION_GRT = $(PARTITION_IMPLEMENT_RESULTS)/5_1_grt.odb
 PARTITION_IMPLEMENTED = $(PARTITION_IMPLEMENT_RESULTS)/5_route.odb
 PARTITION_ROUTED = $(PARTITION_RESULTS)/5_route.odb
+PARTITION_SPARED_DEF = $(PARTITION_BUILD)/spares/vdb_partition_spared.def
 PARTITION_FINAL_DEF = $(PARTITION_BUILD)/vdb_partition_final.def
 PARTITION_FINAL_GDS = $(PARTITION_BUILD)/vdb_partition_final.gds
 PARTITION_VIEWS = $(PARTITION_BUILD)/views
@@ -44,7 +45,7 @@ endef
 
 .PHONY: partition partition-synth partition-floorplan partition-place partition-report partition-early \
   ci-partition-place partition-cts partition-grt partition-route partition-finish partition-views \
-  partition-shift-views partition-sram-power partition-implement partition-eco partition-spares
+  partition-shift-views partition-sram-power partition-implement partition-eco partition-spares partition-vt-swap
 
 partition: partition-views partition-sram-power
 
@@ -134,16 +135,32 @@ $(PARTITION_ROUTED): $(ECO_START_DONE) $(PARTITION_NETLIST) $(STAMPS)/partition_
 	  ECO_NETLIST=$(PARTITION_ECO_NETLIST) ECO_REPORT=$(PARTITION_BUILD)/eco_report.txt
 	cat $(PARTITION_BUILD)/eco_report.txt
 
-# Release 1.3's final database is the start of the spare-cell stage, which writes the final
-# database, DEF and GDS again. The figures come from extracted parasitics.
-partition-finish partition-spares: $(PARTITION_FINAL_GDS)
+# Release 1.3's final database is the start of the spare-cell stage. Its result, release 1.4's
+# layout, is the start of the swap stage, which writes the final database, DEF and GDS again. The
+# figures come from extracted parasitics.
+partition-spares: $(PARTITION_SPARED_DEF)
+partition-finish partition-vt-swap: $(PARTITION_FINAL_GDS)
 
 $(PARTITION_SPARE_START_DEF): $(PARTITION_ROUTED)
 	$(PARTITION_FLOW) do-finish
 	$(call spare_start,$(PARTITION_RESULTS),$(PARTITION_RESULTS),$@)
 
-$(PARTITION_FINAL_GDS): $(PARTITION_SPARE_START_DEF) $(STAMPS)/spares.sha
+$(PARTITION_SPARED_DEF): $(PARTITION_SPARE_START_DEF) $(STAMPS)/spares.sha
 	$(call spare_stage,$(PARTITION_FLOW),$(PARTITION_SPARE_START_DEF),$(PARTITION_SPARES),$(PARTITION_SPARE_PLAN))
+	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_spared.odb
+	cp $(PARTITION_RESULTS)/6_final.def $@
+
+# Gates on the SRAM read paths that miss the margin at the slow corner take their SLVT twins
+# (flow/eco/vt_swap.tcl). The margin covers the few ps that flat timing of the block reads worse.
+PARTITION_VT_MARGIN = 10
+STAMP_FILES_partition_vt = $(PARTITION_SDC) flow/eco/vt_swap.tcl flow/partition.mk
+
+$(PARTITION_FINAL_GDS): $(PARTITION_SPARED_DEF) $(STAMPS)/partition_vt.sha
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap CORNERS=slow \
+	  VT_START_ODB=6_spared.odb VT_SDC=$(ROOT)/$(PARTITION_SDC) VT_MACRO=fakeram_256x128 \
+	  VT_MARGIN=$(PARTITION_VT_MARGIN) VT_REPORT=$(PARTITION_BUILD)/vt_swap_report.txt
+	cat $(PARTITION_BUILD)/vt_swap_report.txt
+	$(PARTITION_FLOW) do-6_report do-gds
 	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_FINAL_DEF)
 	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL_GDS)
 	$(call partition_report,6_final,6_final.sdc,final_report.txt,)

@@ -67,14 +67,15 @@ workload = "$power_workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Release 1.4 adds spare-cell clusters to the routed layout of release 1.3. No start cell may move,
-# the logic, pins, their order, the outline and the clock tree stay as they were, and M5, M6 and
-# the V4 and V5 cuts keep the start's wiring. The tie nets use M2, M3 and the V1 and V2 cuts, and
-# the router moved parts of a few neighbouring nets on M2 to M4 to make room.
+# Release 1.4 adds spare-cell clusters to the routed layout of release 1.3, and release 1.5 gives
+# gates on the SRAM read paths their SLVT twins. No start cell may move, the logic, pins, their
+# order, the outline and the clock tree stay as they were, and M5, M6 and the V4 and V5 cuts keep
+# the start's wiring. The tie nets use M2, M3 and the V1 and V2 cuts, and the router moved parts of
+# a few neighbouring nets on M2 to M4 to make room. The swapped gates keep their places and wires.
 [frozen]
 start = "build/partition/start/vdb_partition_final.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "V4", "V5"]
-reason = "spare-cell clusters added on the routed layout of release 1.3"
+reason = "spare-cell clusters and SLVT swaps on the routed layout of release 1.3"
 # Each cluster's flop is a register that the start lacks, tied off, unclocked and unread.
 except = ["eco_spare_*_flop_*"]
