@@ -171,7 +171,7 @@ macro-paths:
 	  MACRO_SDC=$(MACRO_PATHS_SDC_$(level)) MACRO_CELL=$(MACRO_PATHS_CELL_$(level)) MACRO_CORNER=$(corner) MACRO_MODE=func \
 	  $(TARGETS_TIMER) scripts/targets/macro_paths.tcl > $(MACRO_PATHS_OUT)/$(level)_$(corner).txt 2>&1 \
 	  || { tail -n 5 $(MACRO_PATHS_OUT)/$(level)_$(corner).txt; exit 1; } &&)) true
-	grep -h ' the macros: ' $(MACRO_PATHS_OUT)/*.txt
+	grep -h -e ' instances of ' -e ' the macros: ' $(MACRO_PATHS_OUT)/*.txt
 
 # Spread of the kit's flop timing from TT to SS and FF, from which the specification derives the
 # derates of the typical-only macros
