@@ -31,7 +31,7 @@ signoff: signoff-partition signoff-top signoff-sustained signoff-scripts top-han
 signoff-scripts: signoff-top signoff-sustained
 	$(MAKE) bench targets ir-map-partition ir-map-top ir-block-map ir-selftest ir-block-selftest
 	$(MAKE) flat-ir flat-ir-selftest
-	$(MAKE) spares-check spares-check-selftest
+	$(MAKE) spares-check spares-check-selftest macro-paths
 	$(MAKE) check-scan-partition check-scan-top check-xprop-partition check-xprop-top \
 	  SCAN_PARTITION_DEF=$(BUILD)/partition/vdb_partition_final.def SCAN_TOP_DEF=$(BUILD)/top/vdb_top_final.def
 
