@@ -14,8 +14,8 @@ vdb_partition,excepted_endpoints,0
 vdb_partition,exceptions,0
 vdb_partition,hold_slack_ns,0.009693
 vdb_partition,period_ns,0.941
-vdb_partition,power_mw,13.1701
-vdb_partition,setup_slack_ns,0.070464
+vdb_partition,power_mw,13.1707
+vdb_partition,setup_slack_ns,0.017243
 vdb_partition,synth_cells,17738
 vdb_partition,timed_endpoints,45834
 vdb_partition,wire_length_um,233710
@@ -34,7 +34,7 @@ vdb_top,excepted_endpoints,0
 vdb_top,exceptions,2
 vdb_top,hold_slack_ns,0.009105
 vdb_top,period_ns,0.941
-vdb_top,power_mw,64.7312
+vdb_top,power_mw,64.7335
 vdb_top,setup_slack_ns,0.018543
 vdb_top,synth_cells,29159
 vdb_top,timed_endpoints,55720
