@@ -73,6 +73,8 @@ The block was timed with these external delays, counted from the mean clock arri
 
 ``s_edge_tready`` comes from a register, and no path runs from an input port to an output port.
 
+The register files inside the block, like the partitions' SRAMs, have a TT view only. The SDCs derate them as the Conway-VDB specification derives in its section Macro derates: 1.69 late and on setup and hold checks at SS, 0.63 early at FF, and 0.90 early and 1.10 late and on checks on the other side of each corner and at TT. They take the corner from the environment variable ``SIGNOFF_ROLE`` or, failing that, ``CORNERS``, set to ``slow``, ``typical`` or ``fast``. A session that sets neither, or names both ``slow`` and ``fast``, takes 1.69 late and on checks and 0.63 early at every corner, which is pessimistic at each. Slack on paths that start or end at a macro is an estimate.
+
 Power
 -----
 
@@ -87,7 +89,7 @@ Hand-off views
 
 The hand-off views come from the routed databases, and none of them is committed. ``make top-handoff`` (also part of ``make signoff``) writes the block's views to ``build/top/handoff``. ``make partition`` writes the partition's functional views to ``build/partition/views``, and ``make partition-shift-views`` adds the partition's shift models beside them. ``make top-handoff`` builds those first when they are missing or older than their inputs.
 
-The views below come from run release-34d8e28, the ``make signoff`` of release 1.4 (commit 34d8e28) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``34d8e28``. The views of release 1.3 (run release-48bdc0f), release 1.2 (run release-6160e3a), release 1.1 (run release-c0cf6a0) and release 1.0 (run release-27b670c) are built the same way from their commits 48bdc0f, 6160e3a, c0cf6a0 and 27b670c. The sections Release 1.4 against release 1.3 and Release 1.3 against release 1.2 below say which views changed, and the ECO notice which views release 1.2 changed.
+The views below come from run release-b64fe6c, the ``make signoff`` of release 1.5 (commit b64fe6c) from a fresh clone with an empty build folder. Its manifest names the commit and the run as ``b64fe6c``. The views of release 1.4 (run release-34d8e28), release 1.3 (run release-48bdc0f), release 1.2 (run release-6160e3a), release 1.1 (run release-c0cf6a0) and release 1.0 (run release-27b670c) are built the same way from their commits 34d8e28, 48bdc0f, 6160e3a, c0cf6a0 and 27b670c. The sections Release 1.5 against release 1.4, Release 1.4 against release 1.3 and Release 1.3 against release 1.2 below say which views changed, and the ECO notice which views release 1.2 changed.
 
 .. list-table::
    :header-rows: 1
@@ -97,51 +99,51 @@ The views below come from run release-34d8e28, the ``make signoff`` of release 1
      - run
    * - ``vdb_top.gds``
      - the merged layout of the top and its four partitions
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top.def``
      - the routed top with the partitions as placed macros, with the L as its die area
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top.lef``
      - the block's abstract, with its pins, the L on the layer OVERLAP and every obstruction cut to the L
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_overlap.lef``
      - the technology LEF addition that defines OVERLAP
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top_slow.lib``, ``vdb_top_typical.lib``, ``vdb_top_fast.lib``
      - functional timing models of the block
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top_shift_slow.lib``, ``vdb_top_shift_typical.lib``, ``vdb_top_shift_fast.lib``
      - scan shift timing models of the block
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top.v``, ``vdb_partition.v``
      - the top's netlist without physical-only cells, and the partition's
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top_slow.spef``, ``vdb_top_typical.spef``, ``vdb_top_fast.spef``
      - the top's own extracted wires (the partitions' are in their views)
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top_func.sdc``, ``vdb_top_shift.sdc``
      - the constraints of each mode
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top_pins.csv``
      - the pin order: every signal pin with its edge, its place along that edge, layer, position and direction
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_partition_scan.csv``, ``vdb_top_scan.csv``
      - the scan chains of each level, flop by flop
-     - release-34d8e28
+     - release-b64fe6c
    * - ``manifest.txt``
      - every file of the folder with its size and SHA-256, and the commit and run that wrote them
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_top_ir.rst``, ``vdb_top_ir_*.csv``, ``vdb_top_ir_VDD.png``, ``vdb_top_ir_VSS.png``, ``vdb_top_ir_flat_*.png``
      - the IR report with its tables and the whole block's drop maps, from ``make ir-report``, with the flat analysis
-     - release-34d8e28
+     - release-b64fe6c
    * - ``vdb_spares.csv``
      - every spare and tie cell of both levels, in its level's and the block's frame, with its tie nets
-     - release-34d8e28
+     - release-b64fe6c
 
 Manifest
 ~~~~~~~~
 
-``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-34d8e28 names commit 34d8e28478e5e1fbf46eb20a548c8dd251c62ac1 as dirty, because that run renewed runs/signoff.csv in its clone before the hand-off, and lists 36 files. The scan descriptions name the commit ``34d8e28-dirty`` for the same reason.
+``make top-handoff`` ends by writing ``manifest.txt``. It names the commit (``git rev-parse HEAD``, followed by ``dirty`` when the working tree differs from it) and the run (``RUN_NAME``, the short commit by default), then lists every file of the hand-off folder outside ``work`` with its size in bytes and its SHA-256. The hand-off stops with an error, and leaves no manifest, when a view of the table above is missing or any file is empty. The manifest of run release-b64fe6c names commit b64fe6c9a025279c2eb68e92f5fdb766d1873ead as dirty, because that run renewed runs/signoff.csv in its clone before the hand-off, and lists 36 files. The scan descriptions name the commit ``b64fe6c-dirty`` for the same reason.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -169,7 +171,7 @@ Timing models
 
 Each model is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast model would take the slow delays and hide hold misses at the top. Each mode's SDC is read without its ``set_driving_cell`` lines, which the model would otherwise count into every arc. The block's shift models are written with the partition's shift models of the same corner loaded for the four copies. The models carry the paths between ``clk`` and ``axil_clk`` inside the block.
 
-Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-34d8e28.
+Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` and ``work/handoff_shift_<corner>.log`` in the hand-off folder for the block, and ``abstract_<corner>.log`` and ``abstract_shift_<corner>.log`` among the partition flow's logs. The figures below, in ps, come from run release-b64fe6c. Every model rests on the SRAMs' and register files' typical-only views with the derates of the section Port timing, so its SS and FF figures are estimates. The partition's functional model at SS is set by an SRAM read path inside it, which gave 49.8 ps with release 1.4's 10% derates. The block's models are release 1.4's byte for byte, since none of their port paths passes a register file.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,7 @@ Each session writes its worst slack into its log: ``work/handoff_<corner>.log`` 
      - 5,683.0
      - -0.9
    * - ``vdb_partition`` functional
-     - 49.8
+     - 14.5
      - 26.8
      - 199.2
      - 11.8
@@ -391,6 +393,169 @@ Of the 13 views that changed:
 - The six timing models differ in the last digits of some arcs, from the partition's new timing views. Their worst slacks are unchanged (setup 13.4, 162.5 and 235.8 ps and hold -18.1, -8.0 and -0.8 ps at SS, TC and FF for the functional model), and so are the arcs of the four ``s_axil_wdata`` inputs that ask for hold. Chip timing should read the new models, and its hold on ``s_axil_wdata`` stays as it was.
 - ``vdb_partition_scan.csv`` and ``vdb_top_scan.csv`` differ only in their first line, which names the commit. Every chain is flop for flop as in release 1.1.
 - ``vdb_top_ir.rst`` names the new commit, and its bump balance moved in the fourth decimal. Every drop it reports is as in release 1.1. The two maps, drawn from those runs, changed as images.
+
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.5 times the SRAMs and register files with the derates of the Conway-VDB specification, section Macro derates, and gives 28 gates on the partition's SRAM read paths their SLVT twins, as a scripted ECO on release 1.4's routed partition. The swapped gates keep their places and pins, no wire changed, no port, pin, pin order or outline changed, and the partition's LEF and the top's layout are release 1.4's byte for byte. The RTL is unchanged. The table compares each hand-off view of run release-34d8e28 with that of run release-b64fe6c. It is written by ``scripts/manifest_compare.py`` from the two manifests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SHA-256 in release 1.4 (release-34d8e28)
+     - SHA-256 in release 1.5 (release-b64fe6c)
+     - state
+   * - ``vdb_overlap.lef``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - ``a0f4c4663d57af12eaa2ec2fc7dcb7ff781002424e5c7b417559fd424fcd050f``
+     - unchanged
+   * - ``vdb_partition.v``
+     - ``07fe271eb5e8562fd12f22cfa564dffb0c13fae3dcbc86c38d3a9de96f930b72``
+     - ``ba7cab32387a54f9604243786acd619c53509ba3745665119773f55abe29d4c3``
+     - changed
+   * - ``vdb_partition_scan.csv``
+     - ``53c2341382f0208ecfe466a158b314d9e304427bb0c831c62e981e1db913b4a6``
+     - ``45e6a226798f3f73549e8a310a016d43945124b06775a7d0650d8106db911327``
+     - changed
+   * - ``vdb_spares.csv``
+     - ``6ead62a2c7c651b4b5c85a7d9f2a2f9dd7608ab22dd939d3689fc5f1c6c90950``
+     - ``6ead62a2c7c651b4b5c85a7d9f2a2f9dd7608ab22dd939d3689fc5f1c6c90950``
+     - unchanged
+   * - ``vdb_top.def``
+     - ``2415b287cedd8c1954437f4c5199976223644966752135c96c35d3f091e0e5b3``
+     - ``2415b287cedd8c1954437f4c5199976223644966752135c96c35d3f091e0e5b3``
+     - unchanged
+   * - ``vdb_top.gds``
+     - ``946713d65751e649373e3a338ac9405ed16114aa10418372dc71c8428bf941ca``
+     - ``5c901f321a0c78863d3ef997a42b628197267f34737837974fd86cb6d0f41e58``
+     - changed
+   * - ``vdb_top.lef``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - ``ac7039b45d236b2dbd008f7d204a4eeca78a93b65e4dd3e279130c34fbb7c78f``
+     - unchanged
+   * - ``vdb_top.v``
+     - ``0623667985eadd358afd7dc8c62623dd6fd3ffe674080142fc1fb8de86eadf4c``
+     - ``0623667985eadd358afd7dc8c62623dd6fd3ffe674080142fc1fb8de86eadf4c``
+     - unchanged
+   * - ``vdb_top_fast.lib``
+     - ``414f0d2c979195e9c1e5fc98874f31044edf37b59ba49e9e818675ba72ee0f78``
+     - ``414f0d2c979195e9c1e5fc98874f31044edf37b59ba49e9e818675ba72ee0f78``
+     - unchanged
+   * - ``vdb_top_fast.spef``
+     - ``f21c4c92832617585b17a60f5889c034afe1ef47519b1e592c8878d059ae326b``
+     - ``f21c4c92832617585b17a60f5889c034afe1ef47519b1e592c8878d059ae326b``
+     - unchanged
+   * - ``vdb_top_func.sdc``
+     - ``49ba7f5322248e7c106d6737030830f7305eab38d582f1a69488bc19b57efec3``
+     - ``b5fe48761e88ff289c7c1457b3b0bb71b6291d825270dedca8bde3c696bb0d2a``
+     - changed
+   * - ``vdb_top_ir.rst``
+     - ``a01e361e344ce070b0f2a56e591c5975bdafc068f774aacec2ae93022ecf59a6``
+     - ``378576d9884dab9f13976b682174668173df07ad8d5836a6d6645d878c8253f7``
+     - changed
+   * - ``vdb_top_ir_VDD.png``
+     - ``43f0a29ddede9fa9116aad376d413a37a79fb78f08157a01e3b873c2f3ffd1d0``
+     - ``4a70f5cf3372c4474d315578bca801cd374fe3abe67a956728a052f0648eca6e``
+     - changed
+   * - ``vdb_top_ir_VSS.png``
+     - ``b09ab2ceb8bb1d1c18895b51ef9fbe55ded069e97e227ac20b16a20a2f62c2ad``
+     - ``75cfed7ab6115ff4e8d39d6438c754b08d349ca90d20dab8479ec5b2f7d27bde``
+     - changed
+   * - ``vdb_top_ir_bumps.csv``
+     - ``99fa76b0251eac283c8f2b72861455b56578dddc59cc402975322749a9f332fd``
+     - ``99fa76b0251eac283c8f2b72861455b56578dddc59cc402975322749a9f332fd``
+     - unchanged
+   * - ``vdb_top_ir_copies.csv``
+     - ``c37c67564e4acd0ab4dfccd5d9d39ec474f7b45be20fd9b0f45c7987573bfb97``
+     - ``c26c7523454ea9ea3a1f5341018413d745c84599fa08f5daeac6213735931788``
+     - changed
+   * - ``vdb_top_ir_flat.csv``
+     - ``d918a5f7fb40ebee83f98050315d041811dcbaf510481f20706a53c916243486``
+     - ``7434945e2541110e0abb24f4c2741441f20101f46b310bbc5f4a64afa7a11e5d``
+     - changed
+   * - ``vdb_top_ir_flat_copies.csv``
+     - ``bd0b175f137d424b1d9dc17e69609a134b821ba2f4a7c518055ca84ccf415f7f``
+     - ``8ca2d90f206d105a0e5c1f0ea3a5d3b4b58aca38fed2e75ce8ed2a2d28068964``
+     - changed
+   * - ``vdb_top_ir_flat_envelope_VDD.png``
+     - ``412ea7ff9a69910753da92659cbb8a1893bc651f447d9b0ff400b9c44ee30788``
+     - ``580d00ef1e7c14402c4301f3042a1dda8c8119684dfdf008fa118c4f4407a354``
+     - changed
+   * - ``vdb_top_ir_flat_envelope_VSS.png``
+     - ``f3eb9a41e9562ff988997a3ce029666b9159231a28da9e951d01a40ea35e62ed``
+     - ``16191a30abad60ddc9793cd7cc1b95b930fcbd74ad8f11d342f78a136c873d32``
+     - changed
+   * - ``vdb_top_ir_flat_sustained_VDD.png``
+     - ``25e4c4d5145fe3ab5aa6af1146daec76953e7d7d8ea2296dcfe03b3358df3f0b``
+     - ``b2e94de63909099fd1881b254164ef56d3d646933af3a0da733f7f75c032f2ca``
+     - changed
+   * - ``vdb_top_ir_flat_sustained_VSS.png``
+     - ``9838174680eca6c248392f988cbd496240db07873e622e21830d96ec823e902c``
+     - ``8fb87f82f2f67abae72725adae83507475d1e6db607921a5231b022c75b1e260``
+     - changed
+   * - ``vdb_top_ir_flat_virus_VDD.png``
+     - ``48365d5321e5640109fae900cbdb4232557c08c5bb674875a7380bf119e3faec``
+     - ``245ddd64de2e21112a05a0d3b9e771752517a361b744e597d4092af576161e1a``
+     - changed
+   * - ``vdb_top_ir_flat_virus_VSS.png``
+     - ``e6134d26809be445013ac49138e51442b8c4cf733b14da0ac3b299aca74636fb``
+     - ``b167b94bcce15b85e269e13457fe978bd1f8e3ca7e988e5f64286c4b881bf8d9``
+     - changed
+   * - ``vdb_top_ir_levels.csv``
+     - ``7b78518fdb37f3f505d84f3838be05ce6bdca5a1c7331fe757405dc98f374f34``
+     - ``7b78518fdb37f3f505d84f3838be05ce6bdca5a1c7331fe757405dc98f374f34``
+     - unchanged
+   * - ``vdb_top_ir_spots.csv``
+     - ``ea0797928c89b90048c45559c41c840d7d509b6c0c0832bdcd2296a2dd3b65fd``
+     - ``4ec8bca4bb27a78a7cf6be1069e2838777a924d37e41faca13bad760a614a64f``
+     - changed
+   * - ``vdb_top_pins.csv``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - ``5367f66b591abeb4b29b243f3bdb8a68999a0664575fdf6e59bfd7a746a78959``
+     - unchanged
+   * - ``vdb_top_scan.csv``
+     - ``30f13fa41d70e64c3738f222cddff6e35d493ebf2bbd187fa2e1fa8486aea0a2``
+     - ``21c083098ba08a6160c4f9e206684c2815f7d9bb88674c1d674f24eb6d3e4b77``
+     - changed
+   * - ``vdb_top_shift.sdc``
+     - ``be46c045d283f0ce70e4ad4c9526ca5cfaa5f3be54b5b3cff1e8f335cc8ee1fd``
+     - ``096cc5fe24427b666d033a5dff66b3c61a0522b4be4d9943305a3b2e46fa2121``
+     - changed
+   * - ``vdb_top_shift_fast.lib``
+     - ``ecc5644a29675024bed0fdad299b69ace82a7d31cae576d62385b9a5099dfa0b``
+     - ``ecc5644a29675024bed0fdad299b69ace82a7d31cae576d62385b9a5099dfa0b``
+     - unchanged
+   * - ``vdb_top_shift_slow.lib``
+     - ``178b9b6db12495bed314e3ed1324c140c494c40eb0f41a0190f2996abed29bab``
+     - ``178b9b6db12495bed314e3ed1324c140c494c40eb0f41a0190f2996abed29bab``
+     - unchanged
+   * - ``vdb_top_shift_typical.lib``
+     - ``03485988f70272220ca14b574e264a9560eb5fa848af75bd7e97ea09f52bce69``
+     - ``03485988f70272220ca14b574e264a9560eb5fa848af75bd7e97ea09f52bce69``
+     - unchanged
+   * - ``vdb_top_slow.lib``
+     - ``214586218dc65521bc5e08c92b66c80567513235694cd01c84bd46a571baf6d1``
+     - ``214586218dc65521bc5e08c92b66c80567513235694cd01c84bd46a571baf6d1``
+     - unchanged
+   * - ``vdb_top_slow.spef``
+     - ``cc93aa0353040a89fb44702f4d5e1c912f0e629608a56dec24f7c56e85500c6a``
+     - ``cc93aa0353040a89fb44702f4d5e1c912f0e629608a56dec24f7c56e85500c6a``
+     - unchanged
+   * - ``vdb_top_typical.lib``
+     - ``7a36bdb3cbf1ff6e3b4f5e8837b53bb6f1369850c784919214091b26ea80adbd``
+     - ``7a36bdb3cbf1ff6e3b4f5e8837b53bb6f1369850c784919214091b26ea80adbd``
+     - unchanged
+   * - ``vdb_top_typical.spef``
+     - ``ae73b4de8aa25f075f1011f6a7ea494957b7e6eb373e79c212a952833eb99c37``
+     - ``ae73b4de8aa25f075f1011f6a7ea494957b7e6eb373e79c212a952833eb99c37``
+     - unchanged
+
+- ``vdb_top.gds`` and ``vdb_partition.v`` carry the 28 swapped gates. Chip integration should take both.
+- ``vdb_top_func.sdc`` and ``vdb_top_shift.sdc`` carry the new derates of the register files (see Port timing).
+- The six timing models, the top's netlist, DEF, LEF, parasitics and pin order are unchanged, so chip timing reads the same models as for release 1.4. Their SS and FF figures are estimates on the macros' derates.
+- The IR report and its tables and maps move in their last digits with the leakage of the swapped gates. ``vdb_top_ir_levels.csv`` and ``vdb_top_ir_bumps.csv`` are unchanged.
+- The two scan descriptions differ only in the commit that they name.
 
 Release 1.4 against release 1.3
 -------------------------------
@@ -722,4 +887,4 @@ The eight new views are the flat analysis's tables and its maps of each rail on 
 Status
 ------
 
-Release 1.4 is commit 34d8e28. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top and the record renewed, the project's own checks passing on the same layouts, the spare check and the whole block's IR solved flat among them, and ``signoff run --release`` passing at each level (run release-34d8e28). Release 1.3 is commit 48bdc0f (run release-48bdc0f), release 1.2 is commit 6160e3a (run release-6160e3a), release 1.1 is commit c0cf6a0 (run release-c0cf6a0) and release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.
+Release 1.5 is commit b64fe6c. Both levels were signed off in one ``make signoff`` from a fresh clone of it, with SIGNOFF PASS at the partition and at the top and the record renewed, the project's own checks passing on the same layouts, the macro path report, the spare check and the whole block's IR solved flat among them, and ``signoff run --release`` passing at each level (run release-b64fe6c). Release 1.4 is commit 34d8e28 (run release-34d8e28), release 1.3 is commit 48bdc0f (run release-48bdc0f), release 1.2 is commit 6160e3a (run release-6160e3a), release 1.1 is commit c0cf6a0 (run release-c0cf6a0) and release 1.0 is commit 27b670c (run release-27b670c). The README lists what is still open.

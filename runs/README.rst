@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The records beside this table give the cause and the fix.
+Each row is one run that decided something. Slack is the worst over the corners of the run (setup at SS, hold at the corner that binds), in ps. Area is the die area. Placement rows use ideal clocks. Power and IR figures rest on the specified SRAM power (1.8 and 0.9 mW a macro), which are estimates. The SRAM and register file views are typical only, so slack at SS and FF on paths that start or end at a macro is an estimate too. Up to release 1.4 those paths were timed with 10% derates on the macros, and from release 1.5 with the derates that the specification derives from the kit's flops (see macro-derates). The records beside this table give the cause and the fix.
 
-The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged. Release 1.2 changes the retry start (see retry-rules and eco-retry-start): runs record-a3bb3ab and release-6160e3a patch the routed layouts of release 1.1 with it and keep the bench unchanged. Run flat-094cd49 analyses those layouts with the whole block solved flat (see flat-ir) and changes nothing in them. Release 1.4 adds spare cells to them (see spare-cells) and keeps the RTL and the bench.
+The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite write-response flag) came from a failing four-state simulation. Every run from top-tl to the clean make signoff of commit 06923eb uses that RTL. The first change since, the partition's retry of overflow entries at commit 75954aa, came from a bench run that stopped for good on the frozen RTL (second-review), and every run from partition-trial-retry to clock-a3 uses it. The second change, the retry rules that the retry review asked for (see retry-rules), is in every run from trial-retry2 on. The RTL has not changed since. The virus run of the bench was rebuilt afterwards (see power-virus-units), and every run from partition-virus-new on uses the new one. The area recovery of release 1.1 then rewrote most units without changing what a port shows (see area-recovery). The area-scratch runs took the changes one at a time, and every run from record-8ecd2bd on uses the final RTL, with the bench unchanged. Release 1.2 changes the retry start (see retry-rules and eco-retry-start): runs record-a3bb3ab and release-6160e3a patch the routed layouts of release 1.1 with it and keep the bench unchanged. Run flat-094cd49 analyses those layouts with the whole block solved flat (see flat-ir) and changes nothing in them. Release 1.4 adds spare cells to them (see spare-cells) and keeps the RTL and the bench. Release 1.5 derates the macros from the kit's corner spread and gives 28 of the partition's gates their SLVT twins (see macro-derates), with the RTL and the bench unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +503,47 @@ The RTL was frozen at commit c06e998, whose change (the reset of the AXI4-Lite w
      - 0 beyond the stock classes
      - 20,380 / 170,583
      - release-1.4, spare-cells
+   * - macro-34d8e28
+     - 07fbc69
+     - both
+     - release 1.4's layouts built again (final DEFs equal to release 1.4's), parasitics from one signoff run --only timing at each level, and make macro-paths with release 1.4's SDCs: the worst paths at the SRAMs and register files with 10% macro derates
+     - +70.5 / +18.5
+     - 0
+     - +9.7 / +9.1
+     - not run
+     - not run
+     - 20,380 / 170,583
+     - macro-derates
+   * - macro-4091010
+     - 4091010
+     - both
+     - the same layouts and parasitics with the derates derived from the kit's flops: 15 endpoints of the partition's pending table miss setup at SS, worst -14.9 ps behind an SRAM read; every other macro path keeps at least 19 ps, and the top's sign-off timing passes; a first trial of the chain with the new SDCs everywhere stopped at the spare stage's start check, so synthesis and the functional ECO read release 1.1's constraints
+     - -14.9 / +18.5
+     - -173.5 (15 endpoints)
+     - +9.7 / +9.1
+     - not run
+     - not run
+     - 20,380 / 170,583
+     - macro-derates
+   * - swap-92b8954
+     - 92b8954
+     - both
+     - the SLVT swap stage in the main build folder: 28 gates swapped, the stage's own worst SRAM path from -22.3 to +14.4 ps; signoff run --only timing,frozen at both levels (frozen passing with cells_resized 28), flat timing +14.5 ps at SS, make macro-paths +18.0 ps from the SRAMs at SS
+     - +17.2 / +18.5
+     - 0
+     - +9.7 / +9.1
+     - not run
+     - not run
+     - 20,380 / 170,583
+     - macro-derates
+   * - release-b64fe6c
+     - b64fe6c
+     - both
+     - release 1.5: one make signoff with --record from a fresh clone with an empty build folder, lock compared: the start rebuilt from c0cf6a0 and checked, the ECO of release 1.2, both start DEFs checked against release 1.3's, the spare clusters and the SLVT swap stage, SIGNOFF PASS at both levels (frozen passing at both), sustained runs, own checks with the macro path report and the whole block's IR solved flat (2.232% and 1.921%), hand-off with its self-test; then signoff run --release at each level; 96 minutes, then 13 and 44 minutes
+     - +17.2 / +18.5
+     - 0
+     - +9.7 / +9.1
+     - not read
+     - 0 beyond the stock classes
+     - 20,380 / 170,583
+     - release-1.5, macro-derates
